@@ -1,0 +1,169 @@
+========================
+eirene-rdc design review
+========================
+
+The plan was reviewed by working concrete cases through it: the requests and their hazards,
+limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Each
+row keeps one fault that was shown, with its failing case, the fix now in the design and the test
+or run that covers it. Rows R1 to R16 come from the first review and C1 to C5 from a second
+review of the plan. Tests are the bench runs named by their plusargs. No test or run has been
+made yet, so every entry in the last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 10 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - X is updated to owned(3), then evicted, so memory holds owned(3). An UPDATE of X to
+       invalid misses and writes nothing, and every later LOOKUP of X returns owned(3).
+     - serious
+     - An UPDATE to invalid, hit or miss, writes its record through the victim buffer. The
+       writeback queue keeps one entry a line and a newer victim replaces its record. The
+       youngest victim-buffer entry wins the compare.
+     - test=collisions, with the old record in the victim buffer, in the writeback queue and
+       already written (planned)
+   * - R2
+     - LOOKUP L1 of X misses and reads memory, an UPDATE of X to owned(5) allocates, and LOOKUP
+       L2 of X joins L1's read and returns the old record.
+     - serious
+     - No joining. A missed LOOKUP is answered from the writeback queue or by its own read.
+     - test=collisions, L1, UPDATE, L2, also with the UPDATE to invalid (planned)
+   * - R3
+     - After reset 48 UPDATEs take every tracker entry, none is freed, and ``ha_req_ready``
+       stays low for good.
+     - serious
+     - Only a missed LOOKUP takes an entry, when its bank reports the miss.
+     - test=full, 200 UPDATEs back to back after reset, then LOOKUPs that must all complete
+       (planned)
+   * - R4
+     - A memory response cannot be refused, the payload's write port is busy with allocation and
+       its read port serves one completion a cycle, so a returned record has nowhere to wait.
+     - serious
+     - Each in-flight entry keeps its record and a ready bit in flops. A picker answers one ready
+       entry a cycle into the tracker's own response FIFO.
+     - test=full, records returning on consecutive cycles while ``ha_rsp_ready`` is low for 200
+       cycles (planned)
+   * - R5
+     - With a registered request and acknowledge, a held ``reg_req`` is seen again after its
+       acknowledge, and a later read returns the earlier data.
+     - minor
+     - A four-phase handshake.
+     - test=regs, reads of different registers back to back (planned)
+   * - R6
+     - An idle bank's root gate is off during ``rst_n``, so the bank keeps its old entries and
+       never sweeps.
+     - serious
+     - The gate is forced on while the reset pipeline or the sweep is active, and its enable flop
+       resets to on.
+     - test=resets, reset in mid-traffic with one bank idle, and a line cached there before the
+       reset must miss after it (planned)
+   * - R7
+     - ``rst_n`` alone clears the credits and entries while the controller still holds commands,
+       and a late response answers a new request with another line's record.
+     - serious
+     - ``rst_n`` also resets the controller. The credit counter starts at 16 and the controller
+       returns credits only for commands received since its reset (C1). A response during reset
+       or for an entry not waiting is dropped and counted.
+     - test=resets, reset with credits used up and reads outstanding, then a stale response
+       (planned)
+   * - R8
+     - A double error in a tag is written back with fresh check bits, or evicted under a
+       corrupted address.
+     - serious
+     - Poisoned ways are skipped by the compare and the victim choice, written back raw and
+       logged. A LOOKUP with no readable match in their set is answered poisoned.
+     - test=ecc, a double error injected into a tag, UPDATEs to that set until it evicts, then a
+       LOOKUP of the line (planned)
+   * - R9
+     - Two configuration writes three core cycles apart cancel each other's toggles, and either
+       reset alone leaves the sensor and the register block disagreeing.
+     - serious
+     - Request and acknowledge toggles. A write is acknowledged only after the previous transfer,
+       and the value is sent again after either reset.
+     - test=sensor for the two writes, test=resets and test=reset_random for each reset alone
+       and in each cycle of a transfer (planned)
+   * - R10
+     - The case took the partitions' insertion delay out of the port budgets. The budgets count
+       from the mean clock arrival at the port registers, so it does not.
+     - serious as reported, partly rejected
+     - What stands is kept. Every port register hangs on one ungated branch, and their
+       arrivals must meet the skew bound.
+     - port-register skew in the flat timing run at every corner (planned)
+   * - R11
+     - A write leaves, the tracker's gate closes and its credit returns into a stopped counter.
+       After 16 such writes no read can be sent.
+     - serious
+     - The credit counter is in the east strip on the ungated clock, and the tracker stays on
+       while any entry or command is outstanding.
+     - test=credits, 40 isolated writes from an idle block, then a LOOKUP miss that must
+       complete (planned)
+   * - R12
+     - With an entry for every request and a 90-cycle memory, 48 entries carry only about 0.82
+       requests a cycle.
+     - serious
+     - Entries for missed LOOKUPs only, a 60-cycle memory model, and ``TRACKER_DEPTH`` at least
+       half the latency plus 10 (40). The default is 48.
+     - test=workload, ``lookups_per_kcycle`` 1000 (planned)
+   * - R13
+     - With equal strips the sensor sits 21 um west of the die's center.
+     - serious
+     - The west strip is wider than the east strip by the tracker's width and one channel.
+     - floorplan check, sensor center within 1 um of the die's (planned)
+   * - R14
+     - The tracker's 2,800 flop-held address bits and comparators take about 1,500 um2, so a
+       32 um tracker starts at 57 to 68%.
+     - serious
+     - The tracker is about 40 um wide, until the first synthesis replaces the figure.
+     - floorplan check, utilization at 53% (planned)
+   * - R15
+     - A scan hop from ``sens_ref_clk`` to ``clk`` misses hold at FF by about 100 ps.
+     - minor
+     - Each clock has its own chains.
+     - scan check and shift simulation (planned)
+   * - R16
+     - Core ground bounce at the hub adds to the sensor's own drop.
+     - minor
+     - ``VSS_SENS`` on its own bumps, with 2% at the top for both sensor nets.
+     - ``signoff`` ir check on ``VDD_SENS`` and ``VSS_SENS`` (planned)
+   * - C1
+     - The controller leaves reset first and returns 16 credits in cycles 3 to 18, while the
+       block's counter leaves reset at cycle 6 and misses three. Sixteen cycles earlier, no
+       command is ever sent and every miss hangs.
+     - serious
+     - The counter resets to 16. The controller returns a credit only for a command received
+       since its own reset, and the sweep gives it time to leave reset.
+     - test=credits and test=resets, with the memory model leaving reset early (planned)
+   * - C2
+     - X's writeback (invalid) is selected in cycle t as a newer victim of X (owned by 5)
+       arrives and replaces the record of the entry being sent. The command leaves with invalid,
+       the victim is acknowledged, and the newer record is lost.
+     - serious
+     - The entry selected for sending is excluded from the match. The victim takes a new entry,
+       sent after the old one.
+     - test=collisions, a victim timed onto its line's send cycle (planned)
+   * - C3
+     - A miss of Y matches slot 7 while slot 3 is sent and holds the payload read port. If Y
+       waits, slot 7 can be sent and refilled, and Y is answered with another line's record or
+       with a later UPDATE's.
+     - serious
+     - The matching miss takes the read port in its cycle, and no writeback is sent then.
+     - test=collisions, a miss timed onto another slot's send (planned)
+   * - C4
+     - Hits arriving every cycle take each freed response slot, so a completed miss waits
+       without limit.
+     - serious
+     - Each source has its own 4-entry response FIFO and credits, served round-robin. A
+       completion waits behind at most four words for each word ahead of it.
+     - test=full, hits every cycle with ``ha_rsp_ready`` low then high, and a completed miss
+       that must leave in bounded time (planned)
+   * - C5
+     - With 4-entry bank queues about one request in 2,048 is refused, which misses 1,000
+       accepted requests per 1,000 cycles.
+     - serious
+     - Bank input queues of 16 entries.
+     - test=workload, ``lookups_per_kcycle`` 1000 (planned)

@@ -1,0 +1,1192 @@
+========================
+eirene-rdc specification
+========================
+
+Design
+======
+
+eirene-rdc is the remote-owner directory cache of one home-agent slice in a server processor.
+It keeps the directory records of lines that other sockets hold, so a LOOKUP that hits is
+answered without a read of the memory directory and without a snoop broadcast. The processor
+has 32 slices and one block in each.
+
+The block is built in ASAP7 for 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C). It accepts
+one request a cycle, up to half of them updates, and answers a LOOKUP that hits within 10
+cycles. Four banks, interleaved by address, each hold 256 sets of eight ways. A tracker holds
+the LOOKUPs that missed while memory is read, and a writeback queue that writes evicted records
+into the DRAM ECC bits of their lines. The top dispatches requests to the banks, merges the
+responses, and holds the memory-channel port, the register block and the power-management
+sensor.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 14 20 50 16
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells (estimate)
+   * - ``rdc_top``
+     - one
+     - west port, east port, register block, sensor interface, clock control, ``pm_sensor``
+     - 10,000 of its own
+   * - ``rdc_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - input queue, bank pipeline, three 256x128 SRAMs, victim buffer
+     - 20,000 each
+   * - ``rdc_tracker``
+     - ``u_tracker``
+     - bank channels, in-flight table, writeback queue, command arbiter, two register files
+     - 23,000
+
+The block holds about 113,000 placed cells and 14 SRAMs. The sensor ``pm_sensor``
+(``u_sensor``) is a black box of the power-management team, placed at the center of the top.
+Every port, register and field layout, and the outcome of every case in which requests meet,
+is specified in *eirene-rdc interface*.
+
+Addresses and records
+=====================
+
+Line address
+------------
+
+A request names a line by ``addr[39:0]``, which is PA[45:6].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Field
+     - ``addr`` bits
+     - PA bits
+     - Use
+   * - slice
+     - [4:0]
+     - [10:6]
+     - decoded outside the block, equal for every request that arrives, and not stored
+   * - bank
+     - [6:5]
+     - [12:11]
+     - selects the bank
+   * - set
+     - [14:7]
+     - [20:13]
+     - SRAM address in the bank
+   * - tag
+     - [39:15]
+     - [45:21]
+     - 25 bits, kept in the entry
+   * - line
+     - [39:5]
+     - [45:11]
+     - in-slice line address {tag, set, bank} of 35 bits, compared by the tracker and sent to memory
+
+Records
+-------
+
+A directory record is 13 bits: state in [12:11], owning socket in [10:8] and presence vector in
+[7:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - State
+     - Name
+     - Meaning
+   * - 00
+     - invalid
+     - no remote copy is recorded
+   * - 01
+     - shared
+     - the presence vector is exact
+   * - 10
+     - owned
+     - the owner field is exact
+   * - 11
+     - reserved
+     - never sent by the home agent, stored and returned as given, and handled as a remote state
+
+A remote state is any state other than invalid. Records are stored and returned as the UPDATE
+gave them, including the owner and presence bits of an UPDATE to invalid.
+
+Entries and check bits
+----------------------
+
+An entry is ``{tag, record}``, 38 bits. It is stored as a 45-bit codeword of an extended Hamming
+(45,38) code, with the entry in bits [37:0] and seven check bits in [44:38]. Bits [43:38] are
+the check bits of a Hamming code of 44 positions, in which check bit *j* sits at position 2^j and
+entry bit *i* at the *i*-th position that is not a power of two. Bit 44 makes the parity of the
+whole codeword even. The code is linear, so the all-zero codeword is valid and reads as an
+invalid entry with tag 0.
+
+.. list-table:: Decoding
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Syndrome
+     - Overall parity
+     - Result
+   * - zero
+     - even
+     - no error
+   * - 0 to 44
+     - odd
+     - one error at the position named (the parity bit for a zero syndrome), corrected
+   * - 45 to 63
+     - odd
+     - uncorrectable, the way is poisoned
+   * - nonzero
+     - even
+     - uncorrectable, the way is poisoned
+
+Set row
+-------
+
+A set is one row of 384 bits, held by the three SRAMs of the bank at one address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Row bits
+     - Contents
+   * - [45w+44 : 45w]
+     - codeword of way *w*, for *w* from 0 to 7 (bits [359:0])
+   * - [366:360]
+     - pseudo-LRU tree ``p[6:0]``
+   * - [383:367]
+     - written as zero and ignored on read
+
+SRAM 0 holds row bits [127:0], SRAM 1 bits [255:128] and SRAM 2 bits [383:256]. The all-zero
+row is eight invalid entries with the tree at zero, and it is what the reset sweep writes.
+
+Replacement
+-----------
+
+Each node bit of the tree names the half that holds the next victim, 0 for the lower-numbered
+ways and 1 for the upper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bit
+     - Chooses between
+   * - ``p[0]``
+     - ways 0 to 3 and ways 4 to 7
+   * - ``p[1]``, ``p[2]``
+     - ways 0 and 1 against 2 and 3, ways 4 and 5 against 6 and 7
+   * - ``p[3]`` to ``p[6]``
+     - way 0 against 1, 2 against 3, 4 against 5, 6 against 7
+
+A touch of way *w* = {w2, w1, w0} points the three bits of its path away from it:
+``p[0] = !w2``, ``p[1+w2] = !w1`` and ``p[3+2*w2+w1] = !w0``. The victim is found by following
+the bits down from ``p[0]``. At a node whose named half has only poisoned ways the walk takes
+the other half. An allocation takes the lowest-numbered way that is invalid and not poisoned,
+and only when there is none does it take the tree's victim. The tree changes only when the set
+is written, and the way written is the way touched. A LOOKUP never changes it.
+
+Requests
+========
+
+A LOOKUP reads the record of one line and is answered once. An UPDATE writes the record of one
+line and has no response. Entries are allocated only by an UPDATE to a remote state, because an
+entry is needed only when the line leaves the socket. A LOOKUP miss never allocates.
+
+Authority
+---------
+
+The record of a line is taken from the first of these places that holds it:
+
+#. a way of its set that is not poisoned and whose tag matches,
+#. the youngest victim-buffer entry of the line in its bank,
+#. the writeback-queue entry of the line,
+#. the memory directory, in the DRAM ECC bits of the line.
+
+A readable match is the youngest record of a line. An UPDATE allocates only when no readable
+way matches, so at most one readable way holds a line, and a poisoned way is never given new
+contents. A poisoned way, however, may hold a younger record of the line than the victim buffer
+(the line was freed to the victim buffer, then allocated again into a way that was poisoned at
+that write). A LOOKUP that finds no readable match in a set with a poisoned way is therefore
+answered as poisoned, whatever the victim buffer holds, and the home agent treats the line as
+unknown and broadcasts.
+
+Ordering
+--------
+
+Requests to one line take effect in acceptance order. The design keeps that order with these
+rules:
+
+#. A line belongs to one bank, whose input queue and pipeline are in order. A request whose set
+   has an UPDATE between B1 and its write waits at B0, so every read-modify-write sees the set
+   as the previous UPDATE left it.
+#. A victim stays in the victim buffer, visible to the bank's compare, until the tracker
+   acknowledges it in the writeback queue.
+#. Miss reports and victims of one bank reach the tracker on one channel in the order B4 made
+   them, so the tracker's matches see every earlier event of the line.
+#. The writeback queue holds one entry a line. A victim that matches an entry replaces its
+   record.
+#. A victim never matches the entry selected for sending in the same cycle. It takes a new
+   entry, whose write leaves after the one being sent.
+#. A missed LOOKUP is answered from the writeback queue when its line is there, and otherwise
+   sends its own read. It never waits on the read of another request.
+#. A miss report that matches a writeback entry takes the payload read port in its cycle, and no
+   writeback is sent in that cycle.
+#. A writeback is not sent while a read of its line, allocated before the victim arrived, has
+   not been sent.
+#. The memory controller executes the commands to one line in the order it receives them.
+
+Each request causes at most one memory command, so the east channel never needs more than one
+command a cycle.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Level
+     - Contents
+   * - west port
+     - top
+     - request pin register, 2-entry skid buffer, dispatch register and 16 dispatch credits per
+       bank, five response FIFOs and their merge, response pin register
+   * - bank
+     - ``rdc_bank``
+     - input queue of 16, SRAM arbiter and reset sweep, B0 to B4, victim buffer of 4, error
+       injector
+   * - tracker
+     - ``rdc_tracker``
+     - four bank channels of 4, in-flight table of ``TRACKER_DEPTH`` entries, writeback queue of
+       32, command arbiter, completion picker
+   * - east port
+     - top
+     - memory-channel pin registers and the credit counter, on the ungated clock
+   * - register block
+     - top
+     - register port, counters, error log, injector control, sensor configuration and readout
+   * - sensor interface
+     - top
+     - reference-clock capture registers, code and configuration crossings, droop alarm path
+   * - clock control
+     - top
+     - root clock gates of the five partitions, their enable flops, reset synchronizers and
+       distribution
+
+West port
+---------
+
+The request pin register loads when ``ha_req_valid`` and ``ha_req_ready`` are both high, and the
+request goes straight on to dispatch when the skid buffer is empty. Requests leave the skid
+buffer in acceptance order. The head is dispatched when its bank has a credit, and otherwise it
+waits, with every request behind it. ``ha_req_ready`` is registered and is high only when all
+four banks have finished their sweep and the skid buffer will be empty, because two requests
+can already be on their way when it falls.
+
+Each bank response and each tracker completion passes a flight register, then its own 4-entry
+FIFO. A round-robin arbiter takes one word a cycle from the five sources into the response pin
+register, straight from the flight register when the FIFO is empty. Taking a bank word pulses
+that bank's ``rsp_credit``, and taking a completion pulses ``cpl_credit``.
+
+``ha_rsp_ready`` is registered at its pin like every other input, so the block learns one cycle
+late whether the word on the pins was taken. The word moves to a confirm register, and if it was
+not taken it is put on the pins again two cycles after it was first shown, ahead of any new
+grant. Holding the word on the pins until it is taken would instead put ``ha_rsp_ready`` on the
+load enable of all 49 pin flops, within the 535 ps that its port budget leaves inside.
+
+.. list-table:: Hit with nothing in the way
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - request pin register (the acceptance edge)
+   * - 1
+     - bank dispatch register, ``req_valid``
+   * - 2
+     - bank input register, head offered to B0
+   * - 3
+     - SRAM address latched (end of B0)
+   * - 4
+     - B1 read-data register beside the SRAMs
+   * - 5
+     - B2 register
+   * - 6
+     - B3 register
+   * - 7
+     - B4 result register, ``rsp_valid``
+   * - 8
+     - top flight register
+   * - 9
+     - response pin register, ``ha_rsp_valid`` high
+
+Bank
+----
+
+Each stage takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - B0
+     - head check and SRAM arbitration, with the SRAM pins driven from the head register or
+       the write register
+   * - B1
+     - SRAM access, with the read data registered beside the SRAM pins and no logic in front
+   * - B2
+     - SEC-DED check and correction of all eight ways, poison flags
+   * - B3
+     - tag compare, victim-buffer compare (youngest match wins), way select
+   * - B4
+     - outcome, new set built and encoded, ``rsp_*`` and ``trk_*`` registered, and the set
+       write issued from this register in the next cycle
+
+The head leaves the queue only when all of these hold:
+
+* the reset sweep is done,
+* no set write is issued in this cycle,
+* no UPDATE to the head's set is in B1 to B4,
+* for a LOOKUP, a response credit and a tracker-channel credit are free,
+* for an UPDATE, a victim-buffer slot and a tracker-channel credit are free.
+
+Only the head leaves, so the queue is never reordered, and a request that has entered B1 never
+stalls. Every request spends a tracker-channel credit at B1, which B4 returns unless the request
+sent a message. A LOOKUP spends a response credit, which B4 returns when the LOOKUP goes to the
+tracker. An UPDATE reserves a victim-buffer slot, released at B4 when unused.
+
+.. list-table:: Outcomes at B4
+   :header-rows: 1
+   :widths: 34 22 20 24
+
+   * - Case
+     - Response
+     - Set write
+     - Victim buffer and tracker
+   * - LOOKUP, readable match
+     - record, source cache
+     - none
+     - none
+   * - LOOKUP, no readable match, set has a poisoned way
+     - record 0, poisoned
+     - none
+     - none
+   * - LOOKUP, no readable match, victim-buffer match
+     - youngest victim record, source victim buffer
+     - none
+     - none
+   * - LOOKUP, otherwise
+     - none from the bank
+     - none
+     - miss report
+   * - UPDATE remote, readable match
+     - none
+     - new record in that way
+     - none
+   * - UPDATE remote, miss, a usable way
+     - none
+     - new entry in the chosen way
+     - the displaced entry as victim, when the way was valid
+   * - UPDATE remote, miss, all ways poisoned
+     - none
+     - none
+     - the UPDATE's own line and record as victim
+   * - UPDATE invalid, readable match
+     - none
+     - way written as the all-zero codeword
+     - the UPDATE's line and record as victim
+   * - UPDATE invalid, no readable match
+     - none
+     - none
+     - the UPDATE's line and record as victim
+
+An UPDATE to invalid always sends its record to memory, because memory can hold an older remote
+record of the line. Every set write writes the corrected codewords of the ways that are not
+poisoned, and the raw 45 bits of each poisoned way, so a poisoned way stays uncorrectable and a
+corrected error is repaired at the next write of its set.
+
+The victim buffer holds four entries of {set, tag, record}, filled at B4 in order and freed
+oldest first by ``trk_victim_ack``. After reset the bank writes zero rows to sets 0 to 255, one a
+cycle, and then raises ``stat_sweep_done``. The error injector, when armed, flips one or two bits
+of one way's codeword in the next set write of an UPDATE in its bank, then disarms.
+
+Tracker
+-------
+
+Each bank channel is a 4-entry FIFO. In each cycle the tracker takes at most one miss report and
+one victim, each chosen round-robin among the banks whose FIFO head is of that kind, into a
+stage register. A bank whose message waits in a stage is not picked again, so its messages are
+applied in order. ``trk_credit`` is returned when a message is applied, with ``trk_victim_ack``
+for a victim.
+
+A miss report is applied when an in-flight entry is free. Its line is matched in one cycle
+against every valid writeback entry. On a match the entry is filled from the writeback payload
+in the next cycle and marked ready with source writeback, and no read is sent. Without a match
+the entry waits to send its read.
+
+A victim is applied when it matches a writeback entry or one is free. On a match that is not
+being sent its record replaces the entry's payload, and otherwise it allocates a new entry. The
+victim's line is also matched against every in-flight entry that has not sent its read. Each
+such entry records the writeback index, and that writeback is not sent until all such reads
+have been.
+
+.. list-table:: In-flight entry
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Use
+   * - valid, line[34:0]
+     - in flops, compared every cycle
+   * - read pending, waiting, ready
+     - read not yet sent, read sent and record awaited, record held
+   * - record[12:0], source
+     - returned record in flops, writeback or memory
+   * - block valid, block index[4:0]
+     - the writeback entry that must wait for this entry's read
+   * - txn[17:0]
+     - in the 64x64 payload register file, written at allocation and read at completion
+
+A writeback entry holds its valid bit and line in flops, and {tag, set, record} in the 32x46
+payload register file. The line addresses of both tables are in flops because every one is
+compared in every cycle and an entry written in one cycle must match in the next.
+
+The command arbiter sends one command a cycle while ``mc_ready`` allows, alternating between a
+pending read and an unblocked writeback when both wait. A read takes its line from the in-flight
+flops and its entry index as the command's entry field. A writeback
+reads its payload and frees its entry in its select cycle. A command is selected, then its
+payload is read, then it is registered on ``mc_valid`` and ``mc_data``.
+
+A memory response names its entry. It fills the entry when the entry is waiting for memory, and
+it is otherwise dropped and counted. Responses are never refused, because every read has an
+entry waiting for it. A completion picker answers one ready entry a cycle while it holds one of
+its four completion credits, reads the txn from the payload file and frees the entry.
+
+East port
+---------
+
+The east port registers the command, the returned credit and the memory response at the pins,
+on the ungated clock. The credit counter starts at 16 after reset, counts a command out and a
+credit in, and drives ``mc_ready`` from a register. Every cycle in which ``mc_ready`` was high
+holds one credit for four cycles, the time within which a command that it allowed reaches the
+port, so no command leaves without a credit.
+
+Register block and sensor interface
+-----------------------------------
+
+The register block serves the four-phase register port, counts the banks' and tracker's events,
+keeps the error log, arms the bank injectors and holds the sensor configuration. Its registers
+are listed in *eirene-rdc interface*.
+
+The sensor interface captures the sensor's codes in ``sens_ref_clk`` flops, and passes a
+captured code to ``clk`` as a held snapshot with a toggle and an acknowledge toggle. A new
+snapshot is taken only after the previous one has been acknowledged. The 4-bit configuration
+crosses the other way as a held value with a request toggle and an acknowledge toggle. Both
+sides of both crossings are held in reset while either domain is in reset, and after both leave
+reset the core sends its held configuration again.
+
+The droop alarm runs from the sensor's ``alarm`` pin through buffers to ``droop_alarm``, with no
+register and no gate.
+
+Clock control
+-------------
+
+Each partition has a root clock gate (``rdc_icg``, an ICGx1 with SE on ``scan_en``). Its enable
+flop is set while the reset pipeline is active, and otherwise follows the partition's
+``stat_busy`` and, for a bank, its sweep. The partition's ``stat_busy`` and any transfer arriving
+for it also open the gate directly, and the enable flop holds it one cycle longer, so a
+partition never misses the edge that clears its last output pulse. The tracker also stays on
+while any bank is busy. The port registers, the credit counter, the enable flops and the reset
+pipeline are on the ungated branch.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Memory
+     - Macro and wrapper
+     - Count
+     - Use
+   * - directory
+     - ``fakeram_256x128``, ``rdc_sram_256x128``
+     - 3 a bank, 12
+     - one set row across the three SRAMs at one address
+   * - in-flight payload
+     - ``fakeregfile_64x64``, ``rdc_rf_64x64``
+     - 1
+     - txn, written at allocation, read at completion
+   * - writeback payload
+     - ``fakeregfile_32x46``, ``rdc_rf_32x46``
+     - 1
+     - {tag, set, record}, written when a victim arrives, read when it is sent or when a miss
+       matches it
+
+The 256x128 macro is 16.72 by 84.0 um with its pins on M4 along one long edge. The register
+files are 8.36 by 28.0 um and 6.08 by 16.8 um. Their Liberty models are typical only, so every
+arc of these macros is timed with a 10% derate, and the 218 ps SRAM access counts as 240 ps at
+SS. The kit's register-file Verilog models do not match their LEFs, so the project simulates
+with its own models.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 0.943 ns
+     - 5.0 ns
+     - every partition and the top's logic
+   * - ``sens_ref_clk``
+     - 10.0 ns, asynchronous to ``clk``
+     - 5.0 ns
+     - sensor capture, configuration and their crossing flops
+
+Uncertainty is 28 ps for setup and 8 ps for hold on every clock in every mode. Setup is closed
+at SS (0.63 V, 100 C), hold at SS and FF. The top's tree balances its own registers against the
+insertion delay measured in each partition, and every port register hangs on one ungated
+branch, so root gating never moves the clock arrival from which the port budgets count.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``sens_rst_n`` the ``sens_ref_clk`` domain. Both are
+asynchronous and active low. No ASAP7 scan flop has an asynchronous reset, so each reset is
+synchronized and used as a synchronous reset.
+
+* ``rst_n`` passes a two-flop synchronizer, then three distribution stages at the top. The
+  partitions take the second stage and register it once more. The root gates are forced on from
+  the synchronizer's output until the last stage is released.
+* ``sens_rst_n`` passes a two-flop synchronizer in the ``sens_ref_clk`` domain and drives the
+  sensor's ``rst_n`` from one more flop.
+* Each domain also synchronizes the other domain's reset with two flops. The crossing flops on
+  each side are held in reset by a register of the AND of the two resets seen in that domain.
+* In ``test_mode`` the raw reset inputs replace every synchronizer output, so the tester
+  controls reset directly.
+
+The effect of each reset at the ports, alone and together, and the minimum lengths are given in
+*eirene-rdc interface*, section Resets. Inside the block ``rst_n`` clears the valid bits of every
+queue, pipeline stage, victim buffer, tracker table and FIFO, sets every credit counter to its
+full count, and starts the sweep. ``sens_rst_n`` clears the capture registers and the sensor's
+configuration register, and resets the sensor.
+
+Minimum reset length
+--------------------
+
+A reset alone must put both sides of each crossing into reset together. Otherwise the side that
+leaves first can take a toggle that the other side clears afterwards, and accept a snapshot or a
+configuration that was never sent. The reference side is the slow one. From the fall of either
+reset it takes up to one reference period until the synchronizer's first flop takes a clean
+sample, one more for its second flop, one for the link register and one for the clearing edge,
+which is 40 ns at 10 ns a period. The core side then needs three ``clk`` periods (2.8 ns) to see
+the cleared toggles, and it can leave reset as early as two ``clk`` periods (1.9 ns) after the
+reset rises. A reset therefore must stay low for at least 40 + 2.8 - 1.9 = 40.9 ns.
+
+Both minimum lengths are set to 50 ns, five reference periods, which leaves about one reference
+period of margin. At 943 ps, 50 ns is 53.02 periods of ``clk``, so a testbench that counts
+``clk`` periods holds a reset for 54. The core's own pipeline is six ``clk`` stages (5.7 ns),
+and the reference domain's is four periods, so a 50 ns pulse clears both with room to spare.
+
+After ``rst_n`` rises, the reset takes five ``clk`` cycles to leave the banks, the sweep takes
+256, and the sweep-done flags reach ``ha_req_ready`` in three more, so the block starts to accept
+requests about 265 cycles after ``rst_n`` rises.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.943 ns, ``sens_ref_clk`` 10.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 5.0 ns
+
+The design is full scan. The project's own scripts swap in ASAP7's SDFH scan flops, because
+``scan_replace`` fails on this kit, and stitch each partition's chains by location inside it.
+Clock gates take SE from ``scan_en``. Each chain holds flops of one clock only, holds at most
+about 500 flops, and does not end on the first stage of a synchronizer. The scan ports are
+declared in the RTL of every level, where the chains are tied off until scan insertion.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 16 20 34
+
+   * - Owner
+     - Chains
+     - Clock
+     - Flops a chain (estimate)
+   * - each bank
+     - 8
+     - ``clk``
+     - 390
+   * - tracker
+     - 12
+     - ``clk``
+     - 445
+   * - top
+     - 4
+     - ``clk``
+     - 430
+   * - top
+     - 1
+     - ``sens_ref_clk``
+     - 60
+
+Floorplan
+=========
+
+The top is one row of partitions from west to east, about 400 by 190 um:
+
+.. code-block:: text
+
+   west strip | B0 | B1 | hub (sensor) | B2 | B3 | tracker | east strip
+
+.. list-table:: Widths
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Column
+     - um
+     - Holds
+   * - west strip
+     - 60
+     - home-agent port registers, dispatch, response merge, register block, counters
+   * - B0, channel, B1
+     - 55, 10, 55
+     - banks 0 and 1
+   * - hub
+     - 40
+     - sensor (19.44 um square), its 5 um keep-out, sensor interface
+   * - B2, channel, B3
+     - 55, 10, 55
+     - banks 2 and 3
+   * - channel, tracker
+     - 10, 40
+     - tracker
+   * - east strip
+     - 10
+     - memory-channel port registers, credit counter
+
+The sensor's center is the die's center. West of it lie 60 + 55 + 10 + 55 + 20 = 200 um, and
+east of it 20 + 55 + 10 + 55 + 10 + 40 + 10 = 200 um, because the west strip is wider than the
+east strip by the tracker's width and one channel. The hub is a channel widened by the sensor
+and its keep-out (10 + 19.44 + 2 x 5 = 39.4 um). Channels between partitions are at most 10 um,
+and the top's repeaters and flight registers stand in them.
+
+B0 and B1 are placed R0. B2 and B3 are B0 and B1 mirrored about the y axis (MY), so the same pin
+edge of every bank faces the hub. No partition is rotated, because ASAP7 pins on M4 and M5 must
+keep their direction. Inside a bank two SRAMs are stacked against the outer edge, mirrored so
+that their pins face inward, and the third stands against the other edge with its pins facing
+the same logic column. The capture registers, ECC and compare logic sit in that column next to
+the pins. The bank is about 175 um tall (two SRAMs of 84 um and their halos), so the die is
+about 190 um tall.
+
+The register port pins stand on the north edge above the west strip, and ``droop_alarm`` on the
+north edge above the hub. The sensor's signal pins are on M5 on its south edge.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 12 62 12 14
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length
+   * - west
+     - ``ha_req_*``, ``ha_rsp_*``
+     - 124
+     - 190 um
+   * - east
+     - ``mc_cmd_*``, ``mc_rsp_*``
+     - 99
+     - 190 um
+   * - north
+     - ``reg_*``, ``droop_alarm``
+     - 80
+     - 400 um
+   * - south
+     - ``clk``, ``rst_n``, ``sens_ref_clk``, ``sens_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[48:0]``, ``scan_out[48:0]``
+     - 104
+     - 400 um
+
+The partitions route on M1 to M5, with their supply pins on M5. The top routes signals up to M7
+and crosses the partitions on M6 and M7. M8 and M9 carry power only. Nothing is routed on M1 to
+M4 over the sensor.
+
+Power
+=====
+
+.. list-table:: Supplies
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Net
+     - Use
+   * - ``VDD``, ``VSS``
+     - core supply, a mesh on M8 and M9 from bumps on a regular pitch, M6 and M7 straps over the
+       top's cells, and a macro grid onto each partition's M5 pins
+   * - ``VDD_SENS``, ``VSS_SENS``
+     - the sensor's quiet supply at core voltage, from its own bumps above the die center, off
+       the core grid, so core ground bounce does not reach the sensor
+
+Static IR drop is shared between the levels because their drops add. Each partition is held to
+1% of the supply and the top to 2%, which makes the 3% of the core rail. The sensor's nets are
+held to 2% at the top, the only level that carries them.
+
+.. list-table:: Macro power
+   :header-rows: 1
+   :widths: 40 12 16 16
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - ``fakeram_256x128``
+     - 12
+     - 3 mW
+     - 36 mW
+   * - two-port register file
+     - 2
+     - 1.5 mW
+     - 3 mW
+   * - ``pm_sensor``
+     - 1
+     - 0.4 mW
+     - 0.4 mW
+
+Idle standard-cell power must be at most 15% of full load. Each partition's root gate closes
+when it holds no work, and the top gates its response FIFOs, skid entries and dispatch
+registers per entry. What stays on is about 340 flops on the ungated branch (pin registers,
+credit counter, enable flops, reset pipeline), 1.7% of the roughly 19,500 flops, plus the clock
+trunk to the gates and the leakage of every cell. Leakage therefore takes most of the idle
+budget, and SLVT cells, which leak most, are used only where timing needs them. The idle figure
+is measured on the idle window that follows the workload.
+
+Sizes and margins
+=================
+
+The figures below rest on the requirements' cell estimates, 0.12 um2 an average cell, 0.36 um2
+a scan flop (SDFHx1), and delays read from the PDK's SS Liberty at about 20 ps input slew and
+1.5 fF load. They are estimates until the first synthesis replaces them. The workload offers one
+request a cycle, half of them UPDATEs, to random lines in all four banks, with about half of the
+LOOKUPs hitting. A bank therefore sees 1/4 request a cycle and 1/8 LOOKUP, and the tracker 1/4
+miss a cycle.
+
+Queues and credits
+------------------
+
+The loop of a credit is the time from spending it to being able to spend it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 18 18 28
+
+   * - Resource
+     - Size
+     - Loop (cycles)
+     - Mean use in the workload
+     - Ceiling for one bank
+   * - dispatch credits and bank input queue
+     - 16
+     - 4
+     - 1
+     - see below
+   * - victim-buffer slots
+     - 4
+     - 4 unused, 8 with a victim
+     - 1
+     - 1/2 UPDATE a cycle with victims
+   * - tracker-channel credits and bank channel FIFO
+     - 4
+     - 4 without a message, 9 with
+     - 1.3 to 1.9
+     - 0.44 messages a cycle
+   * - response credits and bank response FIFO
+     - 4
+     - 4 for a miss, 9 for a hit
+     - 0.8
+     - 0.44 answered LOOKUPs a cycle
+   * - completion credits and tracker response FIFO
+     - 4
+     - 6
+     - 1.5
+     - 0.67 completions a cycle
+   * - skid buffer
+     - 2
+     - not a loop
+     - 0
+     - covers the registered ``ha_req_ready``
+
+A refused request is never regained at one request a cycle, so the bank queue must absorb runs
+of requests to one bank and cycles in which B0 waits. A set write takes one B0 cycle in eight at
+most (1/4 request a cycle, half UPDATEs). During a run of *n* requests to one bank the queue holds
+about 4 + *n*/8 requests, so 16 entries carry runs of up to 96, which random banks never produce
+(a run of *n* has probability 4^-(n-1)). Waits for victim slots and same-set UPDATEs add a few
+entries. With 4 entries a run of five with a one-cycle wait already refused a request, one
+request in about 2,000, which misses the target of 1,000 a thousand cycles. The ceilings are
+4 credits over a 9-cycle loop. They limit a stream of hits to one bank, not the workload, which
+asks for 1/8 a bank.
+
+Tracker depth
+-------------
+
+An in-flight entry lives from allocation to completion. With the workload's 60-cycle memory
+model it lives 60 cycles plus about 8 of the block's own (select, payload, command register, pin
+register, response pin register, capture, completion), so about 68 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Case
+     - Misses a cycle
+     - Entries needed
+   * - workload (1/2 LOOKUP, half hitting)
+     - 1/4
+     - 68 x 1/4 = 17
+   * - every LOOKUP of the workload missing
+     - 1/2
+     - 68 x 1/2 = 34
+   * - LOOKUPs only, every one missing
+     - 1
+     - 68
+
+``TRACKER_DEPTH`` must be at least half the memory latency plus 10, 60/2 + 10 = 40, so that the
+workload's mix keeps running with every LOOKUP missing. The default of 48 sustains 48/68 = 0.71
+misses a cycle, and the accepted range of 32 to 56 sustains 0.47 to 0.82. Traffic that misses
+more often is limited to that rate. The entry index field of a memory command is 6 bits, enough
+for 56.
+
+The writeback queue of 32 entries absorbs bursts of victims while reads take half of a saturated
+channel. Victims arrive at up to one a cycle and leave at one every second cycle, so 32 entries
+carry a burst of 64 victims.
+
+Memory credits
+--------------
+
+A credit that allows a command at ``mc_ready`` edge *m* is back in the counter when ``mc_ready``
+is computed at edge *m* + 14. The loop is one cycle for the tracker to register ``mc_ready``,
+two for select and payload, one to the pin register, eight in the workload's controller, one for
+the credit pin register and one for the counter and ``mc_ready``. Sixteen credits over a
+14-cycle loop carry one command a cycle with two to spare. The channel stays at full rate while
+the controller returns a credit within 10 cycles of the command, and the workload needs at most
+3/4 of a command a cycle (1/4 reads, at most 1/2 writebacks), so it runs at full throughput up
+to a credit delay of about 15 cycles.
+
+Flop counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Group
+     - Flops
+     - Width of each
+   * - bank input queue
+     - 1,040
+     - 16 x 65
+   * - bank B1 read data
+     - 367
+     - the used row bits
+   * - bank B2 and B3 registers
+     - 913
+     - 360 codeword bits, poison, tree, request
+   * - bank B4 result and write register
+     - 477
+     - row, response, message
+   * - bank victim buffer and control
+     - 292
+     - 4 x 48, credits, sweep
+   * - **bank**
+     - **3,089**
+     -
+   * - tracker in-flight table (48 entries)
+     - 2,880
+     - 60 each
+   * - tracker writeback queue
+     - 1,152
+     - 32 x 36
+   * - tracker bank channels
+     - 1,040
+     - 4 x 4 x 65
+   * - tracker stages, command and completion pipelines
+     - 250
+     -
+   * - **tracker**
+     - **5,322**
+     -
+   * - top, ``clk`` domain
+     - 1,714
+     - pin registers, skid, dispatch, response FIFOs, registers
+   * - top, ``sens_ref_clk`` domain
+     - 55
+     - capture, snapshot, configuration
+   * - **block**
+     - **about 19,450**
+     -
+
+The tracker's flop-held line addresses are (48 + 32) x 35 = 2,800 bits. At 56 entries the tracker
+holds about 5,800 flops.
+
+Area and floorplan estimate
+---------------------------
+
+Utilization is placed standard-cell area over the core area outside the macros and their halos,
+and the partitions start at 53%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Step
+     - Bank
+     - Tracker
+     - Note
+   * - cells at 0.12 um2
+     - 20,000, 2,400 um2
+     - 23,000, 2,760 um2
+     - average cell
+   * - weighted by flops
+     - 2,650 um2
+     - 3,530 um2
+     - flops at 0.36, others at 0.09 um2
+   * - core area at 53%
+     - 5,000 um2
+     - 6,660 um2
+     - weighted area / 0.53
+   * - macros with halos
+     - 4,840 um2
+     - 390 um2
+     - macros plus 15%
+   * - outline area
+     - 9,840 um2
+     - 7,050 um2
+     -
+   * - width at 175 um
+     - 56 um, taken as 55
+     - 40 um
+     -
+
+The average-cell figure alone gives a tracker 32 um wide, but the tracker's 2,800 address bits
+and their comparators take about 1,500 um2 on their own, so 32 um would start at 57 to 68%. The
+die is 400 x 190 = 76,000 um2, of which the five partitions take 4 x 55 x 175 + 40 x 175 =
+45,500 um2. The top's own 10,000 cells (1,200 um2) fill about 10% of the strips, whose size is set
+by the centering of the sensor rather than by their contents.
+
+Timing budgets
+--------------
+
+A cycle is 943 ps, less 28 ps of uncertainty, and every cell and net is derated by 5%. The
+estimates below include the 5%.
+
+.. list-table:: SRAM access (B1)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - SRAM clock to ``rd_out``, 218 ps with the 10% derate
+     - 240
+   * - wire to the capture register beside the pins
+     - 15
+   * - setup
+     - 25
+   * - uncertainty
+     - 28
+   * - **total, of 943**
+     - **308, slack 635**
+
+No logic follows the SRAM output in this cycle, so B1 keeps positive slack even if the SS
+access were three times the derated figure.
+
+.. list-table:: B0, head to the SRAM pins
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - clock to Q of the head register
+     - 90
+   * - set compare against four UPDATE stages (8 bits) and credit checks
+     - 120
+   * - pop and address select (write, sweep or head)
+     - 60
+   * - buffered fan-out to three SRAMs across 170 um
+     - 90
+   * - SRAM setup, 50 ps with the 10% derate
+     - 55
+   * - uncertainty
+     - 28
+   * - **total**
+     - **443, slack 500**
+
+.. list-table:: B2, check and correction
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - clock to Q of the B1 register
+     - 90
+   * - wire from the capture registers of two SRAMs to the logic column (about 100 um)
+     - 45
+   * - syndrome and overall parity, six XOR2 levels over 45 bits
+     - 250
+   * - fan-out of the syndrome and its decode (two buffer and two gate levels)
+     - 115
+   * - correcting XOR2
+     - 40
+   * - setup and uncertainty
+     - 53
+   * - **total**
+     - **593, slack 350**
+
+.. list-table:: B3, compare and way select
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - clock to Q of the B2 register
+     - 90
+   * - tag XNOR and 26-input AND per way (25 tag bits and usable)
+     - 125
+   * - hit, poison and victim-buffer priority
+     - 55
+   * - one-hot 8:1 record select and its fan-out
+     - 95
+   * - outcome and way select into the B3 register
+     - 55
+   * - wire inside the logic column
+     - 30
+   * - setup and uncertainty
+     - 53
+   * - **total**
+     - **503, slack 440**
+
+The victim-buffer compare (33 bits against four entries) and the way choice (invalid-first
+priority, tree walk with poison) run beside the tag compare and are shorter. B4 encodes one
+entry (six XOR2 levels) and merges it into the row, about 500 ps. The tracker's
+address match is the block's other known risk. A picked line fans out to 32 writeback
+comparators (victims also to 48 in-flight ones), 35 bits each, through three or four buffer
+levels, and the one-hot match is encoded to the payload read address, about 650 ps in all with
+slack near 290 ps.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the top's port registers, which stand next to
+their pins. What the block keeps is 943 ps less the outside delay and the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Interface
+     - Outside
+     - Inside
+     - Inside path
+   * - west, in and out
+     - 380 ps
+     - 535 ps
+     - pin, buffer, port register, or port register, buffer, pin
+   * - east, in and out
+     - 510 ps
+     - 405 ps
+     - as west
+   * - north, in and out
+     - 470 ps
+     - 445 ps
+     - as west
+   * - droop alarm
+     - none
+     - 250 ps
+     - sensor pin to ``droop_alarm``, buffers only, about 100 um
+   * - sensor codes
+     - launched 1.5 ns after ``sens_ref_clk``
+     - 8.47 ns
+     - sensor pin to capture register, at 10 ns
+   * - sensor configuration
+     - 1.0 ns setup, 0.3 ns hold
+     - 8.97 ns
+     - configuration register to sensor pin
+
+The minimum outside delay is 0 for every interface, so each input must meet hold at its port
+register with 8 ps of uncertainty. The configuration bits meet the sensor's 0.3 ns hold with
+delay buffers on the path, which the 8.97 ns of setup room easily absorbs. Port registers of one
+interface must arrive within 30 ps of their mean at every corner.
+
+Partition boundary budgets
+--------------------------
+
+Every partition output is driven from a flop, and every input is captured in a flop before any
+logic of note (a pulse may pass one gate first). Each partition keeps 40% of the cycle (377 ps)
+on its side of a boundary path, so its constraints place input and output delays of 60%
+(566 ps) on every signal port. With 28 ps of uncertainty, 943 - 566 - 28 = 349 ps is left
+inside for clock to Q and route to the pin, or for route and setup.
+
+Flat, the uncertainty counts once, so a path between two partitions leaves 943 - 28 - 2 x 349 =
+217 ps for the top's wire and the skew between the two partitions' registers. Buffered M6 and M7
+wire costs about 45 ps for each 100 um at SS (from the PDK's layer RC and a 30 ps buffer), so
+with 30 ps of skew the wire can run about 400 um. The longest partition to partition route, bank
+0 to the tracker, is about 285 um (130 ps). A path between a top register and a partition leaves
+the top 566 ps, enough for any route on the die.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - clock
+     - 943 ps at SS, 0.63 V, 100 C, hold also at FF
+   * - uncertainty
+     - 28 ps setup, 8 ps hold
+   * - throughput (``FIGURE lookups_per_kcycle``)
+     - 1000 accepted requests per 1000 cycles of the workload
+   * - LOOKUP hit latency
+     - at most 10 cycles
+   * - SLVT share of all placed cells
+     - at most 35%
+   * - idle standard-cell power
+     - at most 15% of full load
+   * - static IR drop
+     - 3% core rail (1% partition, 2% top), 2% sensor rail
+   * - partition utilization at the floorplan
+     - 53%
+   * - channels between partitions
+     - at most 10 um
+   * - outline
+     - about 2:1, sensor center within 1 um of the die's center
