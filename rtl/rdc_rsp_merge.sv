@@ -1,0 +1,184 @@
+module rdc_rsp_merge
+  import rdc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [BANKS-1:0]          rsp_valid,
+  input  logic [BANKS*TXN_W-1:0]    rsp_txn,
+  input  logic [BANKS*STATUS_W-1:0] rsp_status,
+  input  logic [BANKS*REC_W-1:0]    rsp_record,
+  output logic [BANKS-1:0]          rsp_credit,
+  input  logic                      cpl_valid,
+  input  logic [TXN_W-1:0]          cpl_txn,
+  input  logic [STATUS_W-1:0]       cpl_status,
+  input  logic [REC_W-1:0]          cpl_record,
+  output logic                      cpl_credit,
+  output logic                      ha_rsp_valid,
+  output logic [RSP_W-1:0]          ha_rsp_data,
+  input  logic                      ha_rsp_ready
+);
+
+  localparam int SOURCES = BANKS + 1;
+  localparam int WORD_W = STATUS_W + REC_W + TXN_W;
+
+  logic [SOURCES-1:0]  arrive_valid;
+  logic [WORD_W-1:0]   arrive_word [SOURCES];
+  logic [SOURCES-1:0]  flight_valid;
+  logic [WORD_W-1:0]   flight_word [SOURCES];
+  logic [SOURCES-1:0]  fifo_nonempty;
+  logic [WORD_W-1:0]   fifo_head [SOURCES];
+  logic [SOURCES-1:0]  candidate;
+  logic [WORD_W-1:0]   candidate_word [SOURCES];
+  logic [SOURCES-1:0]  last_grant;
+  logic [SOURCES-1:0]  winner;
+  logic [SOURCES-1:0]  grant;
+  logic [WORD_W-1:0]   grant_word;
+  logic                ready_pin;
+  logic                retry;
+  logic                present_valid;
+  logic [WORD_W-1:0]   present_word;
+  logic                confirm_valid;
+  logic [WORD_W-1:0]   confirm_word;
+
+  // round-robin pick, flat: source s loses to any candidate that comes after the
+  // last grant and before s
+  function automatic logic [SOURCES-1:0] rotate_pick(input logic [SOURCES-1:0] request,
+                                                      input logic [SOURCES-1:0] last);
+    logic [SOURCES-1:0] blocked;
+    blocked = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int p = 0; p < SOURCES; p++) begin
+        for (int offset = 1; offset < SOURCES; offset++) begin
+          if (offset < (s - p + 2 * SOURCES) % SOURCES || (s == p)) begin
+            blocked[s] = blocked[s] | (last[p] & request[(p + offset) % SOURCES]);
+          end
+        end
+      end
+    end
+    rotate_pick = request & ~blocked;
+  endfunction
+
+  // response words, {status, record, txn} as on the pins
+  for (genvar b = 0; b < BANKS; b++) begin : gen_arrive
+    assign arrive_valid[b] = rsp_valid[b];
+    assign arrive_word[b] = {rsp_status[b*STATUS_W +: STATUS_W],
+                             rsp_record[b*REC_W +: REC_W],
+                             rsp_txn[b*TXN_W +: TXN_W]};
+  end
+
+  assign arrive_valid[BANKS] = cpl_valid;
+  assign arrive_word[BANKS] = {cpl_status, cpl_record, cpl_txn};
+
+  // flight registers and queues, one per source
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= arrive_valid;
+    end
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : gen_source
+    logic              flight_clk;
+    logic [WORD_W-1:0] word;
+
+    rdc_icg u_gate (
+      .clk     (clk),
+      .enable  (arrive_valid[s]),
+      .scan_en (scan_en),
+      .gclk    (flight_clk)
+    );
+
+    always_ff @(posedge flight_clk) begin
+      word <= arrive_word[s];
+    end
+
+    assign flight_word[s] = word;
+
+    // a word granted straight from its flight register never enters the queue
+    rdc_rsp_fifo #(
+      .WIDTH (WORD_W)
+    ) u_fifo (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (flight_valid[s] & ~(grant[s] & ~fifo_nonempty[s])),
+      .push_data (flight_word[s]),
+      .pop       (grant[s] & fifo_nonempty[s]),
+      .nonempty  (fifo_nonempty[s]),
+      .head      (fifo_head[s])
+    );
+
+    assign candidate[s] = fifo_nonempty[s] | flight_valid[s];
+    assign candidate_word[s] = fifo_nonempty[s] ? fifo_head[s] : flight_word[s];
+  end
+
+  // round robin, starting after the last grant
+  // the word is muxed by the winner alone and retry acts only on the last select,
+  // to keep retry out of the wide data path
+  assign winner = rotate_pick(candidate, last_grant);
+
+  assign grant = retry ? '0 : winner;
+
+  always_comb begin
+    grant_word = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      grant_word = grant_word | ({WORD_W{winner[s]}} & candidate_word[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= SOURCES'(1) << (SOURCES - 1);
+    end else if (grant != '0) begin
+      last_grant <= grant;
+    end
+  end
+
+  // credits go back as a word leaves its source
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_credit <= '0;
+      cpl_credit <= 1'b0;
+    end else begin
+      rsp_credit <= grant[BANKS-1:0];
+      cpl_credit <= grant[BANKS];
+    end
+  end
+
+  // output stage
+  // ha_rsp_ready is registered at its pin, so the block learns one cycle late whether
+  // the word it presented was taken. The presented word moves to the confirm register
+  // and goes out again two cycles later if it was not taken.
+  always_ff @(posedge clk) begin
+    ready_pin <= ha_rsp_ready;
+  end
+
+  assign retry = confirm_valid & ~ready_pin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      present_valid <= 1'b0;
+      confirm_valid <= 1'b0;
+    end else begin
+      present_valid <= retry | (grant != '0);
+      confirm_valid <= present_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retry) begin
+      present_word <= confirm_word;
+    end else if (candidate != '0) begin
+      present_word <= grant_word;
+    end
+    if (present_valid) begin
+      confirm_word <= present_word;
+    end
+  end
+
+  assign ha_rsp_valid = present_valid;
+  assign ha_rsp_data = {{(RSP_W - WORD_W){1'b0}}, present_word};
+
+endmodule
