@@ -70,4 +70,9 @@ package rdc_pkg;
   localparam int DROOP_W = 8;
   localparam int SENS_CFG_W = 4;
 
+  // bank datapath
+  localparam int WAY_W = 3;
+  localparam int HAMMING_W = CHECK_W - 1;
+  localparam int INJECT_BIT_W = 6;
+
 endpackage
