@@ -1,0 +1,28 @@
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [256];
+
+  // a write replaces the word, and a read in the same cycle returns the old one
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (^{we_in, addr_in} === 1'bx) begin
+        for (int word = 0; word < 256; word++) begin
+          mem[word] <= 'x;
+        end
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

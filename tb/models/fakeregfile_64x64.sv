@@ -1,0 +1,35 @@
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [64];
+
+  // write port
+  always @(posedge wclk) begin
+    if (wen_in === 1'bx || (wen_in && ^waddr_in === 1'bx)) begin
+      for (int word = 0; word < 64; word++) begin
+        mem[word] <= 'x;
+      end
+    end else if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read port: a read of the word being written returns the old word
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
