@@ -1,0 +1,23 @@
+set stage_input $::env(BUILD)/4_scan.odb
+source $::env(FLOW_DIR)/common/open.tcl
+
+check_constraints
+check_macros
+
+# synthesis buffers go, and every port gets its own buffer beside its pin
+remove_buffers
+buffer_ports
+
+# timing is driven and repaired in the functional mode of sign-off. The flow SDC leaves scan_en
+# and test_mode free at the functional period, where no scan enable tree meets its budget and
+# where sign-off never times it: shift runs at 5 ns.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+global_connect
+check_supplies $::env(SUPPLY_NETS) 1
+report_metrics_summary 5_1_global_place
+write_db $::env(BUILD)/5_1_global_place.odb

@@ -1,0 +1,38 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f flow/stages.mk
+FLOW_LEVELS = rdc_bank rdc_tracker rdc_top
+FLOW_BUILD = $(FLOW_ROOT)/build
+
+define flow_level
+$(1)-%:
+	$$(FLOW_MAKE) LEVEL=$(1) $$*
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# the top places the partitions by their abstracts
+rdc_top-floorplan rdc_top-pdn rdc_top-scan rdc_top-global_place rdc_top-place: rdc_bank-abstract rdc_tracker-abstract
+
+.PHONY: flow ci-flow check-floorplan check-floorplan-all
+flow: rdc_top-place
+
+ci-flow: rdc_bank-global_place
+
+check-floorplan: rdc_bank-global_place
+	cd $(FLOW_ROOT) && openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-all: rdc_top-place rdc_bank-place rdc_tracker-place
+	cd $(FLOW_ROOT) && CHECK_LEVELS="$(FLOW_LEVELS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+EARLY = cd $(FLOW_ROOT) && signoff run -j 4
+
+early-rdc_bank: rdc_bank-global_place
+	$(EARLY) signoff/rdc_bank.toml --early build/rdc_bank/5_1_global_place.odb --out build/signoff_early/rdc_bank
+
+early-rdc_tracker: rdc_tracker-synth
+	$(EARLY) signoff/rdc_tracker.toml --early build/rdc_tracker/synth.v --out build/signoff_early/rdc_tracker
+
+early-rdc_top: rdc_top-synth
+	$(EARLY) signoff/rdc_top.toml --early build/rdc_top/synth.v --out build/signoff_early/rdc_top
+
+early-placed-%: %-place
+	$(EARLY) signoff/$*.toml --early build/$*/placed.odb --out build/signoff_early/$*

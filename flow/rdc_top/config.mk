@@ -1,0 +1,37 @@
+export PLATFORM = asap7
+export DESIGN_NAME = rdc_top
+
+RTL = $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL)/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rdc_top.sdc
+
+# the partitions are hardened blocks, known to synthesis by their ports only and to the later
+# stages by the abstracts of their own placed databases.
+export SYNTH_BLACKBOXES = rdc_bank rdc_tracker
+PARTITIONS = $(BUILD_DIR)/rdc_bank/rdc_bank $(BUILD_DIR)/rdc_tracker/rdc_tracker
+VIEWS = $(PROJECT_ROOT)/views
+export MACRO_LEFS = $(VIEWS)/pm_sensor.lef $(addsuffix .lef,$(PARTITIONS))
+export MACRO_LIBS_SLOW = $(VIEWS)/pm_sensor_ss.lib $(addsuffix _slow.lib,$(PARTITIONS))
+export MACRO_LIBS_FAST = $(VIEWS)/pm_sensor_ff.lib $(addsuffix _fast.lib,$(PARTITIONS))
+export MACRO_LIBS_TYPICAL = $(VIEWS)/pm_sensor_tt.lib $(addsuffix _typical.lib,$(PARTITIONS))
+export ADDITIONAL_LEFS =
+# the partitions' memories only let their wrappers elaborate
+export ADDITIONAL_LIBS = $(VIEWS)/pm_sensor_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# floorplan
+export CHANNEL = 8.64
+export EAST_STRIP = 12.096
+export DIE_MARGIN_Y = 7.56
+export PARTITION_HALO = 1.08
+export SENSOR_KEEPOUT = 5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(FLOW_DIR)/rdc_top/pdn.tcl
+export SUPPLY_NETS = VDD VSS VDD_SENS VSS_SENS
+
+# placement
+export PLACE_DENSITY = 0.45
+
+# scan chains by clock port, counts from the package
+export SCAN_CHAINS = clk:TOP_CLK_SCAN_CHAINS sens_ref_clk:TOP_REF_SCAN_CHAINS

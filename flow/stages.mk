@@ -1,0 +1,133 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+BUILD_DIR ?= $(PROJECT_ROOT)/build
+NUM_CORES ?= 4
+
+ifeq ($(LEVEL),)
+$(error LEVEL is not set)
+endif
+
+export PROJECT_ROOT FLOW_DIR LEVEL NUM_CORES
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export LEVEL_DIR = $(FLOW_DIR)/$(LEVEL)
+export BUILD = $(BUILD_DIR)/$(LEVEL)
+
+include $(FLOW_DIR)/settings.mk
+include $(LEVEL_DIR)/config.mk
+include $(PLATFORM_DIR)/config.mk
+
+# the platform resets this
+export DONT_USE_CELLS = $(FLOW_DONT_USE)
+export LEF_FILES = $(TECH_LEF) $(SC_LEF) $(filter-out $(MACRO_LEFS),$(ADDITIONAL_LEFS)) $(MACRO_LEFS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS_TYPICAL)
+
+OPENROAD = cd $(PROJECT_ROOT) && openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+  DESIGN_CONFIG=$(LEVEL_DIR)/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
+  SYNTH_SCRIPT=$(FLOW_DIR)/common/synth.tcl NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+ORFS_RESULTS = $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+
+# a stage reruns when the content of its inputs or the command-line settings change, not
+# their dates or paths. Each stage's .sum file is rewritten only when that digest changes.
+define digest
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(1).new
+	@for file in $(2); do md5sum < $$file >> $(1).new || exit 1; done
+	@{ echo '$(filter-out BUILD_DIR=% LEVEL=% NUM_CORES=%,$(MAKEOVERRIDES))'; $(foreach var,$(3),echo '$(var)=$($(var))';) } >> $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+SYNTH_VARIABLES = DESIGN_NAME CORNER ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS SYNTH_HDL_FRONTEND \
+  ABC_CLOCK_PERIOD_IN_PS CLOCKGATE_CELL CLOCKGATE_MIN_FLOPS DONT_USE_CELLS SYNTH_BLACKBOXES
+COMMON_TCL = $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl $(FLOW_DIR)/common/floorplan_util.tcl $(FLOW_DIR)/common/report.tcl
+CONFIG = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/settings.mk
+
+.PHONY: synth floorplan pdn scan place abstract FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+place: $(BUILD)/5_place.odb
+global_place: $(BUILD)/5_1_global_place.odb
+abstract: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib
+
+# synthesis
+$(BUILD)/.1_synth.sum: FORCE
+	$(call digest,$@,$(VERILOG_FILES) $(ADDITIONAL_LIBS) $(FLOW_DIR)/common/synth.tcl,$(SYNTH_VARIABLES))
+
+$(BUILD)/1_synth.v: $(BUILD)/.1_synth.sum
+	rm -rf $(BUILD)/orfs
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
+	@grep -E " cells$$|Chip area" $(BUILD)/synth_stat.txt
+
+# floorplan
+$(BUILD)/.2_floorplan.sum: FORCE | $(BUILD)/1_synth.v
+	$(call digest,$@,$(BUILD)/1_synth.v $(SDC_FILE) $(MACRO_LEFS) $(CONFIG) $(COMMON_TCL) $(LEVEL_DIR)/floorplan.tcl)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/.2_floorplan.sum
+	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log $(LEVEL_DIR)/floorplan.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/2_floorplan.log; exit 1; }
+
+# power grid
+$(BUILD)/.3_pdn.sum: FORCE | $(BUILD)/2_floorplan.odb
+	$(call digest,$@,$(BUILD)/2_floorplan.odb $(CONFIG) $(COMMON_TCL) $(PDN_TCL))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/.3_pdn.sum
+	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log $(PDN_TCL) > /dev/null \
+	  || { tail -20 $(BUILD)/logs/3_pdn.log; exit 1; }
+
+# scan
+$(BUILD)/.4_scan.sum: FORCE | $(BUILD)/3_pdn.odb
+	$(call digest,$@,$(BUILD)/3_pdn.odb $(PROJECT_ROOT)/rtl/rdc_pkg.sv $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/scan.tcl)
+
+$(BUILD)/4_scan.odb: $(BUILD)/.4_scan.sum
+	$(OPENROAD) -log $(BUILD)/logs/4_scan.log $(FLOW_DIR)/common/scan.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/4_scan.log; exit 1; }
+
+# placement
+$(BUILD)/.5_1_global_place.sum: FORCE | $(BUILD)/4_scan.odb
+	$(call digest,$@,$(BUILD)/4_scan.odb $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/global_place.tcl)
+
+$(BUILD)/5_1_global_place.odb: $(BUILD)/.5_1_global_place.sum
+	$(OPENROAD) -log $(BUILD)/logs/5_1_global_place.log $(FLOW_DIR)/common/global_place.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/5_1_global_place.log; exit 1; }
+
+$(BUILD)/.5_place.sum: FORCE | $(BUILD)/5_1_global_place.odb
+	$(call digest,$@,$(BUILD)/5_1_global_place.odb $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/place.tcl)
+
+$(BUILD)/5_place.odb: $(BUILD)/.5_place.sum
+	$(OPENROAD) -log $(BUILD)/logs/5_place.log $(FLOW_DIR)/common/place.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/5_place.log; exit 1; }
+	cp $@ $(BUILD)/placed.odb
+	@sed -n '/^setup/,$$p' $(BUILD)/reports/5_place_summary.txt
+
+# abstract views, one openroad session a corner
+export ABSTRACT_SOURCE ?= $(BUILD)/5_place.odb
+export ABSTRACT_CLOCKS ?= ideal
+export ABSTRACT_SDC = $(BUILD)/abstract.sdc
+
+$(BUILD)/.abstract.sum: FORCE | $(ABSTRACT_SOURCE)
+	$(call digest,$@,$(ABSTRACT_SOURCE) $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/abstract.tcl)
+
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib &: $(BUILD)/.abstract.sum
+	grep -v set_driving_cell $(SDC_FILE) > $(ABSTRACT_SDC)
+	for corner in slow fast typical; do \
+	  export ABSTRACT_CORNER=$$corner; $(OPENROAD) -log $(BUILD)/logs/abstract_$$corner.log \
+	    $(FLOW_DIR)/common/abstract.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# any script with this level's settings, for example to open a stage's database
+.PHONY: tcl
+tcl:
+	$(OPENROAD) $(SCRIPT)
