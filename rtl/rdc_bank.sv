@@ -128,7 +128,7 @@ module rdc_bank
 
   assign {head_op, head_txn, head_set, head_tag, head_record} = head_request;
 
-  // B0: head check, SRAM arbitration and reset sweep
+  // B0 head check and arbitration
   logic                 b0_valid;
   logic                 b0_op;
   logic [TXN_W-1:0]     b0_txn;
@@ -233,7 +233,8 @@ module rdc_bank
     b0_record <= head_record;
   end
 
-  // B1: SRAM access, read data captured beside the macros with no logic in front
+  // B1 SRAM access
+  // the read data is captured beside the macros with no logic in front of the flops
   // verilator lint_off UNUSEDSIGNAL
   logic [ROW_W-1:0] b1_row;
   // verilator lint_on UNUSEDSIGNAL
@@ -258,12 +259,13 @@ module rdc_bank
     b1_record <= b0_record;
   end
 
-  // B2: SEC-DED check and correction of all eight ways
+  // B2 check and correction
   logic [WORDS_W-1:0] check_words;
   logic [WAYS-1:0]    way_corrected;
   logic [WAYS-1:0]    way_poisoned;
   logic [WORDS_W-1:0] b2_words;
   logic [WAYS-1:0]    b2_poisoned;
+  logic [WAYS-1:0]    b2_corrected;
   logic [PLRU_W-1:0]  b2_tree;
 
   for (genvar index = 0; index < WAYS; index++) begin : g_check
@@ -278,12 +280,8 @@ module rdc_bank
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       b2_valid <= 1'b0;
-      stat_corrected <= 1'b0;
-      stat_poison <= 1'b0;
     end else begin
       b2_valid <= b1_valid;
-      stat_corrected <= b1_valid & (|way_corrected);
-      stat_poison <= b1_valid & (|way_poisoned);
     end
   end
 
@@ -295,18 +293,32 @@ module rdc_bank
     b2_record <= b1_record;
     b2_words <= check_words;
     b2_poisoned <= way_poisoned;
+    b2_corrected <= way_corrected;
     b2_tree <= b1_row[WORDS_W +: PLRU_W];
   end
 
+  // the error pulses are taken from the B2 registers, one cycle after the check
   always_ff @(posedge clk) begin
-    if (b1_valid & (|way_poisoned)) begin
-      stat_poison_set <= b1_set;
+    if (!reset_n) begin
+      stat_corrected <= 1'b0;
+      stat_poison <= 1'b0;
+    end else begin
+      stat_corrected <= b2_valid & (|b2_corrected);
+      stat_poison <= b2_valid & (|b2_poisoned);
     end
   end
 
-  // B3: tag compare, victim buffer compare and way select
+  always_ff @(posedge clk) begin
+    if (b2_valid & (|b2_poisoned)) begin
+      stat_poison_set <= b2_set;
+    end
+  end
+
+  // B3 compare and way select
   logic               compare_hit;
-  logic [WAYS-1:0]    compare_way;
+  logic [WAYS-1:0]    compare_match;
+  logic [WAYS-1:0]    compare_free;
+  logic [WAYS-1:0]    compare_victim;
   logic [REC_W-1:0]   compare_record;
   logic               compare_free_found;
   logic               compare_any_poisoned;
@@ -315,7 +327,9 @@ module rdc_bank
   logic [REC_W-1:0]   buffer_record;
   logic               victim_occupied;
   logic               b3_hit;
-  logic [WAYS-1:0]    b3_way;
+  logic [WAYS-1:0]    b3_match;
+  logic [WAYS-1:0]    b3_first_free;
+  logic [WAYS-1:0]    b3_victim;
   logic [REC_W-1:0]   b3_hit_record;
   logic [REC_W-1:0]   b3_buffer_record;
   logic               b3_free_found;
@@ -329,20 +343,22 @@ module rdc_bank
   logic [PLRU_W-1:1]  b3_tree;
 
   rdc_bank_compare u_compare (
-    .tag          (b2_tag),
-    .words        (b2_words),
-    .poisoned     (b2_poisoned),
-    .tree         (b2_tree),
-    .hit          (compare_hit),
-    .way_select   (compare_way),
-    .hit_record   (compare_record),
-    .free_found   (compare_free_found),
-    .any_poisoned (compare_any_poisoned),
-    .all_poisoned (compare_all_poisoned)
+    .tag           (b2_tag),
+    .words         (b2_words),
+    .poisoned      (b2_poisoned),
+    .tree          (b2_tree),
+    .hit           (compare_hit),
+    .way_match     (compare_match),
+    .first_free    (compare_free),
+    .victim_select (compare_victim),
+    .hit_record    (compare_record),
+    .free_found    (compare_free_found),
+    .any_poisoned  (compare_any_poisoned),
+    .all_poisoned  (compare_all_poisoned)
   );
 
-  // the new entry is encoded here, beside the compare, to keep B4 to the set mux;
-  // an update to invalid frees its way with the all-zero codeword
+  // the new entry is encoded here, beside the compare, to keep B4 down to the set mux.
+  // An update to invalid frees its way with the all-zero codeword.
   assign new_entry = (b2_record[REC_W-1 -: 2] == STATE_INVALID) ? '0 : {b2_tag, b2_record};
 
   rdc_secded_enc u_encode (
@@ -365,7 +381,9 @@ module rdc_bank
     b3_tag <= b2_tag;
     b3_record <= b2_record;
     b3_hit <= compare_hit;
-    b3_way <= compare_way;
+    b3_match <= compare_match;
+    b3_first_free <= compare_free;
+    b3_victim <= compare_victim;
     b3_hit_record <= compare_record;
     b3_buffer_record <= buffer_record;
     b3_free_found <= compare_free_found;
@@ -377,7 +395,7 @@ module rdc_bank
     b3_tree <= b2_tree[PLRU_W-1:1];
   end
 
-  // B4: outcome, set rewrite and result registers
+  // B4 outcome and set rewrite
   logic                  lookup;
   logic                  update;
   logic                  remote;
@@ -396,6 +414,7 @@ module rdc_bank
   logic [USED_ROW_W-1:0] new_row;
   logic [ENTRY_W-1:0]    old_entry;
   logic [WORDS_W-1:0]    inject_mask;
+  logic [WAYS-1:0]       way_select;
 
   assign lookup = b3_valid & (b3_op == OP_LOOKUP);
   assign update = b3_valid & (b3_op == OP_UPDATE);
@@ -413,6 +432,9 @@ module rdc_bank
   assign victim = evict | victim_own;
   assign message = lookup_miss | victim;
   assign write = update & (b3_hit | allocate);
+
+  // the hit way, else the lowest free way, else the pseudo-LRU victim
+  assign way_select = b3_hit ? b3_match : (b3_free_found ? b3_first_free : b3_victim);
 
   assign victim_tag = evict ? old_entry[ENTRY_W-1 -: TAG_W] : b3_tag;
   assign victim_record = evict ? old_entry[REC_W-1:0] : b3_record;
@@ -432,7 +454,7 @@ module rdc_bank
   rdc_bank_rewrite u_rewrite (
     .words       (b3_words),
     .tree        (b3_tree),
-    .way_select  (b3_way),
+    .way_select  (way_select),
     .new_code    (b3_new_code),
     .inject_mask (inject_mask),
     .row         (new_row),
@@ -498,7 +520,7 @@ module rdc_bank
     write_row <= new_row;
   end
 
-  // credits: spent when the head enters B1, returned at B4 when nothing is sent on
+  // credits are spent as the head enters B1 and come back at B4 when nothing is sent on
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rsp_credits <= CREDIT_W'(BANK_RSP_CREDITS);

@@ -6,7 +6,9 @@ module rdc_bank_compare
   input  logic [WAYS-1:0]        poisoned,
   input  logic [PLRU_W-1:0]      tree,
   output logic                   hit,
-  output logic [WAYS-1:0]        way_select,
+  output logic [WAYS-1:0]        way_match,
+  output logic [WAYS-1:0]        first_free,
+  output logic [WAYS-1:0]        victim_select,
   output logic [REC_W-1:0]       hit_record,
   output logic                   free_found,
   output logic                   any_poisoned,
@@ -14,10 +16,7 @@ module rdc_bank_compare
 );
 
   logic [WAYS-1:0]  way_free;
-  logic [WAYS-1:0]  way_match;
-  logic [WAYS-1:0]  first_free;
   logic [WAY_W-1:0] victim_way;
-  logic [WAYS-1:0]  victim_select;
 
   // tag compare
   for (genvar index = 0; index < WAYS; index++) begin : g_way
@@ -63,7 +62,5 @@ module rdc_bank_compare
   for (genvar index = 0; index < WAYS; index++) begin : g_victim
     assign victim_select[index] = victim_way == WAY_W'(index);
   end
-
-  assign way_select = hit ? way_match : (free_found ? first_free : victim_select);
 
 endmodule

@@ -24,7 +24,7 @@ module rdc_bank_rewrite
   assign way[1] = |{way_select[7:6], way_select[3:2]};
   assign way[0] = |{way_select[7], way_select[5], way_select[3], way_select[1]};
 
-  // pseudo-LRU touch: every node on the path points away from the written way
+  // the touch points every node on the path away from the written way
   assign new_tree[0] = !way[2];
   assign new_tree[1] = way[2] ? tree[1] : !way[1];
   assign new_tree[2] = way[2] ? !way[1] : tree[2];

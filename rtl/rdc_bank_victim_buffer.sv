@@ -29,6 +29,9 @@ module rdc_bank_victim_buffer
   logic [INDEX_W-1:0]      newest;
   logic [COUNT_W-1:0]      used;
   logic [VICTIM_DEPTH-1:0] match;
+  logic [VICTIM_DEPTH-1:0] youngest;
+  logic [VICTIM_DEPTH-1:0][VICTIM_DEPTH-1:0] younger;
+  logic [VICTIM_DEPTH-1:0][VICTIM_DEPTH-1:0] younger_next;
 
   // used counts entries and reservations together
   always_ff @(posedge clk) begin
@@ -62,17 +65,40 @@ module rdc_bank_victim_buffer
     assign match[index] = entry_valid[index] & (entry_set[index] == lookup_set) & (entry_tag[index] == lookup_tag);
   end
 
-  // youngest match wins: walk from the oldest slot and let each younger match override
-  always_comb begin
-    logic [INDEX_W-1:0] index;
-    lookup_hit = 1'b0;
-    lookup_record = '0;
-    for (int age = VICTIM_DEPTH; age > 0; age--) begin
-      index = newest - INDEX_W'(age);
-      if (match[index]) begin
-        lookup_hit = 1'b1;
-        lookup_record = entry_record[index];
+  // younger[a][b] is set while slot a holds a later victim than slot b, which keeps
+  // the youngest-match choice two gates deep instead of a chain from the pointer
+  for (genvar row = 0; row < VICTIM_DEPTH; row++) begin : g_row
+    for (genvar column = 0; column < VICTIM_DEPTH; column++) begin : g_column
+      if (row == column) begin : g_self
+        assign younger_next[row][column] = 1'b0;
+      end else begin : g_pair
+        assign younger_next[row][column] = (newest == INDEX_W'(row)) | ((newest != INDEX_W'(column)) & younger[row][column]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      younger <= '0;
+    end else if (push) begin
+      younger <= younger_next;
+    end
+  end
+
+  for (genvar index = 0; index < VICTIM_DEPTH; index++) begin : g_youngest
+    logic [VICTIM_DEPTH-1:0] younger_match;
+    for (genvar other = 0; other < VICTIM_DEPTH; other++) begin : g_other
+      assign younger_match[other] = match[other] & younger[other][index];
+    end
+    assign youngest[index] = match[index] & !(|younger_match);
+  end
+
+  assign lookup_hit = |match;
+
+  always_comb begin
+    lookup_record = '0;
+    for (int index = 0; index < VICTIM_DEPTH; index++) begin
+      lookup_record = lookup_record | (entry_record[index] & {REC_W{youngest[index]}});
     end
   end
 
