@@ -335,6 +335,7 @@ module rdc_bank
   logic               b3_free_found;
   logic               b3_any_poisoned;
   logic               b3_all_poisoned;
+  logic [WAYS-1:0]    b3_poisoned;
   logic               b3_buffer_hit;
   logic [ENTRY_W-1:0] new_entry;
   logic [CODE_W-1:0]  new_code;
@@ -389,6 +390,7 @@ module rdc_bank
     b3_free_found <= compare_free_found;
     b3_any_poisoned <= compare_any_poisoned;
     b3_all_poisoned <= compare_all_poisoned;
+    b3_poisoned <= b2_poisoned;
     b3_buffer_hit <= buffer_hit;
     b3_new_code <= new_code;
     b3_words <= b2_words;
@@ -414,6 +416,7 @@ module rdc_bank
   logic [USED_ROW_W-1:0] new_row;
   logic [ENTRY_W-1:0]    old_entry;
   logic [WORDS_W-1:0]    inject_mask;
+  logic [WORDS_W-1:0]    applied_mask;
   logic [WAYS-1:0]       way_select;
 
   assign lookup = b3_valid & (b3_op == OP_LOOKUP);
@@ -451,12 +454,18 @@ module rdc_bank
     .mask       (inject_mask)
   );
 
+  // a flip on a way that is already poisoned can turn it into a miscorrected, clean-looking
+  // word, so the injector leaves poisoned ways alone
+  for (genvar index = 0; index < WAYS; index++) begin : g_inject_guard
+    assign applied_mask[index * CODE_W +: CODE_W] = inject_mask[index * CODE_W +: CODE_W] & {CODE_W{!b3_poisoned[index]}};
+  end
+
   rdc_bank_rewrite u_rewrite (
     .words       (b3_words),
     .tree        (b3_tree),
     .way_select  (way_select),
     .new_code    (b3_new_code),
-    .inject_mask (inject_mask),
+    .inject_mask (applied_mask),
     .row         (new_row),
     .old_entry   (old_entry)
   );
