@@ -6,8 +6,11 @@ The plan was reviewed by working concrete cases through it: the requests and the
 limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Each
 row keeps one fault that was shown, with its failing case, the fix now in the design and the test
 or run that covers it. Rows R1 to R16 come from the first review and C1 to C5 from a second
-review of the plan. Tests are the bench runs named by their plusargs. No test or run has been
-made yet, so every entry in the last column is planned.
+review of the plan. Tests are the bench runs named by their plusargs. An entry marked planned has
+no result yet.
+
+Review of the plan
+==================
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +37,8 @@ made yet, so every entry in the last column is planned.
      - No joining. A missed LOOKUP is answered from the writeback queue or by its own read.
      - test=collisions, L1, UPDATE, L2, also with the UPDATE to invalid (planned)
    * - R3
-     - After reset 48 UPDATEs take every tracker entry, none is freed, and ``ha_req_ready``
-       stays low for good.
+     - After reset one UPDATE for each tracker entry takes every entry, none is freed, and
+       ``ha_req_ready`` stays low for good.
      - serious
      - Only a missed LOOKUP takes an entry, when its bank reports the miss.
      - test=full, 200 UPDATEs back to back after reset, then LOOKUPs that must all complete
@@ -106,8 +109,10 @@ made yet, so every entry in the last column is planned.
      - With an entry for every request and a 90-cycle memory, 48 entries carry only about 0.82
        requests a cycle.
      - serious
-     - Entries for missed LOOKUPs only, a 60-cycle memory model, and ``TRACKER_DEPTH`` at least
-       half the latency plus 10 (40). The default is 48.
+     - Entries for missed LOOKUPs only and a 60-cycle memory model. The plan's rule of half the
+       latency plus 10 gave 40 entries. ``TRACKER_DEPTH`` is 32, the depth nearest the tracker's
+       cell estimate. It limits a stream of LOOKUPs that all miss to about 0.47 misses a cycle,
+       and the workload needs about 17 entries.
      - test=workload, ``lookups_per_kcycle`` 1000 (planned)
    * - R13
      - With equal strips the sensor sits 21 um west of the die's center.
@@ -118,8 +123,8 @@ made yet, so every entry in the last column is planned.
      - The tracker's 2,800 flop-held address bits and comparators take about 1,500 um2, so a
        32 um tracker starts at 57 to 68%.
      - serious
-     - The tracker is about 40 um wide, until the first synthesis replaces the figure.
-     - floorplan check, utilization at 53% (planned)
+     - The flow sizes the outline from the synthesized cell area (V1).
+     - first-synthesis floorplan at 52.8%, floorplan check at 53% (planned)
    * - R15
      - A scan hop from ``sens_ref_clk`` to ``clk`` misses hold at FF by about 100 ps.
      - minor
@@ -167,3 +172,68 @@ made yet, so every entry in the last column is planned.
      - serious
      - Bank input queues of 16 entries.
      - test=workload, ``lookups_per_kcycle`` 1000 (planned)
+
+Review of the changed plan
+==========================
+
+The plan was then changed: bank input queues of 16, per-source response credits and FIFOs,
+tracker-channel credits reserved at B1, the credit counter starting at 16, a LOOKUP answered
+poisoned by its bank, and an UPDATE to a set of poisoned ways written through the victim buffer.
+The changed plan was reviewed in the same way, and rows V1 to V6 keep what was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 10 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With the 16-entry input queue a 55 um bank starts at 55.4% utilization, and a 40 um
+       tracker at 53.4%, above the 53% start.
+     - serious
+     - The flow sizes each partition's outline from its synthesized cell area for 53% at the
+       start, as derived in the specification, section Area and floorplan.
+     - first-synthesis floorplan, bank at 52.7% and tracker at 52.8%, floorplan check at 53%
+       (planned)
+   * - V2
+     - The queue-depth derivation counted a run of *n* requests to one bank as 4 + *n*/8 entries.
+       Each UPDATE's set write takes a B0 cycle, so the run takes about 4 + *n*/2, and 16
+       entries carry runs of about 28, not 96.
+     - minor
+     - The derivation is corrected. The depth of 16 stands, because a run of 28 has probability
+       4^-27, and the review's model of the workload peaked at 9 entries over 400,000 cycles.
+     - test=workload, ``lookups_per_kcycle`` 1000 (planned)
+   * - V3
+     - An error injected into a way that is already poisoned can leave three flipped bits, which
+       decode as a corrected single error with a wrong record.
+     - minor
+     - The injector does nothing to a way that is poisoned at the read of the set it writes.
+       A third natural upset in a poisoned word is beyond SEC-DED and stays unguarded; the
+       suggested mask of poisoned ways in the spare row bits is not built.
+     - test=ecc, one more bit flip injected into a poisoned way, which must still answer
+       poisoned (planned)
+   * - V4
+     - The interface's table for one line gave the UPDATE's record to a later LOOKUP wherever it
+       is held, against the rule that a set with a poisoned way answers poisoned.
+     - minor
+     - The one-line table holds only for sets with no poisoned way, and the poisoned cases have
+       their own table.
+     - test=ecc, a LOOKUP of a line in the victim buffer while its set holds a poisoned way
+       (planned)
+   * - V5
+     - The ports are not quiet for 5 to 6 cycles after ``rst_n`` falls, and the controller's
+       rules did not say what happens to a command it receives in reset.
+     - minor
+     - The controller ignores, and never credits, a command received while ``rst_n`` is low.
+       The interface states that ``ha_req_ready``, ``ha_rsp_valid`` and ``mc_cmd_valid`` can
+       stay high for up to 6 cycles after ``rst_n`` falls.
+     - test=resets, requests and commands in the 6 cycles after ``rst_n`` falls (planned)
+   * - V6
+     - The specification required ``TRACKER_DEPTH`` of at least 40, while 32 to 56 are accepted.
+     - minor
+     - The depth statements give the all-miss limit, min(``TRACKER_DEPTH``/68, 0.67) misses a
+       cycle, with no minimum of their own. ``TRACKER_DEPTH`` is 32.
+     - test=full, tracker full with slow memory, and test=workload (planned)

@@ -3,7 +3,7 @@ eirene-rdc integration notes
 ============================
 
 eirene-rdc is delivered as the hard macro ``rdc_top``, one for each of the 32 home-agent slices.
-It is built in ASAP7, about 400 by 190 um, and contains four ``rdc_bank`` instances, one
+It is built in ASAP7, about 400 by 191 um, and contains four ``rdc_bank`` instances, one
 ``rdc_tracker`` and the power-management sensor ``pm_sensor`` at its center. The block uses
 M1 to M7 for signals and M8 and M9 for its power grid, so the chip routes no signals over it.
 Its ports, registers and behaviour are specified in *eirene-rdc interface*.
@@ -41,11 +41,14 @@ Resets
 ``rst_n`` and ``sens_rst_n`` are asynchronous and active low, and each must stay low for at
 least 50 ns. They are synchronized inside the block and may be released in any cycle.
 
-``rst_n`` must also reset the memory controller's end of the east channel and the register
-master, and the home agent must reset with it or drop its outstanding LOOKUPs, because the block
-answers no request accepted before the reset. The block accepts requests again about 265
-``clk`` cycles after ``rst_n`` rises, once its banks have swept their sets. ``sens_rst_n``
-resets the sensor and its side of the block only, and directory traffic goes on through it.
+``rst_n`` must also reset the memory controller's end of the east channel and the register master,
+and the home agent must reset with it or drop its outstanding LOOKUPs, because the block answers no
+request accepted before the reset once the reset has reached its port registers. That takes up to 6
+``clk`` cycles after ``rst_n`` falls, and until then ``ha_req_ready``, ``ha_rsp_valid`` and
+``mc_cmd_valid`` can stay high. The controller must ignore, and never credit, a command received
+while ``rst_n`` is low. The block accepts requests again 263 ``clk`` cycles after ``rst_n`` rises,
+once its banks have swept their sets. ``sens_rst_n`` resets the sensor and its side of the block
+only, and directory traffic goes on through it.
 
 In ``test_mode`` both resets bypass their synchronizers, so the tester drives them directly.
 
@@ -159,14 +162,15 @@ The home agent must:
 
 * send a request only by the valid/ready rule, and match every response by its txn, because
   responses leave in any order,
-* take a response word in the cycle it is shown, or expect it again later, because the block
-  does not hold a word that was not taken.
+* not assume that ``ha_rsp_valid`` and ``ha_rsp_data`` stay stable until a word is taken. A
+  word not taken is shown again two cycles later, and another word may be shown in between.
 
 The memory controller must:
 
 * execute the commands to one line in the order it receives them,
 * answer every read once, with the read's entry field, and never answer a write,
-* return one credit a command, and none for a command received before its own reset,
+* return one credit a command, and none for a command received before its own reset or while
+  ``rst_n`` is low,
 * accept commands once ``ha_req_ready`` first rises after reset, with 16 credits available.
 
 To keep one command a cycle the controller should return each credit within 10 cycles of its

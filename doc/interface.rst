@@ -186,8 +186,8 @@ Home-agent request
 A request is accepted at a rising edge at which ``ha_req_valid`` and ``ha_req_ready`` are both
 high, and requests take effect in the order they are accepted. The block does not require
 ``ha_req_valid`` or ``ha_req_data`` to hold while ``ha_req_ready`` is low. ``ha_req_ready`` is
-driven from a register and can fall in any cycle. It is low while ``rst_n`` is in effect and
-until every bank has swept its sets, about 265 cycles after ``rst_n`` rises.
+driven from a register and can fall in any cycle. Its behaviour around ``rst_n`` is given in
+section Resets.
 
 The block does not check transaction ids. Two requests with the same txn are each handled.
 
@@ -206,7 +206,7 @@ Home-agent response
      -
    * - [33]
      - poisoned
-     - 1 when the set holds an uncorrectable way and the line was not found readable
+     - 1 when the set holds a poisoned way and the line was not found readable
    * - [32:31]
      - source
      - 0 cache, 1 victim buffer, 2 writeback queue, 3 memory
@@ -220,12 +220,13 @@ Home-agent response
 Each LOOKUP gets exactly one response and an UPDATE gets none. Responses leave in any order, and
 the home agent matches them by txn.
 
-A word is on the pins for one cycle at a time. It is transferred at the rising edge that ends the
-cycle if ``ha_rsp_ready`` is high in that cycle. The block does not hold a word that was not
-taken. It may show other words in the next cycle, and it shows the word again later (two cycles
-after it was shown), ahead of any new word. Every word is transferred exactly once. The home
-agent may hold ``ha_rsp_ready`` low for any length of time, and the block then stops taking
-requests once its queues are full, and loses nothing.
+A word is transferred at a rising edge at which ``ha_rsp_valid`` and ``ha_rsp_ready`` are both
+high. A word that is not taken is presented again two cycles later, ahead of any new word. While
+``ha_rsp_ready`` is low the pins may alternate between two words, or ``ha_rsp_valid`` may be high
+every other cycle while one word waits, so ``ha_rsp_valid`` and ``ha_rsp_data`` are not held
+stable. Each word is transferred exactly once. The home agent may hold ``ha_rsp_ready`` low for
+any length of time, and the block then stops taking requests once its queues are full, and loses
+nothing.
 
 A LOOKUP that hits in the cache, accepted at edge 0 with every queue on its way empty and
 ``ha_rsp_ready`` high, is shown on the pins from edge 9. The limit is 10 cycles. Words answered
@@ -273,6 +274,9 @@ order.
 One line
 --------
 
+These outcomes hold while the line's set has no poisoned way. Section Poisoned ways gives the
+cases with one.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
@@ -305,14 +309,36 @@ One line
        the miss reads memory after it and gets the same record.
    * - victim of a line whose read has not been sent
      - the write waits until that read has been sent, so memory sees the read first
-   * - LOOKUP with no readable match in a set with a poisoned way, while the victim buffer holds
-       the line
-     - answered poisoned, because the poisoned way may hold a younger record
-   * - UPDATE to a remote state in a set whose ways are all poisoned
-     - the record is written to memory, and later LOOKUPs are answered poisoned
 
 The number of write commands that memory receives for a line is free. Every write leaves in
 acceptance order, and the last one carries the newest record.
+
+Poisoned ways
+-------------
+
+A way is poisoned from the read that finds it uncorrectable until the next ``rst_n``. It is never
+given new contents and is skipped by the compare and by the victim choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - LOOKUP with a readable match in a set with a poisoned way
+     - the way's record, source cache
+   * - LOOKUP with no readable match in a set with a poisoned way, whatever the victim buffer, the
+       writeback queue or memory holds
+     - answered poisoned, because the poisoned way may hold a younger record
+   * - UPDATE to a remote state that misses in a set with a poisoned way and a usable way
+     - allocates among the ways that are not poisoned, and later LOOKUPs of the line return its
+       record from the cache
+   * - UPDATE to a remote state in a set whose ways are all poisoned
+     - the record is written to memory, and later LOOKUPs are answered poisoned
+   * - UPDATE to invalid in a set with a poisoned way
+     - as in a set without one, and later LOOKUPs with no readable match are answered poisoned
+   * - ERR_INJECT aimed at a way that is already poisoned
+     - nothing is flipped in that way, and it stays poisoned
 
 One set
 -------
@@ -358,8 +384,9 @@ One resource
      - wait in their bank's channel in order, with the bank's later victims behind them. Other
        banks go on.
    * - victims while the writeback queue is full
-     - wait in their bank's channel, and UPDATEs of that bank wait at B0 when its victim buffer
-       is full
+     - wait in their bank's channel, with the bank's later miss reports behind them, and
+       UPDATEs of that bank wait at B0 when its victim buffer is full. Miss reports of other
+       banks go on.
    * - pending reads and writebacks with a memory credit free
      - one command a cycle, reads and writebacks in turn
    * - memory response naming an entry that is not waiting for memory
@@ -434,6 +461,8 @@ The memory controller must:
 * return one credit for each command once it can take another,
 * be reset with ``rst_n``, and neither return a credit nor answer a read for a command it
   received before its own reset,
+* ignore, and never credit, a command received while ``rst_n`` is low. ``mc_cmd_valid`` can stay
+  high for up to 6 cycles after ``rst_n`` falls.
 * accept commands from the moment ``ha_req_ready`` first rises after reset.
 
 With the workload's controller, which returns each credit 8 cycles after its command, the
@@ -560,7 +589,7 @@ A set with a corrected error counts once for every read until an UPDATE rewrites
    * - [7:0]
      - set of that event
 
-A poison event is a read of a set, by any request, that finds at least one uncorrectable way.
+A poison event is a read of a set, by any request, that finds at least one poisoned way.
 Bank and set have meaning only while valid is 1. A poisoned way is never given new contents, so
 it counts again at every read of its set until ``rst_n``.
 
@@ -588,7 +617,8 @@ UPDATE in its bank, then disarms. Codeword bits 0 to 37 are the entry ({tag, rec
 44 the check bits. A bit number from 45 to 63 flips nothing, and a second bit equal to the first
 flips one bit. An UPDATE that does not write its set (to invalid with no readable match, or to a
 set with every way poisoned) leaves the injector armed. One flipped bit is corrected at every
-read, and two make the way poisoned.
+read, and two make the way poisoned. A way that is already poisoned is not flipped, so it stays
+poisoned, and the injector disarms at that set write as usual.
 
 .. list-table:: SENS_CFG
    :header-rows: 1
@@ -658,29 +688,34 @@ the other, overlapping in any way, and released in any cycle. The lengths are de
    * - Port or state
      - Effect
    * - ``ha_req_ready``
-     - low from a few cycles after ``rst_n`` falls until every bank has swept its sets, about 265
-       cycles after ``rst_n`` rises
+     - can stay high for up to 6 cycles after ``rst_n`` falls, and a request accepted in those
+       cycles is discarded by the reset and never answered. Then low until every bank has swept
+       its sets, and high again 263 cycles after ``rst_n`` rises.
    * - ``ha_rsp_valid``
-     - low. A word not yet taken is lost, and no request accepted before the reset is
-       answered.
+     - words can still be shown and taken for up to 6 cycles after ``rst_n`` falls. Then low,
+       a word not yet taken is lost, and no other request accepted before the reset is answered.
    * - directory state
      - every record in the cache, the victim buffers, the writeback queue and the in-flight table
        is discarded, writes not yet sent are never sent, and every set is swept to eight
        invalid ways
    * - ``mc_cmd_valid``
-     - low, and the block holds 16 credits when the reset ends
+     - can stay high for up to 6 cycles after ``rst_n`` falls, while the controller, being in
+       reset, ignores the commands. Then low, and the block holds 16 credits when the reset
+       ends.
    * - ``mc_cmd_credit``
      - ignored while the reset is in effect
    * - ``mc_rsp_valid``
-     - a response during the reset is dropped and not counted, and one after it that names an
-       entry not waiting for memory is dropped and counted
+     - a response during the reset is dropped, and only one in the last cycle of the reset can
+       be counted in RSP_DROP. After the reset, one that names an entry not waiting for memory
+       is dropped and counted.
    * - register port
      - ``reg_ack`` low, and a held request is served after the reset
    * - registers
      - every register cleared, injectors disarmed, SENS_CFG 0
    * - sensor configuration
      - the sensor's input is 0 from when the reference domain sees the reset until the core's
-       value (0) is sent again after it
+       value (0) is sent again after it. A reset during a configuration transfer can show the
+       sensor a mix of bits of the old value and 0 for up to two reference periods first.
    * - sensor
      - not reset. It keeps running, and SENS_CODES is zero until a new snapshot arrives.
    * - ``droop_alarm``
@@ -897,12 +932,12 @@ Four identical copies, with no parameter overridden.
      - ``stat_poison``, ``stat_poison_set``
      - out
      - 1, 8
-     - pulse, a set read found an uncorrectable way, and that set
+     - pulse, a set read found a poisoned way, and that set
 
 rdc_tracker
 -----------
 
-One copy. ``TRACKER_DEPTH`` is 48 by default, and 32 to 56 are accepted. Per-bank fields are
+One copy. ``TRACKER_DEPTH`` is 32 by default, and 32 to 56 are accepted. Per-bank fields are
 packed with bank *b* at [*w* x *b* +: *w*] for a field of width *w*.
 
 .. list-table::
@@ -943,7 +978,8 @@ packed with bank *b* at [*w* x *b* +: *w*] for a field of width *w*.
      - ``mc_ready``
      - in
      - 1
-     - from the east port, commands may be selected
+     - from the east port, registered in the tracker. A command is selected in cycle *t* only
+       if ``mc_ready`` was high in *t* - 1, and at most one for each such cycle.
    * -
      - ``mc_valid``, ``mc_data``
      - out
@@ -973,17 +1009,65 @@ packed with bank *b* at [*w* x *b* +: *w*] for a field of width *w*.
      - ``stat_busy``
      - out
      - 1
-     - an entry, message, credit, command or response in flight, keeps its root gate open
+     - registered. High while the tracker's reset register is low, while any FIFO, stage,
+       entry, command or response register is busy, while a completion credit is out, and in
+       the cycle after any ``trk_valid`` or ``mc_rsp_valid``. The top opens the gate in the
+       cycle of each transfer.
    * -
      - ``stat_rsp_drop``
      - out
      - 1
-     - pulse, a memory response named an entry not waiting for memory
+     - pulse two cycles after a memory response that named an entry not waiting for memory,
+       and none for a response during reset
    * -
      - ``stat_miss``
      - out
      - 1
      - pulse, a miss report taken
+
+Tracker order and timing
+------------------------
+
+#. Each bank's messages are applied in channel order. In one cycle at most one miss report and
+   one victim are applied, from different banks, and a miss report and a victim of one bank are
+   applied at least two cycles apart.
+#. ``trk_credit`` pulses when a message is applied, not when it leaves the FIFO, and
+   ``trk_victim_ack`` with it means that the victim is in the writeback queue.
+#. A miss report is matched against the writeback entries valid in the cycle it is applied,
+   including one allocated by a victim in the cycle before. On a match it is answered with
+   source writeback and the newest record, no read is sent, and no writeback is sent in that
+   cycle, though a pending read may be. Otherwise it sends its own read, even while another read
+   of the line is in flight.
+#. A victim that matches an entry not being sent replaces its record. One that matches the entry
+   being sent in the same cycle takes a new entry, whose write follows. A victim with no match
+   and no free entry waits, and its bank's later messages wait behind it.
+#. A writeback is not sent while a read of its line, applied before the victim, is unsent. A
+   read sent in the victim's own cycle goes first and does not block it.
+#. At most one command leaves a cycle, in selection order, and reads and writebacks alternate
+   when both wait.
+#. A memory response is accepted only when its entry is waiting for memory.
+#. Completions leave in any order, at most one a cycle, against four credits.
+
+.. list-table:: Earliest timing, nothing else waiting
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycle
+   * - message at the tracker's port
+     - *c*
+   * - message applied
+     - *c* + 3
+   * - ``trk_credit`` (and ``trk_victim_ack``)
+     - *c* + 4
+   * - read of a miss report on ``mc_valid``
+     - *c* + 7
+   * - answer from the writeback queue on ``cpl_valid``
+     - *c* + 8
+   * - write of a victim on ``mc_valid``
+     - *c* + 8
+   * - ``cpl_valid`` after a memory response at cycle *r*
+     - *r* + 5
 
 Channel rules
 -------------
@@ -1011,5 +1095,6 @@ Channel rules
      - The picker spends one for each completion, and ``cpl_credit`` returns it.
    * - memory, east port to tracker
      - 16
-     - The east port holds them, and ``mc_ready`` allows selection only while a credit is free
-       for every command that may still arrive.
+     - The east port holds them. The counter counts down on the tracker's ``mc_valid`` and up
+       on the registered ``mc_cmd_credit``, and each cycle with ``mc_ready`` high holds one
+       credit for four cycles, so no command leaves without a credit.

@@ -20,29 +20,25 @@ sensor.
 
 .. list-table:: Levels
    :header-rows: 1
-   :widths: 14 20 50 16
+   :widths: 16 22 62
 
    * - Level
      - Instances
      - Contents
-     - Cells (estimate)
    * - ``rdc_top``
      - one
      - west port, east port, register block, sensor interface, clock control, ``pm_sensor``
-     - 10,000 of its own
    * - ``rdc_bank``
      - ``u_bank0`` to ``u_bank3``
      - input queue, bank pipeline, three 256x128 SRAMs, victim buffer
-     - 20,000 each
    * - ``rdc_tracker``
      - ``u_tracker``
      - bank channels, in-flight table, writeback queue, command arbiter, two register files
-     - 23,000
 
-The block holds about 113,000 placed cells and 14 SRAMs. The sensor ``pm_sensor``
-(``u_sensor``) is a black box of the power-management team, placed at the center of the top.
-Every port, register and field layout, and the outcome of every case in which requests meet,
-is specified in *eirene-rdc interface*.
+The block holds 14 SRAMs, and its cell counts are given in section Cell counts. The sensor
+``pm_sensor`` (``u_sensor``) is a black box of the power-management team, placed at the center of
+the top. Every port, register and field layout, and the outcome of every case in which requests
+meet, is specified in *eirene-rdc interface*.
 
 Addresses and records
 =====================
@@ -159,7 +155,14 @@ A set is one row of 384 bits, held by the three SRAMs of the bank at one address
      - written as zero and ignored on read
 
 SRAM 0 holds row bits [127:0], SRAM 1 bits [255:128] and SRAM 2 bits [383:256]. The all-zero
-row is eight invalid entries with the tree at zero, and it is what the reset sweep writes.
+row is eight invalid entries with the tree at zero, and it is what the reset sweep
+writes.
+
+The error injector never flips bits of a way that is poisoned at the read of the set it
+writes. A further flip in an uncorrectable codeword can leave three flipped bits, which the
+decoder can take for a single error and correct to a wrong record with a clean status. A third
+natural upset in a poisoned word has the same effect. That case is beyond what a SEC-DED code
+detects and is not guarded.
 
 Replacement
 -----------
@@ -283,8 +286,8 @@ The request pin register loads when ``ha_req_valid`` and ``ha_req_ready`` are bo
 request goes straight on to dispatch when the skid buffer is empty. Requests leave the skid
 buffer in acceptance order. The head is dispatched when its bank has a credit, and otherwise it
 waits, with every request behind it. ``ha_req_ready`` is registered and is high only when all
-four banks have finished their sweep and the skid buffer will be empty, because two requests
-can already be on their way when it falls.
+four banks have finished their sweep, the skid buffer is empty and no reset stage is active. The
+two skid entries hold the requests that can already be on their way when it falls.
 
 Each bank response and each tracker completion passes a flight register, then its own 4-entry
 FIFO. A round-robin arbiter takes one word a cycle from the five sources into the response pin
@@ -294,8 +297,10 @@ that bank's ``rsp_credit``, and taking a completion pulses ``cpl_credit``.
 ``ha_rsp_ready`` is registered at its pin like every other input, so the block learns one cycle
 late whether the word on the pins was taken. The word moves to a confirm register, and if it was
 not taken it is put on the pins again two cycles after it was first shown, ahead of any new
-grant. Holding the word on the pins until it is taken would instead put ``ha_rsp_ready`` on the
-load enable of all 49 pin flops, within the 535 ps that its port budget leaves inside.
+grant. While ``ha_rsp_ready`` stays low the pins therefore alternate between up to two words, or
+show one waiting word every other cycle, and each word is transferred once. Holding the word on
+the pins until it is taken would instead put ``ha_rsp_ready`` on the load enable of all 49 pin
+flops, within the 535 ps that its port budget leaves inside.
 
 .. list-table:: Hit with nothing in the way
    :header-rows: 1
@@ -408,13 +413,14 @@ tracker. An UPDATE reserves a victim-buffer slot, released at B4 when unused.
 
 An UPDATE to invalid always sends its record to memory, because memory can hold an older remote
 record of the line. Every set write writes the corrected codewords of the ways that are not
-poisoned, and the raw 45 bits of each poisoned way, so a poisoned way stays uncorrectable and a
-corrected error is repaired at the next write of its set.
+poisoned and the raw 45 bits of each poisoned way, so a
+poisoned way stays poisoned and a corrected error is repaired at the next write of its set.
 
 The victim buffer holds four entries of {set, tag, record}, filled at B4 in order and freed
 oldest first by ``trk_victim_ack``. After reset the bank writes zero rows to sets 0 to 255, one a
 cycle, and then raises ``stat_sweep_done``. The error injector, when armed, flips one or two bits
-of one way's codeword in the next set write of an UPDATE in its bank, then disarms.
+of one way's codeword in the next set write of an UPDATE in its bank, then disarms. It flips
+nothing in a way that is already poisoned.
 
 Tracker
 -------
@@ -422,8 +428,11 @@ Tracker
 Each bank channel is a 4-entry FIFO. In each cycle the tracker takes at most one miss report and
 one victim, each chosen round-robin among the banks whose FIFO head is of that kind, into a
 stage register. A bank whose message waits in a stage is not picked again, so its messages are
-applied in order. ``trk_credit`` is returned when a message is applied, with ``trk_victim_ack``
-for a victim.
+applied in order, and a miss report and a victim of one bank are applied at least two cycles
+apart. The picks are made one cycle ahead, from the heads that remain after that cycle's pops, so
+a message that arrives in an empty FIFO waits one cycle more. ``trk_credit`` is returned when a
+message is applied, not when it is popped, with ``trk_victim_ack`` for a victim, which is then in
+the writeback queue.
 
 A miss report is applied when an in-flight entry is free. Its line is matched in one cycle
 against every valid writeback entry. On a match the entry is filled from the writeback payload
@@ -431,10 +440,11 @@ in the next cycle and marked ready with source writeback, and no read is sent. W
 the entry waits to send its read.
 
 A victim is applied when it matches a writeback entry or one is free. On a match that is not
-being sent its record replaces the entry's payload, and otherwise it allocates a new entry. The
-victim's line is also matched against every in-flight entry that has not sent its read. Each
+being sent its record replaces the entry's payload, and otherwise it allocates a new entry. With
+no match and no free entry it waits in its stage, and its bank's later messages wait behind it.
+The victim's line is also matched against every in-flight entry that has not sent its read. Each
 such entry records the writeback index, and that writeback is not sent until all such reads
-have been.
+have been. A read sent in the victim's own cycle has already gone and blocks nothing.
 
 .. list-table:: In-flight entry
    :header-rows: 1
@@ -457,16 +467,31 @@ A writeback entry holds its valid bit and line in flops, and {tag, set, record} 
 payload register file. The line addresses of both tables are in flops because every one is
 compared in every cycle and an entry written in one cycle must match in the next.
 
-The command arbiter sends one command a cycle while ``mc_ready`` allows, alternating between a
-pending read and an unblocked writeback when both wait. A read takes its line from the in-flight
-flops and its entry index as the command's entry field. A writeback
-reads its payload and frees its entry in its select cycle. A command is selected, then its
-payload is read, then it is registered on ``mc_valid`` and ``mc_data``.
+The tracker registers ``mc_ready``, and a command is selected in cycle *t* only if ``mc_ready``
+was high in cycle *t* - 1. It appears on ``mc_valid`` and ``mc_data`` in cycle *t* + 2, after the
+payload read in *t* + 1, and at most one command follows each cycle in which ``mc_ready`` was
+high. The arbiter alternates between a pending read and an unblocked writeback when both wait. A
+read takes its line from the in-flight flops and its entry index as the command's entry field.
+A writeback is chosen in two stages. A candidate is picked and checked against the unsent
+reads, then promoted and sent. In its send cycle its entry is freed and its payload read.
 
 A memory response names its entry. It fills the entry when the entry is waiting for memory, and
-it is otherwise dropped and counted. Responses are never refused, because every read has an
+it is otherwise dropped and ``stat_rsp_drop`` pulses two cycles later. A response that arrives
+during reset is dropped without a pulse. Responses are never refused, because every read has an
 entry waiting for it. A completion picker answers one ready entry a cycle while it holds one of
-its four completion credits, reads the txn from the payload file and frees the entry.
+its four completion credits, reads the txn from the payload file and frees the entry in its
+select cycle.
+
+``stat_busy`` is registered. It is high while the tracker's reset flop is low, while any FIFO,
+stage, entry, command or response register is busy, while any completion credit is out, and in
+the cycle after any ``trk_valid`` or ``mc_rsp_valid``. The top opens the tracker's gate in the
+cycle of each transfer, and an enable that follows ``stat_busy`` of the previous cycle covers
+the rest.
+
+Three limits of the tracker are known. No writeback is sent in a cycle in which a miss is
+answered from the writeback queue, which costs at most the miss rate. A bank that alternates miss
+reports and victims loses about one cycle at each switch. A victim that waits for a free
+writeback entry holds back its bank's next message, a miss report included.
 
 East port
 ---------
@@ -497,13 +522,32 @@ register and no gate.
 Clock control
 -------------
 
-Each partition has a root clock gate (``rdc_icg``, an ICGx1 with SE on ``scan_en``). Its enable
-flop is set while the reset pipeline is active, and otherwise follows the partition's
-``stat_busy`` and, for a bank, its sweep. The partition's ``stat_busy`` and any transfer arriving
-for it also open the gate directly, and the enable flop holds it one cycle longer, so a
-partition never misses the edge that clears its last output pulse. The tracker also stays on
-while any bank is busy. The port registers, the credit counter, the enable flops and the reset
-pipeline are on the ungated branch.
+Each partition has a root clock gate (``rdc_icg``, an ICGx1 with SE on ``scan_en``) and an
+enable flop on the ungated branch. The gate is open while its enable flop is set or any of the
+partition's events is present in the current cycle, and the enable flop registers the same terms.
+A transfer to the partition therefore opens the gate in its own cycle, and the flop holds the
+gate one cycle longer, so a partition never misses the edge that clears its last output pulse.
+Every enable flop is forced to 1 while the reset pipeline is active, from the first distribution
+stage on.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Gate
+     - Opens the gate in the current cycle
+     - Also sets the enable flop
+   * - bank *b*
+     - ``stat_busy``, ``req_valid``, ``rsp_credit``, injector arm pulse of bank *b*
+     - the same, and sweep of bank *b* not done
+   * - tracker
+     - ``stat_busy``, memory response pin register valid, ``cpl_credit``, change of
+       ``mc_ready``
+     - the same, and ``stat_busy`` of any bank
+
+The top's own wide registers (response FIFO entries, flight data, skid entries and dispatch
+copies, about 1,244 of its 2,039 flops) hang on 31 local clock gates. The port registers, the
+credit counter, the enable flops and the reset pipeline are on the ungated branch.
 
 Memories
 ========
@@ -573,13 +617,38 @@ synchronized and used as a synchronous reset.
 
 * ``rst_n`` passes a two-flop synchronizer, then three distribution stages at the top. The
   partitions take the second stage and register it once more. The root gates are forced on from
-  the synchronizer's output until the last stage is released.
+  the first distribution stage until the last stage is released.
 * ``sens_rst_n`` passes a two-flop synchronizer in the ``sens_ref_clk`` domain and drives the
   sensor's ``rst_n`` from one more flop.
 * Each domain also synchronizes the other domain's reset with two flops. The crossing flops on
   each side are held in reset by a register of the AND of the two resets seen in that domain.
 * In ``test_mode`` the raw reset inputs replace every synchronizer output, so the tester
   controls reset directly.
+
+.. list-table:: ``rst_n`` in the ``clk`` domain
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Effect
+   * - E2
+     - synchronizer output low, reset pipeline active
+   * - E3
+     - first distribution stage low, gate enables forced on, ``ha_req_ready`` low
+   * - E4
+     - partition reset (``partition_rst_n``) low
+   * - E5
+     - top reset (``top_rst_n``) low, and each partition's own reset register low
+   * - E6
+     - every flop of the domain at its reset value
+
+E1 is the first ``clk`` edge after ``rst_n`` falls. The release runs through the same stages in the
+same order, and the sixth edge after ``rst_n`` rises is the first at which the logic runs.
+``ha_req_ready`` falls at E3, and ``ha_rsp_valid`` and ``mc_cmd_valid`` can stay high until E6, up
+to six cycles after ``rst_n`` falls. In the ``sens_ref_clk`` domain the handshake flops are reset
+at the fourth reference edge (R4) after either reset falls, at most 50 ns after the fall, and the
+sensor's ``rst_n`` falls at R3 after ``sens_rst_n`` does. The ``clk`` side resets its handshake
+flops at E4 after ``sens_rst_n`` falls.
 
 The effect of each reset at the ports, alone and together, and the minimum lengths are given in
 *eirene-rdc interface*, section Resets. Inside the block ``rst_n`` clears the valid bits of every
@@ -604,9 +673,8 @@ period of margin. At 943 ps, 50 ns is 53.02 periods of ``clk``, so a testbench t
 ``clk`` periods holds a reset for 54. The core's own pipeline is six ``clk`` stages (5.7 ns),
 and the reference domain's is four periods, so a 50 ns pulse clears both with room to spare.
 
-After ``rst_n`` rises, the reset takes five ``clk`` cycles to leave the banks, the sweep takes
-256, and the sweep-done flags reach ``ha_req_ready`` in three more, so the block starts to accept
-requests about 265 cycles after ``rst_n`` rises.
+After ``rst_n`` rises the banks leave reset within six ``clk`` cycles and sweep their 256 sets,
+and ``ha_req_ready`` rises 263 cycles after ``rst_n`` rises.
 
 Modes
 -----
@@ -649,7 +717,7 @@ declared in the RTL of every level, where the chains are tied off until scan ins
    * - tracker
      - 12
      - ``clk``
-     - 445
+     - 365
    * - top
      - 4
      - ``clk``
@@ -662,51 +730,58 @@ declared in the RTL of every level, where the chains are tied off until scan ins
 Floorplan
 =========
 
-The top is one row of partitions from west to east, about 400 by 190 um:
+The top is one row of partitions from west to east:
 
 .. code-block:: text
 
    west strip | B0 | B1 | hub (sensor) | B2 | B3 | tracker | east strip
 
+The flow builds the top's outline from the partitions' outlines, which follow from their
+synthesized netlists (section Area and floorplan). The widths below are those of the first
+synthesis, with a 48-entry tracker, which gives a die of 413.42 by 191.16 um.
+
 .. list-table:: Widths
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 30 18 52
 
    * - Column
      - um
      - Holds
    * - west strip
-     - 60
+     - 70.42
      - home-agent port registers, dispatch, response merge, register block, counters
-   * - B0, channel, B1
-     - 55, 10, 55
+   * - channel, B0, channel, B1
+     - 8.64, 49.68, 8.64, 49.68
      - banks 0 and 1
    * - hub
-     - 40
+     - 38.45
      - sensor (19.44 um square), its 5 um keep-out, sensor interface
    * - B2, channel, B3
-     - 55, 10, 55
+     - 49.68, 8.64, 49.68
      - banks 2 and 3
-   * - channel, tracker
-     - 10, 40
+   * - channel, tracker, channel
+     - 8.64, 49.68, 8.64
      - tracker
    * - east strip
-     - 10
+     - 12.10
      - memory-channel port registers, credit counter
 
-The sensor's center is the die's center. West of it lie 60 + 55 + 10 + 55 + 20 = 200 um, and
-east of it 20 + 55 + 10 + 55 + 10 + 40 + 10 = 200 um, because the west strip is wider than the
-east strip by the tracker's width and one channel. The hub is a channel widened by the sensor
-and its keep-out (10 + 19.44 + 2 x 5 = 39.4 um). Channels between partitions are at most 10 um,
-and the top's repeaters and flight registers stand in them.
+The die adds 0.43 um at each side of these columns. The sensor's center is the die's center,
+because the west strip is wider than the east strip by the tracker's width and one channel
+(12.10 + 49.68 + 8.64 = 70.42 um), which puts 206.71 um on each side of it. The hub is a channel
+widened by the sensor and its keep-out (8.64 + 19.44 + 2 x 5 = 38.08 um), rounded up to whole
+placement sites. The channels of 8.64 um stay within the 10 um limit, and the top's repeaters
+and flight registers stand in them. A change of the tracker's width changes the die's width by
+twice as much, so the 32-entry tracker, about 8.2 um narrower (estimate), gives a die about
+397 um wide.
 
 B0 and B1 are placed R0. B2 and B3 are B0 and B1 mirrored about the y axis (MY), so the same pin
 edge of every bank faces the hub. No partition is rotated, because ASAP7 pins on M4 and M5 must
 keep their direction. Inside a bank two SRAMs are stacked against the outer edge, mirrored so
 that their pins face inward, and the third stands against the other edge with its pins facing
 the same logic column. The capture registers, ECC and compare logic sit in that column next to
-the pins. The bank is about 175 um tall (two SRAMs of 84 um and their halos), so the die is
-about 190 um tall.
+the pins. The core of a bank is 173.88 um tall (two SRAMs of 84 um and their halos) and its
+outline 174.96 um. The top adds 7.56 um above and below, so the die is 191.16 um tall.
 
 The register port pins stand on the north edge above the west strip, and ``droop_alarm`` on the
 north edge above the hub. The sensor's signal pins are on M5 on its south edge.
@@ -722,20 +797,20 @@ north edge above the hub. The sensor's signal pins are on M5 on its south edge.
    * - west
      - ``ha_req_*``, ``ha_rsp_*``
      - 124
-     - 190 um
+     - 191 um
    * - east
      - ``mc_cmd_*``, ``mc_rsp_*``
      - 99
-     - 190 um
+     - 191 um
    * - north
      - ``reg_*``, ``droop_alarm``
      - 80
-     - 400 um
+     - 397 to 413 um
    * - south
      - ``clk``, ``rst_n``, ``sens_ref_clk``, ``sens_rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in[48:0]``, ``scan_out[48:0]``
      - 104
-     - 400 um
+     - 397 to 413 um
 
 The partitions route on M1 to M5, with their supply pins on M5. The top routes signals up to M7
 and crosses the partitions on M6 and M7. M8 and M9 carry power only. Nothing is routed on M1 to
@@ -783,9 +858,9 @@ held to 2% at the top, the only level that carries them.
      - 0.4 mW
 
 Idle standard-cell power must be at most 15% of full load. Each partition's root gate closes
-when it holds no work, and the top gates its response FIFOs, skid entries and dispatch
-registers per entry. What stays on is about 340 flops on the ungated branch (pin registers,
-credit counter, enable flops, reset pipeline), 1.7% of the roughly 19,500 flops, plus the clock
+when it holds no work, and the top's wide registers sit behind their own local gates (section
+Clock control). What stays on is about 340 flops on the ungated branch (pin registers,
+credit counter, enable flops, reset pipeline), 1.7% of the roughly 20,000 flops, plus the clock
 trunk to the gates and the leakage of every cell. Leakage therefore takes most of the idle
 budget, and SLVT cells, which leak most, are used only where timing needs them. The idle figure
 is measured on the idle window that follows the workload.
@@ -793,12 +868,12 @@ is measured on the idle window that follows the workload.
 Sizes and margins
 =================
 
-The figures below rest on the requirements' cell estimates, 0.12 um2 an average cell, 0.36 um2
-a scan flop (SDFHx1), and delays read from the PDK's SS Liberty at about 20 ps input slew and
-1.5 fF load. They are estimates until the first synthesis replaces them. The workload offers one
+The figures below rest on the requirements' cell estimates, 0.12 um2 an average cell, 0.36 um2 a
+scan flop (SDFHx1), and delays read from the PDK's SS Liberty at about 20 ps input slew and 1.5 fF
+load. Where the first synthesis has replaced a figure, it is given as such. The workload offers one
 request a cycle, half of them UPDATEs, to random lines in all four banks, with about half of the
-LOOKUPs hitting. A bank therefore sees 1/4 request a cycle and 1/8 LOOKUP, and the tracker 1/4
-miss a cycle.
+LOOKUPs hitting. A bank therefore sees 1/4 request a cycle and 1/8 LOOKUP, and the tracker 1/4 miss
+a cycle.
 
 Queues and credits
 ------------------
@@ -845,15 +920,18 @@ The loop of a credit is the time from spending it to being able to spend it agai
      - 0
      - covers the registered ``ha_req_ready``
 
-A refused request is never regained at one request a cycle, so the bank queue must absorb runs
-of requests to one bank and cycles in which B0 waits. A set write takes one B0 cycle in eight at
-most (1/4 request a cycle, half UPDATEs). During a run of *n* requests to one bank the queue holds
-about 4 + *n*/8 requests, so 16 entries carry runs of up to 96, which random banks never produce
-(a run of *n* has probability 4^-(n-1)). Waits for victim slots and same-set UPDATEs add a few
-entries. With 4 entries a run of five with a one-cycle wait already refused a request, one
-request in about 2,000, which misses the target of 1,000 a thousand cycles. The ceilings are
-4 credits over a 9-cycle loop. They limit a stream of hits to one bank, not the workload, which
-asks for 1/8 a bank.
+A refused request is never regained at one request a cycle, so the bank queue must absorb runs of
+requests to one bank and cycles in which B0 waits. A set write takes one B0 cycle in eight at most
+(1/4 request a cycle, half UPDATEs). A run of *n* requests to one bank arrives at one a cycle, and
+half of them are UPDATEs whose set writes each take a B0 cycle, so the bank falls behind by about
+*n*/2 requests. With the 4 credits that the dispatch loop always holds, the run uses about 4 +
+*n*/2 credits. The 16 credits last for a run of 24, and the two skid entries, which the bank drains
+at half a request a cycle, carry about four more, so the queue carries runs of about 28. Random
+banks give such a run with probability 4^-27. Waits for victim slots and same-set UPDATEs add a few
+entries. With 4 entries a run of five with a one-cycle wait already refused a request, one request
+in about 2,000, which misses the target of 1,000 a thousand cycles. The ceilings are 4 credits over
+a 9-cycle loop. They limit a stream of hits to one bank, not the workload, which asks for 1/8 a
+bank.
 
 Tracker depth
 -------------
@@ -879,11 +957,37 @@ register, response pin register, capture, completion), so about 68 cycles.
      - 1
      - 68
 
-``TRACKER_DEPTH`` must be at least half the memory latency plus 10, 60/2 + 10 = 40, so that the
-workload's mix keeps running with every LOOKUP missing. The default of 48 sustains 48/68 = 0.71
-misses a cycle, and the accepted range of 32 to 56 sustains 0.47 to 0.82. Traffic that misses
-more often is limited to that rate. The entry index field of a memory command is 6 bits, enough
-for 56.
+``TRACKER_DEPTH`` is 32. A stream of LOOKUPs that all miss is limited to min(``TRACKER_DEPTH``/68,
+0.67) misses a cycle, where 0.67 is the ceiling of the completion credits. With 32 entries that is
+about 0.47 misses a cycle. The workload's 1/4 miss a cycle needs about 17 entries and runs at full
+rate. Its mix with every LOOKUP missing offers 1/2 miss a cycle and is held to 0.47, about 6% below
+full rate. The accepted range of 32 to 56 sustains 0.47 to 0.67 misses a cycle. The entry index
+field of a memory command is 6 bits, enough for 56. The plan's rule of half the memory latency plus
+10 gave 40 entries, but no requirement sets a minimum inside the accepted range.
+
+The depth was chosen at the first synthesis as the one nearest the tracker's estimate of 23,000
+cells. The counts below come from yosys with abc at 943 ps, which maps to fewer cells than the
+flow's synthesis (30,160 cells at 48 entries, section Cell counts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``TRACKER_DEPTH``
+     - Cells
+     - All-miss limit (misses a cycle)
+   * - 32
+     - 22,716
+     - 0.47
+   * - 40
+     - 25,308
+     - 0.59
+   * - 48
+     - 27,597
+     - 0.67
+   * - 56
+     - 30,008
+     - 0.67
 
 The writeback queue of 32 entries absorbs bursts of victims while reads take half of a saturated
 channel. Victims arrive at up to one a cycle and leave at one every second cycle, so 32 entries
@@ -915,7 +1019,7 @@ Flop counts
      - 1,040
      - 16 x 65
    * - bank B1 read data
-     - 367
+     - 383
      - the used row bits
    * - bank B2 and B3 registers
      - 913
@@ -927,10 +1031,10 @@ Flop counts
      - 292
      - 4 x 48, credits, sweep
    * - **bank**
-     - **3,089**
+     - **3,105**
      -
-   * - tracker in-flight table (48 entries)
-     - 2,880
+   * - tracker in-flight table (32 entries)
+     - 1,920
      - 60 each
    * - tracker writeback queue
      - 1,152
@@ -942,7 +1046,7 @@ Flop counts
      - 250
      -
    * - **tracker**
-     - **5,322**
+     - **4,362**
      -
    * - top, ``clk`` domain
      - 1,714
@@ -951,17 +1055,59 @@ Flop counts
      - 55
      - capture, snapshot, configuration
    * - **block**
-     - **about 19,450**
+     - **about 18,550**
      -
 
-The tracker's flop-held line addresses are (48 + 32) x 35 = 2,800 bits. At 56 entries the tracker
-holds about 5,800 flops.
+The tracker's flop-held line addresses are (32 + 32) x 35 = 2,240 bits. At 56 entries the tracker
+holds about 5,800 flops. The first synthesis, made with 48 tracker
+entries, counted 3,353 flops in a bank, 5,671 in the tracker and 2,039 in the top, against
+3,089, 5,322 and 1,769 estimated for that configuration.
 
-Area and floorplan estimate
----------------------------
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Note
+   * - ``rdc_bank``
+     - 20,000
+     - 12,145
+     - mostly flops (section Flop counts), and the ECC and compare logic maps to fewer cells
+       than estimated
+   * - ``rdc_tracker``
+     - 23,000
+     - 30,160
+     - with 48 entries, before the depth was set to 32
+   * - ``rdc_top``, own logic
+     - 10,000
+     - 6,633
+     -
+
+The first synthesis is the flow's synthesis with the project's script, and its counts include
+buffers. With four banks and a 48-entry tracker the block holds about 85,400 cells before
+placement.
+
+Area and floorplan
+------------------
 
 Utilization is placed standard-cell area over the core area outside the macros and their halos,
-and the partitions start at 53%.
+and the partitions start at 53%. The flow sizes each partition's outline from its synthesized
+netlist. The core is 173.88 um tall, set by the bank's stack of two SRAMs and their halos, and
+its width is
+
+.. code-block:: text
+
+   width = (cell area / 0.53 + blocked area) / 173.88 um
+
+rounded up to a whole multiple of 0.432 um (eight placement sites and nine M5 tracks). The cell
+area is that of the netlist's standard cells, and the blocked area is the part of the core that
+the macros and their halos take from the rows, measured on a trial outline. The outline adds
+0.43 um at each side and 0.54 um above and below the core.
 
 .. list-table::
    :header-rows: 1
@@ -969,38 +1115,39 @@ and the partitions start at 53%.
 
    * - Step
      - Bank
-     - Tracker
-     - Note
-   * - cells at 0.12 um2
-     - 20,000, 2,400 um2
-     - 23,000, 2,760 um2
-     - average cell
-   * - weighted by flops
-     - 2,650 um2
-     - 3,530 um2
-     - flops at 0.36, others at 0.09 um2
-   * - core area at 53%
-     - 5,000 um2
-     - 6,660 um2
-     - weighted area / 0.53
-   * - macros with halos
-     - 4,840 um2
-     - 390 um2
-     - macros plus 15%
-   * - outline area
-     - 9,840 um2
-     - 7,050 um2
-     -
-   * - width at 175 um
-     - 56 um, taken as 55
-     - 40 um
-     -
+     - Tracker, 48 entries
+     - Tracker, 32 entries (estimate)
+   * - cell area
+     - 1,871 um2
+     - 4,230 um2
+     - 3,482 um2
+   * - cell area / 0.53
+     - 3,531 um2
+     - 7,982 um2
+     - 6,570 um2
+   * - blocked area
+     - 4,939 um2
+     - 481 um2
+     - 481 um2
+   * - core width
+     - 48.82 um
+     - 48.82 um
+     - 40.61 um
+   * - outline
+     - 49.68 x 174.96 um
+     - 49.68 x 174.96 um
+     - 41.47 x 174.96 um
+   * - utilization at the floorplan
+     - 52.7%
+     - 52.8%
+     - 52.9%
 
-The average-cell figure alone gives a tracker 32 um wide, but the tracker's 2,800 address bits
-and their comparators take about 1,500 um2 on their own, so 32 um would start at 57 to 68%. The
-die is 400 x 190 = 76,000 um2, of which the five partitions take 4 x 55 x 175 + 40 x 175 =
-45,500 um2. The top's own 10,000 cells (1,200 um2) fill about 10% of the strips, whose size is set
-by the centering of the sensor rather than by their contents.
+The 32-entry tracker's cell area is scaled from the 48-entry one by the yosys counts of section
+Tracker depth (22,716 against 27,597 cells), and it stays an estimate until the flow synthesizes
+that netlist. The plan's estimate, 20,000 cells at 0.12 um2 and weighted by flops, gave a bank
+55 um wide, which with the 16-entry input queue would have started at 55.4%. The top's own cells
+(1,002 um2) fill about 3% of its rows outside the partitions (31,601 um2), whose size is set by
+the partitions, the channels and the centering of the sensor rather than by their contents.
 
 Timing budgets
 --------------
@@ -1097,7 +1244,7 @@ The victim-buffer compare (33 bits against four entries) and the way choice (inv
 priority, tree walk with poison) run beside the tag compare and are shorter. B4 encodes one
 entry (six XOR2 levels) and merges it into the row, about 500 ps. The tracker's
 address match is the block's other known risk. A picked line fans out to 32 writeback
-comparators (victims also to 48 in-flight ones), 35 bits each, through three or four buffer
+comparators (victims also to 32 in-flight ones), 35 bits each, through three or four buffer
 levels, and the one-hot match is encoded to the payload read address, about 650 ps in all with
 slack near 290 ps.
 
@@ -1158,8 +1305,8 @@ Flat, the uncertainty counts once, so a path between two partitions leaves 943 -
 217 ps for the top's wire and the skew between the two partitions' registers. Buffered M6 and M7
 wire costs about 45 ps for each 100 um at SS (from the PDK's layer RC and a 30 ps buffer), so
 with 30 ps of skew the wire can run about 400 um. The longest partition to partition route, bank
-0 to the tracker, is about 285 um (130 ps). A path between a top register and a partition leaves
-the top 566 ps, enough for any route on the die.
+0 to the tracker, is at most about 265 um (120 ps) in the first-synthesis floorplan. A path
+between a top register and a partition leaves the top 566 ps, enough for any route on the die.
 
 Targets
 =======
