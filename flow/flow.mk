@@ -18,7 +18,7 @@ flow: rdc_top-place
 ci-flow: rdc_bank-global_place
 
 check-floorplan: rdc_bank-global_place
-	cd $(FLOW_ROOT) && openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	cd $(FLOW_ROOT) && CHECK_DATABASE=5_1_global_place.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan-all: rdc_top-place rdc_bank-place rdc_tracker-place
 	cd $(FLOW_ROOT) && CHECK_LEVELS="$(FLOW_LEVELS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

@@ -1,6 +1,8 @@
-# levels and build folder can be set from the environment
+# levels, build folder and database can be set from the environment. Without a database named,
+# a level is judged on placed.odb, else on its global placement.
 set levels [expr { [info exists ::env(CHECK_LEVELS)] ? $::env(CHECK_LEVELS) : "rdc_bank" }]
 set build [expr { [info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build" }]
+set database [expr { [info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "" }]
 set failures 0
 set checked 0
 
@@ -98,9 +100,12 @@ set scan_chains {
 set top_layers {rdc_bank M5 rdc_tracker M5 rdc_top M7}
 
 foreach level $levels {
-  set db_path $build/$level/placed.odb
-  if { ![file exists $db_path] } {
-    set db_path $build/$level/5_1_global_place.odb
+  set db_path $build/$level/$database
+  if { $database eq "" } {
+    set db_path $build/$level/placed.odb
+    if { ![file exists $db_path] } {
+      set db_path $build/$level/5_1_global_place.odb
+    }
   }
   if { ![file exists $db_path] || ![file exists $build/$level/2_floorplan.odb] } {
     fail "no placed database"

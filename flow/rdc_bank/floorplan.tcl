@@ -40,7 +40,7 @@ make_outline $trial_width $height
 place_srams $trial_width
 cut_rows -halo_width_x $halo -halo_width_y $halo
 set blocked [expr { $trial_width * $height - [row_area] }]
-set width [snap_up [expr { ($cell_area * 100.0 / $::env(CORE_UTILIZATION) + $blocked) / $height }] 0.432]
+set width [expr { round(($cell_area * 100.0 / $::env(CORE_UTILIZATION) + $blocked) / $height / 0.432) * 0.432 }]
 utl::info FLW 23 "bank outline $width x $height um, $blocked um2 of it under SRAMs and halos"
 
 

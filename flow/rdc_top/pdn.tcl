@@ -55,5 +55,10 @@ add_pdn_connect -grid sensor_pins -layers {M5 M6}
 
 pdngen
 
+# the platform gives M8 and M9 no resistance, which stops the power-grid analysis. They take
+# the extraction rules' resistance and M7's capacitance.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4703e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4703e-1
+
 check_supplies $::env(SUPPLY_NETS) 1
 write_db $::env(BUILD)/3_pdn.odb
