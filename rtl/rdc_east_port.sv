@@ -38,9 +38,16 @@ module rdc_east_port
     end
   end
 
+  // the reserved field and the entry bits above the tracker's depth are zero
+  localparam int CMD_ENTRY_LSB = MC_CMD_W - 1 - 9 - ENTRY_IDX_W;
+  localparam int USED_TOP = CMD_ENTRY_LSB + $clog2(TRACKER_ENTRIES);
+
   always_ff @(posedge clk) begin
-    mc_cmd_data <= tracker_mc_data;
+    mc_cmd_data[MC_CMD_W-1] <= tracker_mc_data[MC_CMD_W-1];
+    mc_cmd_data[USED_TOP-1:0] <= tracker_mc_data[USED_TOP-1:0];
   end
+
+  assign mc_cmd_data[MC_CMD_W-2:USED_TOP] = '0;
 
   // memory response and credit pin registers
   always_ff @(posedge clk) begin

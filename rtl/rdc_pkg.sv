@@ -75,4 +75,8 @@ package rdc_pkg;
   localparam int HAMMING_W = CHECK_W - 1;
   localparam int INJECT_BIT_W = 6;
 
+
+  // tracker depth, the default of rdc_tracker's TRACKER_DEPTH
+  localparam int TRACKER_ENTRIES = 32;
+
 endpackage

@@ -62,13 +62,17 @@ module rdc_rsp_merge
   // response words, {status, record, txn} as on the pins
   for (genvar b = 0; b < BANKS; b++) begin : gen_arrive
     assign arrive_valid[b] = rsp_valid[b];
-    assign arrive_word[b] = {rsp_status[b*STATUS_W +: STATUS_W],
+    // a bank answers from its cache or victim buffer, so the high source bit is zero
+    assign arrive_word[b] = {rsp_status[b*STATUS_W + 2],
+                             1'b0,
+                             rsp_status[b*STATUS_W],
                              rsp_record[b*REC_W +: REC_W],
                              rsp_txn[b*TXN_W +: TXN_W]};
   end
 
   assign arrive_valid[BANKS] = cpl_valid;
-  assign arrive_word[BANKS] = {cpl_status, cpl_record, cpl_txn};
+  // the tracker answers from the writeback queue or memory and is never poisoned
+  assign arrive_word[BANKS] = {2'b01, cpl_status[0], cpl_record, cpl_txn};
 
   // flight registers and queues, one per source
   always_ff @(posedge clk) begin

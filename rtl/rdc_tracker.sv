@@ -1,7 +1,7 @@
 module rdc_tracker
   import rdc_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = TRACKER_ENTRIES
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
