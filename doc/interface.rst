@@ -1039,8 +1039,9 @@ Tracker order and timing
    cycle, though a pending read may be. Otherwise it sends its own read, even while another read
    of the line is in flight.
 #. A victim that matches an entry not being sent replaces its record. One that matches the entry
-   being sent in the same cycle takes a new entry, whose write follows. A victim with no match
-   and no free entry waits, and its bank's later messages wait behind it.
+   being sent in the same cycle takes a new entry, whose write follows. A victim with no match,
+   or whose only match is the entry being sent, waits while no entry is free, and its bank's
+   later messages wait behind it.
 #. A writeback is not sent while a read of its line, applied before the victim, is unsent. A
    read sent in the victim's own cycle goes first and does not block it.
 #. At most one command leaves a cycle, in selection order, and reads and writebacks alternate
