@@ -290,7 +290,7 @@ module rdc_tb;
     end
   end
 
-  // response port: a word is shown for one cycle and taken at the edge that ends it when ready is high
+  // a response word is shown for one cycle and taken at the edge that ends it when ready is high
   int ready_percent = 100;
 
   always @(negedge clk) begin : response_taker
@@ -625,11 +625,11 @@ module rdc_tb;
 
   // end of a run
 
-  task automatic final_checks();
+  // the counters match the bench's own count of the answers since the last core reset
+  task automatic check_counters();
     logic [31:0] data;
     int misses;
     int hits;
-    case_name = "final counters";
     drain();
     reg_read(REG_LOOKUPS, data);
     if (data != answered) begin
@@ -654,6 +654,12 @@ module rdc_tb;
       fail($sformatf("RSP_DROP reads %0d, the bench expected %0d to %0d", data, drops_expected,
                      drops_expected + drops_unsure));
     end
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] data;
+    case_name = "final counters";
+    check_counters();
     reg_read(REG_ID, data);
     if (data !== ID_VALUE) begin
       fail($sformatf("ID reads %08h", data));
@@ -974,6 +980,128 @@ module rdc_tb;
     end
   endtask
 
+  // the sequences of the protocol models' counterexamples, with memory holding invalid for X
+
+  task automatic start_clean_line(input int line);
+    memory[line] = 13'h0;
+    current[line] = 13'h0;
+  endtask
+
+  // the eviction of line 0 of the set by the UPDATEs of lines 1 to 8
+  task automatic evict_by_eight(input int group);
+    for (int slot = 1; slot < 9; slot++) begin
+      update(index_of(group, slot), remote_record());
+    end
+  endtask
+
+  task automatic use_credits_but(input int spare);
+    drain();
+    u_memory.hold_credits = 1'b1;
+    for (int count = 0; count < MC_CREDITS - spare; count++) begin
+      lookup(fresh_line());
+    end
+    wait_sent();
+    wait_cycles(30);
+  endtask
+
+  task automatic case_model_r2();
+    int group;
+    int line;
+    case_name = "model counterexample R2, LOOKUP, UPDATE owned(5), eviction, LOOKUP";
+    group = fresh_group();
+    line = index_of(group, 0);
+    start_clean_line(line);
+    u_memory.read_latency = 300;
+    lookup_from(line, SOURCE_MEMORY);
+    pause(2);
+    update(line, {OWNED, 3'd5, 8'h00});
+    pause(5);
+    evict_by_eight(group);
+    pause(10);
+    lookup(line);
+    drain();
+    u_memory.read_latency = MEMORY_LATENCY;
+
+    case_name = "model counterexample R2, memory owned(3), LOOKUP, UPDATE invalid, LOOKUP";
+    group = fresh_group();
+    line = index_of(group, 0);
+    start_clean_line(line);
+    update(line, {OWNED, 3'd3, 8'h00});
+    evict_by_eight(group);
+    drain();
+    check_memory(line, {OWNED, 3'd3, 8'h00});
+    u_memory.read_latency = 300;
+    lookup_from(line, SOURCE_MEMORY);
+    pause(2);
+    update(line, 13'h0);
+    pause(8);
+    lookup(line);
+    drain();
+    u_memory.read_latency = MEMORY_LATENCY;
+  endtask
+
+  task automatic case_model_c2();
+    int group;
+    int line;
+    for (int offset = 0; offset < 16; offset++) begin
+      case_name = $sformatf("model counterexample C2, one credit %0d cycles after the last UPDATE", offset);
+      group = fresh_group();
+      line = index_of(group, 0);
+      start_clean_line(line);
+      use_credits_but(1);
+      lookup_from(line, SOURCE_MEMORY);
+      pause(2);
+      update(line, {INVALID, 3'd1, 8'h11});
+      pause(4);
+      update(line, {OWNED, 3'd6, 8'h00});
+      pause(5);
+      evict_by_eight(group);
+      wait_sent();
+      wait_cycles(offset);
+      u_memory.credits_let_through = 1;
+      wait_cycles(40);
+      release_credits();
+      drain();
+      check_memory(line, {OWNED, 3'd6, 8'h00});
+      lookup_from(line, SOURCE_MEMORY);
+    end
+    drain();
+  endtask
+
+  task automatic case_model_c3();
+    int group;
+    int line;
+    int release_cycles [3];
+    release_cycles = '{30, 40, 100};
+    for (int round = 0; round < 3; round++) begin
+      case_name = $sformatf("model counterexample C3, credits back %0d cycles after the eviction", release_cycles[round]);
+      group = fresh_group();
+      line = index_of(group, 0);
+      start_clean_line(line);
+      use_credits_but(1);
+      update(line, {INVALID, 3'd1, 8'h11});
+      wait_sent();
+      while (u_memory.block_credits > 0) begin
+        @(negedge clk);
+      end
+      update(line, {INVALID, 3'd2, 8'h22});
+      wait_sent();
+      wait_cycles(30);
+      lookup_from(line, SOURCE_WRITEBACK);
+      pause(1);
+      update(line, {OWNED, 3'd7, 8'h00});
+      pause(5);
+      evict_by_eight(group);
+      wait_sent();
+      wait_cycles(release_cycles[round]);
+      release_credits();
+      drain();
+      check_memory(line, {OWNED, 3'd7, 8'h00});
+      lookup_from(line, SOURCE_MEMORY);
+    end
+    drain();
+  endtask
+
   task automatic run_collisions();
     case_hit_latency();
     case_r1_written();
@@ -983,6 +1111,9 @@ module rdc_tb;
     case_c2();
     case_c3();
     case_read_before_writeback();
+    case_model_r2();
+    case_model_c2();
+    case_model_c3();
   endtask
 
   // credits
@@ -1142,13 +1273,18 @@ module rdc_tb;
     drain();
   endtask
 
+  // records of UPDATEs to invalid keep their owner and presence bits, so every queued write differs
   task automatic case_writeback_full();
     int lines [48];
+    logic [12:0] records [48];
     case_name = "writeback queue full";
     use_all_credits();
-    for (int count = 0; count < 24; count++) begin
+    for (int count = 0; count < 48; count++) begin
       lines[count] = fresh_line();
-      update(lines[count], 13'h0);
+      records[count] = {INVALID, 3'(count), 8'(count * 37 + 1)};
+    end
+    for (int count = 0; count < 24; count++) begin
+      update(lines[count], records[count]);
     end
     wait_sent();
     wait_cycles(80);
@@ -1158,17 +1294,16 @@ module rdc_tb;
     wait_answered();
     case_name = "writeback queue and victim buffers full";
     for (int count = 24; count < 48; count++) begin
-      lines[count] = fresh_line();
-      update(lines[count], 13'h0);
+      update(lines[count], records[count]);
     end
-    for (int count = 0; count < 48; count++) begin
+    for (int count = 47; count >= 0; count--) begin
       lookup(lines[count]);
     end
     wait_cycles(300);
     release_credits();
     drain();
     for (int count = 0; count < 48; count++) begin
-      check_memory(lines[count], 13'h0);
+      check_memory(lines[count], records[count]);
       lookup_from(lines[count], SOURCE_MEMORY);
     end
     drain();
@@ -1191,30 +1326,35 @@ module rdc_tb;
     drain();
   endtask
 
-  // with credits back within 10 cycles the channel carries one command a cycle
+  // with credits back within 10 cycles the channel carries one command a cycle. The commands
+  // wait in the tracker while the controller keeps its credits, then leave as credits return.
   task automatic case_command_rate(input int delay);
-    int first_reads;
+    int first_commands;
     longint first_cycle;
     int waited;
-    case_name = $sformatf("one read a cycle with credits back after %0d cycles", delay);
-    drain();
+    case_name = $sformatf("one command a cycle with credits back after %0d cycles", delay);
+    use_all_credits();
     u_memory.credit_delay = delay;
-    first_reads = u_memory.reads;
-    for (int count = 0; count < 120; count++) begin
+    for (int count = 0; count < 30; count++) begin
       lookup_from(fresh_line(), SOURCE_MEMORY);
+      update(fresh_line(), 13'h0);
     end
+    wait_sent();
+    wait_cycles(60);
+    first_commands = u_memory.reads + u_memory.writes;
+    release_credits();
     waited = 0;
-    while (u_memory.reads == first_reads && waited < 200) begin
+    while (u_memory.reads + u_memory.writes == first_commands && waited < 200) begin
       @(negedge clk);
       waited = waited + 1;
     end
     first_cycle = cycle;
-    while (u_memory.reads < first_reads + 120 && waited < 2000) begin
+    while (u_memory.reads + u_memory.writes < first_commands + 60 && waited < 2000) begin
       @(negedge clk);
       waited = waited + 1;
     end
-    if (cycle - first_cycle > 125) begin
-      fail($sformatf("120 reads took %0d cycles on the memory channel", cycle - first_cycle));
+    if (cycle - first_cycle > 62) begin
+      fail($sformatf("60 waiting commands took %0d cycles on the memory channel", cycle - first_cycle));
     end
     drain();
     u_memory.credit_delay = CREDIT_DELAY;
@@ -1292,8 +1432,8 @@ module rdc_tb;
   // one corrected error in each way of a full set in turn, every line still readable
   task automatic case_every_way(input int bank);
     int group;
-    logic [31:0] before;
-    logic [31:0] after;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
     case_name = $sformatf("ECC single error in every way, bank %0d", bank);
     group = group_in_bank(bank);
     for (int slot = 0; slot < 8; slot++) begin
@@ -1304,14 +1444,14 @@ module rdc_tb;
       reg_write_word(REG_ERR_INJECT, inject_word(bank, way, (way * 7 + 3 + bank * 11) % 45, 0, 1'b0));
       update(index_of(group, way), current[index_of(group, way)]);
       drain();
-      reg_read(REG_ECC_CORRECTED, before);
+      reg_read(REG_ECC_CORRECTED, count_before);
       for (int slot = 0; slot < 8; slot++) begin
         lookup_from(index_of(group, slot), SOURCE_CACHE);
       end
       drain();
-      reg_read(REG_ECC_CORRECTED, after);
-      if (after != before + 8) begin
-        fail($sformatf("ECC_CORRECTED rose by %0d over eight reads of a set with an error in way %0d", after - before, way));
+      reg_read(REG_ECC_CORRECTED, count_after);
+      if (count_after != count_before + 8) begin
+        fail($sformatf("ECC_CORRECTED rose by %0d over eight reads of a set with an error in way %0d", count_after - count_before, way));
       end
     end
   endtask
@@ -1320,8 +1460,8 @@ module rdc_tb;
   task automatic case_bit_numbers(input int bank);
     int group;
     int line;
-    logic [31:0] before;
-    logic [31:0] after;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
     int bit0 [4];
     int bit1 [4];
     bit double [4];
@@ -1337,12 +1477,46 @@ module rdc_tb;
       reg_write_word(REG_ERR_INJECT, inject_word(bank, 0, bit0[round], bit1[round], double[round]));
       update(line, remote_record());
       drain();
-      reg_read(REG_ECC_CORRECTED, before);
+      reg_read(REG_ECC_CORRECTED, count_before);
       lookup_from(line, SOURCE_CACHE);
       drain();
-      reg_read(REG_ECC_CORRECTED, after);
-      if (after - before != expected[round]) begin
-        fail($sformatf("ECC_CORRECTED rose by %0d, expected %0d", after - before, expected[round]));
+      reg_read(REG_ECC_CORRECTED, count_after);
+      if (count_after - count_before != expected[round]) begin
+        fail($sformatf("ECC_CORRECTED rose by %0d, expected %0d", count_after - count_before, expected[round]));
+      end
+    end
+  endtask
+
+  // every bit number of the injector in one way after another, alone and as both bits of a pair.
+  // Numbers 0 to 44 give a corrected error at the next read, and 45 to 63 give none.
+  task automatic case_every_bit(input int bank);
+    int group;
+    int way;
+    logic [31:0] count;
+    logic [31:0] expected;
+    bit pending_error;
+    case_name = $sformatf("ECC every injector bit, bank %0d", bank);
+    group = group_in_bank(bank);
+    for (int slot = 0; slot < 8; slot++) begin
+      update(index_of(group, slot), remote_record());
+    end
+    drain();
+    reg_read(REG_ECC_CORRECTED, expected);
+    pending_error = 1'b0;
+    for (int round = 0; round < 128; round++) begin
+      way = round % 8;
+      reg_write_word(REG_ERR_INJECT, inject_word(bank, way, round % 64, round % 64, round >= 64));
+      update(index_of(group, 0), current[index_of(group, 0)]);
+      lookup_from(index_of(group, way), SOURCE_CACHE);
+      wait_answered();
+      expected = expected + pending_error;
+      pending_error = round % 64 < 45;
+      expected = expected + pending_error;
+      reg_read(REG_ECC_CORRECTED, count);
+      if (count != expected) begin
+        fail($sformatf("ECC_CORRECTED reads %0d after bit %0d%s in way %0d, expected %0d", count, round % 64,
+                       round >= 64 ? " given twice" : "", way, expected));
+        expected = count;
       end
     end
   endtask
@@ -1459,6 +1633,7 @@ module rdc_tb;
       case_single_error(bank, 0, 13 + bank);
       case_every_way(bank);
       case_bit_numbers(bank);
+      case_every_bit(bank);
       case_double_error(bank, 15, 30 + bank);
       case_double_error(bank, 2 + bank, 40 + bank);
       case_all_ways_poisoned(bank);
@@ -1635,7 +1810,7 @@ module rdc_tb;
     ready_percent = 100;
   endtask
 
-  // a register read raised in the first cycle after rst_n rises: the sweep is still running
+  // a register read raised in the first cycle after rst_n rises finds the sweep still running
   task automatic read_status_after_reset();
     logic [31:0] data;
     @(posedge rst_n);
@@ -1676,7 +1851,7 @@ module rdc_tb;
     lookup(line);
     wait_cycles(800);
     stop_traffic();
-    drain();
+    check_counters();
     check_sensor_config(200);
   endtask
 
@@ -1765,10 +1940,38 @@ module rdc_tb;
     for (int count = 0; count < 16; count++) begin
       lookup(lines[count]);
     end
+    check_counters();
+  endtask
+
+  // a reset in a stream of answers, with words in every flight register and queue
+  task automatic case_reset_stream(input int percent);
+    int lines [16];
+    case_name = $sformatf("core reset in a stream of hits, ha_rsp_ready high %0d%% of cycles", percent);
+    for (int count = 0; count < 16; count++) begin
+      lines[count] = index_of(fresh_group(), 0);
+      update(lines[count], remote_record());
+    end
     drain();
+    ready_percent = percent;
+    for (int count = 0; count < 600; count++) begin
+      lookup(count % 8 == 7 ? fresh_line() : lines[count % 16]);
+    end
+    wait_cycles(150 + below(50));
+    fork
+      pulse_core_reset(0.1 + below(80) / 100.0);
+    join
+    request_queue.delete();
+    ready_percent = 100;
+    wait_ready();
+    for (int count = 0; count < 16; count++) begin
+      lookup(lines[count]);
+    end
+    check_counters();
   endtask
 
   task automatic run_resets();
+    case_reset_stream(100);
+    case_reset_stream(50);
     case_reset_full_queues();
     case_core_reset_alone();
     case_sens_reset_alone();

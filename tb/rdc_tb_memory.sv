@@ -19,6 +19,7 @@ module rdc_tb_memory (
   int credit_delay = CREDIT_DELAY;
   int credit_spread = 0;
   bit hold_credits = 1'b0;
+  int credits_let_through = 0;
   bit checking = 1'b0;
   bit trace = 1'b0;
 
@@ -174,7 +175,7 @@ module rdc_tb_memory (
       end
 
       pick = -1;
-      if (!hold_credits) begin
+      if (!hold_credits || credits_let_through > 0) begin
         for (int slot = 0; slot < SLOTS_HELD; slot++) begin
           if (credit_held[slot] && credit_due[slot] <= cycle && (pick < 0 || credit_due[slot] < credit_due[pick])) begin
             pick = slot;
@@ -188,6 +189,9 @@ module rdc_tb_memory (
       if (pick >= 0) begin
         credit_held[pick] = 1'b0;
         block_credits = block_credits + 1;
+        if (hold_credits) begin
+          credits_let_through = credits_let_through - 1;
+        end
       end
 
       pick = -1;

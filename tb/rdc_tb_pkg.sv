@@ -101,7 +101,7 @@ package rdc_tb_pkg;
     return below(100) < percent;
   endfunction
 
-  // line numbering: index = slot * 1024 + set * 4 + bank
+  // a line's index is slot * 1024 + set * 4 + bank
   function automatic logic [24:0] tag_of(input int slot);
     logic [24:0] multiplier;
     logic [24:0] slot_bits;

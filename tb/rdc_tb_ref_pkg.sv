@@ -172,7 +172,7 @@ package rdc_tb_ref_pkg;
     end
   endfunction
 
-  // a write reaches memory: its record must be one that the line was given
+  // a write that reaches memory must carry a record that the line was given
   function automatic void memory_write(input int index, input logic [12:0] record);
     bit known;
     known = 1'b0;

@@ -23,7 +23,7 @@ module fakeregfile_64x64 (
     end
   end
 
-  // read port: a read of the word being written returns the old word
+  // read port, where a read of the word being written returns the old word
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
