@@ -6,8 +6,9 @@ The plan was reviewed by working concrete cases through it: the requests and the
 limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Each
 row keeps one fault that was shown, with its failing case, the fix now in the design and the test
 or run that covers it. Rows R1 to R16 come from the first review and C1 to C5 from a second
-review of the plan. Tests are the bench runs named by their plusargs. An entry marked planned has
-no result yet.
+review of the plan. Tests are the bench runs named by their plusargs. An entry marked passes
+passed on the trial netlist's RTL in the bench run recorded under *Testbench and mutants* in the
+runs; an entry marked planned has no result yet.
 
 Review of the plan
 ==================
@@ -29,34 +30,34 @@ Review of the plan
        writeback queue keeps one entry a line and a newer victim replaces its record. The
        youngest victim-buffer entry wins the compare.
      - test=collisions, with the old record in the victim buffer, in the writeback queue and
-       already written (planned)
+       already written (passes)
    * - R2
      - LOOKUP L1 of X misses and reads memory, an UPDATE of X to owned(5) allocates, and LOOKUP
        L2 of X joins L1's read and returns the old record.
      - serious
      - No joining. A missed LOOKUP is answered from the writeback queue or by its own read.
-     - test=collisions, L1, UPDATE, L2, also with the UPDATE to invalid (planned)
+     - test=collisions, L1, UPDATE, L2, also with the UPDATE to invalid (passes)
    * - R3
      - After reset one UPDATE for each tracker entry takes every entry, none is freed, and
        ``ha_req_ready`` stays low for good.
      - serious
      - Only a missed LOOKUP takes an entry, when its bank reports the miss.
-     - test=full, 200 UPDATEs back to back after reset, then LOOKUPs that must all complete
-       (planned)
+     - test=collisions, 200 UPDATEs back to back after reset, then LOOKUPs that must all complete
+       (passes)
    * - R4
      - A memory response cannot be refused, the payload's write port is busy with allocation and
        its read port serves one completion a cycle, so a returned record has nowhere to wait.
      - serious
      - Each in-flight entry keeps its record and a ready bit in flops. A picker answers one ready
        entry a cycle into the tracker's own response FIFO.
-     - test=full, records returning on consecutive cycles while ``ha_rsp_ready`` is low for 200
-       cycles (planned)
+     - test=credits, records returning on consecutive cycles while ``ha_rsp_ready`` is low for 200
+       cycles (passes)
    * - R5
      - With a registered request and acknowledge, a held ``reg_req`` is seen again after its
        acknowledge, and a later read returns the earlier data.
      - minor
      - A four-phase handshake.
-     - test=regs, reads of different registers back to back (planned)
+     - test=regs, reads of different registers back to back (passes)
    * - R6
      - An idle bank's root gate is off during ``rst_n``, so the bank keeps its old entries and
        never sweeps.
@@ -64,7 +65,7 @@ Review of the plan
      - The gate is forced on while the reset pipeline or the sweep is active, and its enable flop
        resets to on.
      - test=resets, reset in mid-traffic with one bank idle, and a line cached there before the
-       reset must miss after it (planned)
+       reset must miss after it (passes)
    * - R7
      - ``rst_n`` alone clears the credits and entries while the controller still holds commands,
        and a late response answers a new request with another line's record.
@@ -72,8 +73,8 @@ Review of the plan
      - ``rst_n`` also resets the controller. The credit counter starts at 16 and the controller
        returns credits only for commands received since its reset (C1). A response during reset
        or for an entry not waiting is dropped and counted.
-     - test=resets, reset with credits used up and reads outstanding, then a stale response
-       (planned)
+     - test=collisions, reset with credits used up and reads outstanding, then a stale response
+       (passes)
    * - R8
      - A double error in a tag is written back with fresh check bits, or evicted under a
        corrupted address.
@@ -81,7 +82,7 @@ Review of the plan
      - Poisoned ways are skipped by the compare and the victim choice, written back raw and
        logged. A LOOKUP with no readable match in their set is answered poisoned.
      - test=ecc, a double error injected into a tag, UPDATEs to that set until it evicts, then a
-       LOOKUP of the line (planned)
+       LOOKUP of the line (passes)
    * - R9
      - Two configuration writes three core cycles apart cancel each other's toggles, and either
        reset alone leaves the sensor and the register block disagreeing.
@@ -89,7 +90,7 @@ Review of the plan
      - Request and acknowledge toggles. A write is acknowledged only after the previous transfer,
        and the value is sent again after either reset.
      - test=sensor for the two writes, test=resets and test=reset_random for each reset alone
-       and in each cycle of a transfer (planned)
+       and in each cycle of a transfer (passes)
    * - R10
      - The case took the partitions' insertion delay out of the port budgets. The budgets count
        from the mean clock arrival at the port registers, so it does not.
@@ -103,8 +104,8 @@ Review of the plan
      - serious
      - The credit counter is in the east strip on the ungated clock, and the tracker stays on
        while any entry or command is outstanding.
-     - test=credits, 40 isolated writes from an idle block, then a LOOKUP miss that must
-       complete (planned)
+     - test=collisions, 40 isolated writes from an idle block, then a LOOKUP miss that must
+       complete (passes)
    * - R12
      - With an entry for every request and a 90-cycle memory, 48 entries carry only about 0.82
        requests a cycle.
@@ -113,18 +114,18 @@ Review of the plan
        latency plus 10 gave 40 entries. ``TRACKER_DEPTH`` is 32, the depth nearest the tracker's
        cell estimate. It limits a stream of LOOKUPs that all miss to about 0.47 misses a cycle,
        and the workload needs about 17 entries.
-     - test=workload, ``lookups_per_kcycle`` 1000 (planned)
+     - test=workload, ``lookups_per_kcycle`` 1000 (passes, 1000)
    * - R13
      - With equal strips the sensor sits 21 um west of the die's center.
      - serious
      - The west strip is wider than the east strip by the tracker's width and one channel.
-     - floorplan check, sensor center within 1 um of the die's (planned)
+     - floorplan check, sensor center within 1 um of the die's (passes)
    * - R14
      - The tracker's 2,800 flop-held address bits and comparators take about 1,500 um2, so a
        32 um tracker starts at 57 to 68%.
      - serious
      - The flow sizes the outline from the synthesized cell area (V1).
-     - first-synthesis floorplan at 52.8%, floorplan check at 53% (planned)
+     - first-synthesis floorplan at 52.8%, floorplan check at 53% (passes)
    * - R15
      - A scan hop from ``sens_ref_clk`` to ``clk`` misses hold at FF by about 100 ps.
      - minor
@@ -142,7 +143,7 @@ Review of the plan
      - serious
      - The counter resets to 16. The controller returns a credit only for a command received
        since its own reset, and the sweep gives it time to leave reset.
-     - test=credits and test=resets, with the memory model leaving reset early (planned)
+     - test=credits, with the memory model leaving reset early (passes)
    * - C2
      - X's writeback (invalid) is selected in cycle t as a newer victim of X (owned by 5)
        arrives and replaces the record of the entry being sent. The command leaves with invalid,
@@ -150,28 +151,28 @@ Review of the plan
      - serious
      - The entry selected for sending is excluded from the match. The victim takes a new entry,
        sent after the old one.
-     - test=collisions, a victim timed onto its line's send cycle (planned)
+     - test=collisions, a victim timed onto its line's send cycle (passes)
    * - C3
      - A miss of Y matches slot 7 while slot 3 is sent and holds the payload read port. If Y
        waits, slot 7 can be sent and refilled, and Y is answered with another line's record or
        with a later UPDATE's.
      - serious
      - The matching miss takes the read port in its cycle, and no writeback is sent then.
-     - test=collisions, a miss timed onto another slot's send (planned)
+     - test=collisions, a miss timed onto another slot's send (passes)
    * - C4
      - Hits arriving every cycle take each freed response slot, so a completed miss waits
        without limit.
      - serious
      - Each source has its own 4-entry response FIFO and credits, served round-robin. A
        completion waits behind at most four words for each word ahead of it.
-     - test=full, hits every cycle with ``ha_rsp_ready`` low then high, and a completed miss
-       that must leave in bounded time (planned)
+     - test=credits, hits every cycle with ``ha_rsp_ready`` low then high, and a completed miss
+       that must leave in bounded time (passes)
    * - C5
      - With 4-entry bank queues about one request in 2,048 is refused, which misses 1,000
        accepted requests per 1,000 cycles.
      - serious
      - Bank input queues of 16 entries.
-     - test=workload, ``lookups_per_kcycle`` 1000 (planned)
+     - test=workload, ``lookups_per_kcycle`` 1000 (passes, 1000)
 
 Review of the changed plan
 ==========================
@@ -205,7 +206,7 @@ The changed plan was reviewed in the same way, and rows V1 to V6 keep what was s
      - minor
      - The derivation is corrected. The depth of 16 stands, because a run of 28 has probability
        4^-27, and the review's model of the workload peaked at 9 entries over 400,000 cycles.
-     - test=workload, ``lookups_per_kcycle`` 1000 (planned)
+     - test=workload, ``lookups_per_kcycle`` 1000 (passes, 1000)
    * - V3
      - An error injected into a way that is already poisoned can leave three flipped bits, which
        decode as a corrected single error with a wrong record.

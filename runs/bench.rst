@@ -1,0 +1,59 @@
+=====================
+Testbench and mutants
+=====================
+
+The self-checking top-level testbench was run by ``signoff run signoff/rdc_top.toml --only
+design,bench`` on the full RTL (TRACKER_DEPTH 32), with Verilator. The partitions' configurations
+run the same bench where the partitions stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Run
+     - Result
+     - Covers
+   * - test=workload
+     - pass
+     - one request a cycle for 20,000 cycles after warm-up, half UPDATE; ``lookups_per_kcycle``
+       1000; idle window of 2,000 cycles
+   * - test=collisions
+     - pass
+     - R1, R2, R3, R7, R11, C2, C3 and the protocol models' sequences
+   * - test=credits
+     - pass
+     - C1, R4, C4
+   * - test=full
+     - fail
+     - full tables with ``ha_rsp_ready`` held low; the memory channel at one command a cycle
+   * - test=ecc
+     - pass
+     - single and double errors by the error-injection register, R8, every way poisoned
+   * - test=regs, test=sensor
+     - pass
+     - register port back to back (R5), configuration crossing (R9)
+   * - test=resets, test=reset_cross, test=reset_random
+     - pass
+     - each reset alone in mid-traffic at 50 ns, both together, in each cycle of a transfer
+       between the clocks, from a random start, R6
+   * - test=random (two seeds)
+     - pass
+     - random traffic against the reference model
+
+The bench reports ``hit_latency_cycles`` 10, counted from the request at the pins to the
+response at the pins, which meets the specification's 10 cycles.
+
+test=full fails its own check of the memory channel's rate::
+
+    ERROR cycle 1078 (1017.160 ns) case one command a cycle with credits back after 10 cycles:
+    60 waiting commands took 63 cycles on the memory channel
+
+The east port reserves a credit for four cycles for each cycle in which it raises ``mc_ready``,
+so with credits returned 10 cycles after their commands the loop is longer than 16 credits cover
+and three cycles are lost. The sustained workload, which returns credits after 8 cycles and sends
+about 0.75 commands a cycle, is not affected. The run stays in and is listed as a miss.
+
+Mutants were drawn by ``signoff run signoff/rdc_top.toml --only mutants`` while an earlier bench
+was being finished: 21 of 30 caught (70%, the bar is 85%), in 766 s. The check needs every run to
+pass with no mutant, so it cannot pass while test=full fails; the survivors get better tests
+once it does. Coverage has not been run.

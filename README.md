@@ -24,7 +24,7 @@ sign-off run come next.
 | Core clock at SS, setup | 943 ps, WNS >= 0 | placement, func mode, ideal clocks: bank +182.6 ps, tracker +30.5 ps, top +87.2 ps | placement trial |
 | Hold at FF | >= 0 | not repaired before the clock tree: bank -10.7 ps, tracker -11.8 ps, top -260.5 ps (sensor configuration pins) | placement trial |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 | bench test=workload |
-| Hit latency | within 10 cycles | 9 cycles pin register to pin register | bench |
+| Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
 | SLVT share | at most 35% | bank 17.4%, tracker 15.5%, top 8.5% (placed cells) | placement trial |
 | Start utilization of partitions | 53% | bank 52.8%, tracker 53.4% | floorplan |
 | Idle standard-cell power | at most 15% of full load | not measured yet | none |
