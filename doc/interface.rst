@@ -1098,4 +1098,5 @@ Channel rules
      - 16
      - The east port holds them. The counter counts down on the tracker's ``mc_valid`` and up
        on the registered ``mc_cmd_credit``, and each cycle with ``mc_ready`` high holds one
-       credit for four cycles, so no command leaves without a credit.
+       credit for three cycles, the tracker's command latency, so no command leaves without a
+       credit.

@@ -499,7 +499,7 @@ East port
 The east port registers the command, the returned credit and the memory response at the pins,
 on the ungated clock. The credit counter starts at 16 after reset, counts a command out and a
 credit in, and drives ``mc_ready`` from a register. Every cycle in which ``mc_ready`` was high
-holds one credit for four cycles, the time within which a command that it allowed reaches the
+holds one credit for three cycles, the time in which a command that it allowed reaches the
 port, so no command leaves without a credit.
 
 Register block and sensor interface

@@ -24,7 +24,7 @@ run the same bench where the partitions stand.
      - pass
      - C1, R4, C4
    * - test=full
-     - fail
+     - pass (failed before the fix below)
      - full tables with ``ha_rsp_ready`` held low; the memory channel at one command a cycle
    * - test=ecc
      - pass
@@ -43,17 +43,32 @@ run the same bench where the partitions stand.
 The bench reports ``hit_latency_cycles`` 10, counted from the request at the pins to the
 response at the pins, which meets the specification's 10 cycles.
 
-test=full fails its own check of the memory channel's rate::
+test=full first failed its own check of the memory channel's rate::
 
     ERROR cycle 1078 (1017.160 ns) case one command a cycle with credits back after 10 cycles:
     60 waiting commands took 63 cycles on the memory channel
 
-The east port reserves a credit for four cycles for each cycle in which it raises ``mc_ready``,
-so with credits returned 10 cycles after their commands the loop is longer than 16 credits cover
-and three cycles are lost. The sustained workload, which returns credits after 8 cycles and sends
-about 0.75 commands a cycle, is not affected. The run stays in and is listed as a miss.
+The east port held a credit for four cycles for each cycle in which it raised ``mc_ready``. A
+command reaches the east port exactly three cycles after the ready cycle that allowed it, so each
+command's credit was counted twice for one cycle, and with credits returned 10 cycles after their
+commands three cycles were lost. The reservation now lasts three cycles and all twelve runs pass,
+with the memory model's check that no command leaves without a credit. With a reservation of two
+cycles that check fires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Reservation of four cycles
+     - Reservation of three cycles
+   * - test=full, 60 queued commands
+     - 63 cycles
+     - 60 cycles (passes)
+   * - test=workload, ``lookups_per_kcycle``
+     - 1000
+     - 1000
 
 Mutants were drawn by ``signoff run signoff/rdc_top.toml --only mutants`` while an earlier bench
-was being finished: 21 of 30 caught (70%, the bar is 85%), in 766 s. The check needs every run to
-pass with no mutant, so it cannot pass while test=full fails; the survivors get better tests
-once it does. Coverage has not been run.
+was being finished: 21 of 30 caught (70%, the bar is 85%), in 766 s. The survivors need better
+tests and stand in the pending list. Coverage has not been run.
