@@ -69,5 +69,8 @@ because the flow SDC gives it the functional input budget into 3,000 to 5,000 sc
 Sign-off times it only in the ``shift`` mode at 5 ns, so the flow holds both at 0 while it
 repairs. The shift budget belongs in the flow SDC.
 
+The top was placed before the east port's credit reservation went from four cycles to three (a
+constant of its credit logic, see *Testbench and mutants*); it has not been placed again since.
+
 Not checked here: clock trees, routing, extracted parasitics, the FF corner's XOR and half-adder
 arcs (the kit's fast RVT library lacks some timing groups that its slow one has, STA-1111).
