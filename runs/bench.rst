@@ -69,6 +69,9 @@ cycles that check fires.
      - 1000
      - 1000
 
-Mutants were drawn by ``signoff run signoff/rdc_top.toml --only mutants`` while an earlier bench
-was being finished: 21 of 30 caught (70%, the bar is 85%), in 766 s. The survivors need better
-tests and stand in the pending list. Coverage has not been run.
+Mutants were drawn by ``signoff run signoff/rdc_top.toml --only mutants`` once all runs passed:
+24 of 30 over all modules caught (80%, the bar is 85%), and the control draw met its bar, in
+456 s. An earlier draw, made while test=full still failed, caught 21 of 30. Survivors include the
+tracker's read select (``read_valid`` stuck at 1), its writeback block query, the reset term of the
+root clock-gate enables and ``mc_ready_changed``. They need better tests and stand in the pending
+list. Coverage has not been run.

@@ -31,7 +31,7 @@ sign-off run come next.
 | Static IR drop | 3% core (1% partition, 2% top), 2% sensor | not measured yet | none |
 | Cells | about 113,000 placed | 74,600 synthesized (bank 10,810 x 4, tracker 24,697, top 6,633) | first synthesis |
 | Testbench | every run passes | 12 of 12 runs pass on the RTL | bench |
-| Mutants | 85% of 30, 70% of 20 in control | 21 of 30 in an earlier draw; listed in signoff/pending | bench |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%); control draw met; listed in signoff/pending | bench |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | function checks and `--early` only (PARTIAL on every level) | CI |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
