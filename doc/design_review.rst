@@ -42,7 +42,7 @@ Review of the plan
        ``ha_req_ready`` stays low for good.
      - serious
      - Only a missed LOOKUP takes an entry, when its bank reports the miss.
-     - test=collisions, 200 UPDATEs back to back after reset, then LOOKUPs that must all complete
+     - test=credits, 200 UPDATEs back to back after reset, then LOOKUPs that must all complete
        (passes)
    * - R4
      - A memory response cannot be refused, the payload's write port is busy with allocation and
@@ -73,7 +73,7 @@ Review of the plan
      - ``rst_n`` also resets the controller. The credit counter starts at 16 and the controller
        returns credits only for commands received since its reset (C1). A response during reset
        or for an entry not waiting is dropped and counted.
-     - test=collisions, reset with credits used up and reads outstanding, then a stale response
+     - test=credits, reset with credits used up and reads outstanding, then a stale response
        (passes)
    * - R8
      - A double error in a tag is written back with fresh check bits, or evicted under a
@@ -104,7 +104,7 @@ Review of the plan
      - serious
      - The credit counter is in the east strip on the ungated clock, and the tracker stays on
        while any entry or command is outstanding.
-     - test=collisions, 40 isolated writes from an idle block, then a LOOKUP miss that must
+     - test=credits, 40 isolated writes from an idle block, then a LOOKUP miss that must
        complete (passes)
    * - R12
      - With an entry for every request and a 90-cycle memory, 48 entries carry only about 0.82
