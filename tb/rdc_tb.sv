@@ -1207,8 +1207,27 @@ module rdc_tb;
     drain();
   endtask
 
+  // credits come back one at a time with gaps while commands wait, so the counter sits at zero
+  // and one, and no command may leave without a credit
+  task automatic case_credit_trickle();
+    case_name = "credits returned one at a time";
+    use_all_credits();
+    for (int count = 0; count < 24; count++) begin
+      lookup_from(fresh_line(), SOURCE_MEMORY);
+      update(fresh_line(), {INVALID, 3'(count), 8'(count + 100)});
+    end
+    wait_sent();
+    for (int count = 0; count < 60; count++) begin
+      u_memory.credits_let_through = 1;
+      wait_cycles(1 + below(7));
+    end
+    release_credits();
+    drain();
+  endtask
+
   task automatic run_credits();
     case_r3();
+    case_credit_trickle();
     case_credit_count("C1 credits after power-up");
     case_r11();
     case_r7();
@@ -1326,8 +1345,9 @@ module rdc_tb;
     drain();
   endtask
 
-  // with credits back within 10 cycles the channel carries one command a cycle. The commands
-  // wait in the tracker while the controller keeps its credits, then leave as credits return.
+  // with credits back within 10 cycles the channel carries one command a cycle. Reads and writes
+  // wait in equal numbers, the writeback queue full, while the controller keeps its credits, and
+  // then leave in turn as the credits return.
   task automatic case_command_rate(input int delay);
     int first_commands;
     longint first_cycle;
@@ -1335,9 +1355,9 @@ module rdc_tb;
     case_name = $sformatf("one command a cycle with credits back after %0d cycles", delay);
     use_all_credits();
     u_memory.credit_delay = delay;
-    for (int count = 0; count < 30; count++) begin
+    for (int count = 0; count < WB_DEPTH; count++) begin
       lookup_from(fresh_line(), SOURCE_MEMORY);
-      update(fresh_line(), 13'h0);
+      update(fresh_line(), {INVALID, 3'(count), 8'(count)});
     end
     wait_sent();
     wait_cycles(60);
@@ -1349,12 +1369,13 @@ module rdc_tb;
       waited = waited + 1;
     end
     first_cycle = cycle;
-    while (u_memory.reads + u_memory.writes < first_commands + 60 && waited < 2000) begin
+    while (u_memory.reads + u_memory.writes < first_commands + 2 * WB_DEPTH && waited < 2000) begin
       @(negedge clk);
       waited = waited + 1;
     end
-    if (cycle - first_cycle > 62) begin
-      fail($sformatf("60 waiting commands took %0d cycles on the memory channel", cycle - first_cycle));
+    note($sformatf("%0d waiting commands left in %0d cycles", 2 * WB_DEPTH, cycle - first_cycle + 1));
+    if (cycle - first_cycle + 1 > 2 * WB_DEPTH + 1) begin
+      fail($sformatf("%0d waiting commands took %0d cycles on the memory channel", 2 * WB_DEPTH, cycle - first_cycle + 1));
     end
     drain();
     u_memory.credit_delay = CREDIT_DELAY;

@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module pm_sensor (
   input  logic        ref_clk,
   input  logic        rst_n,
