@@ -9,11 +9,13 @@ $(1)-%:
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# the top places the partitions by their abstracts
-rdc_top-floorplan rdc_top-pdn rdc_top-scan rdc_top-global_place rdc_top-place: rdc_bank-abstract rdc_tracker-abstract
+# the top places the partitions by the abstracts of their finished layouts, and merges their layouts
+TOP_STAGES = floorplan pdn scan global_place place cts groute route final abstract
+$(addprefix rdc_top-,$(TOP_STAGES)): rdc_bank-abstract rdc_tracker-abstract
+rdc_top-gds: rdc_bank-gds rdc_tracker-gds
 
 .PHONY: flow ci-flow check-floorplan check-floorplan-all
-flow: rdc_top-place
+flow: rdc_top-gds
 
 ci-flow: rdc_bank-global_place
 

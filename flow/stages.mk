@@ -111,13 +111,85 @@ $(BUILD)/5_place.odb: $(BUILD)/.5_place.sum
 	cp $@ $(BUILD)/placed.odb
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/5_place_summary.txt
 
-# abstract views, one openroad session a corner
-export ABSTRACT_SOURCE ?= $(BUILD)/5_place.odb
-export ABSTRACT_CLOCKS ?= ideal
+# clock tree
+# buffers of the first threshold named for synthesis, wires estimated on the upper clock layer
+export CLOCK_WIRE_LAYER ?= M5
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+export HOLD_MARGIN ?= 8
+export HOLD_BUFFER_PERCENT ?= 40
+export MEMORY_CLOCK_LEAD ?= 2
+LATE_TCL = $(COMMON_TCL) $(FLOW_DIR)/common/clock_util.tcl
+CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFER_PERCENT MEMORY_CLOCK_LEAD
+
+$(BUILD)/.6_cts.sum: FORCE | $(BUILD)/5_place.odb
+	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/cts.tcl,$(CTS_VARIABLES))
+
+$(BUILD)/6_cts.odb: $(BUILD)/.6_cts.sum
+	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(FLOW_DIR)/common/cts.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/6_cts.log; exit 1; }
+	@sed -n '/^setup/,$$p' $(BUILD)/reports/6_cts_summary.txt
+
+# global route
+export ROUTING_ADJUSTMENT ?= 0.25
+
+$(BUILD)/.7_groute.sum: FORCE | $(BUILD)/6_cts.odb
+	$(call digest,$@,$(BUILD)/6_cts.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/global_route.tcl,ROUTING_ADJUSTMENT HOLD_MARGIN HOLD_BUFFER_PERCENT)
+
+$(BUILD)/7_groute.odb: $(BUILD)/.7_groute.sum
+	$(OPENROAD) -log $(BUILD)/logs/7_groute.log $(FLOW_DIR)/common/global_route.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/7_groute.log; exit 1; }
+	@sed -n '/^setup/,$$p' $(BUILD)/reports/7_groute_summary.txt
+
+# detailed route
+$(BUILD)/.8_route.sum: FORCE | $(BUILD)/7_groute.odb
+	$(call digest,$@,$(BUILD)/7_groute.odb $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/route.tcl)
+
+$(BUILD)/8_route.odb: $(BUILD)/.8_route.sum
+	$(OPENROAD) -log $(BUILD)/logs/8_route.log $(FLOW_DIR)/common/route.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/8_route.log; exit 1; }
+
+# fill, database, netlist and parasitics for sign-off and the views
+$(BUILD)/.9_final.sum: FORCE | $(BUILD)/8_route.odb
+	$(call digest,$@,$(BUILD)/8_route.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/final.tcl)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/.9_final.sum
+	$(OPENROAD) -log $(BUILD)/logs/9_final.log $(FLOW_DIR)/common/final.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/9_final.log; exit 1; }
+	@sed -n '/^setup/,$$p' $(BUILD)/reports/9_final_summary.txt
+
+# layout, merged with the cells' and blocks' own layouts. The kit's memories and the sensor
+# have none, so their outlines stay empty.
+KLAYOUT_TECH = $(BUILD)/gds/klayout.lyt
+GDS_INPUTS = $(GDS_FILES) $(ADDITIONAL_GDS)
+export GDS_ALLOW_EMPTY = fake.*|pm_sensor
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(GDS_INPUTS)
+	mkdir -p $(BUILD)/gds
+	cp $(TECH_LEF) $(BUILD)/gds/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $(KLAYOUT_TECH) --lef-files $(BUILD)/gds/klayout_tech.lef $(SC_LEF) $(MACRO_LEFS) \
+	  --reference-dir $(BUILD) > $(BUILD)/logs/10_gds.log 2>&1
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/10_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/10_gds.log; rm -f $@; exit 1; }
+
+.PHONY: cts groute route final gds
+cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# timing views of the finished layout, one openroad session a corner
+export ABSTRACT_SOURCE ?= $(BUILD)/final.odb
+export ABSTRACT_SPEF ?= $(BUILD)/final.spef
 export ABSTRACT_SDC = $(BUILD)/abstract.sdc
 
 $(BUILD)/.abstract.sum: FORCE | $(ABSTRACT_SOURCE)
-	$(call digest,$@,$(ABSTRACT_SOURCE) $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/abstract.tcl)
+	$(call digest,$@,$(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/abstract.tcl)
 
 $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib &: $(BUILD)/.abstract.sum
 	grep -v set_driving_cell $(SDC_FILE) > $(ABSTRACT_SDC)

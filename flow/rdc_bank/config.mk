@@ -15,7 +15,10 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS_SLOW)
 
 # floorplan
 export CORE_HEIGHT = 173.88
-export CORE_UTILIZATION = 53
+# the bank's width is set by its routing, not by its cells. The logic column between the SRAMs
+# carries their 768 data pins vertically, and at 53% (a 13 um column) M3 overflowed by 16,770
+# at global route after the clock tree and hold repair. 36% gives a 22 um column.
+export CORE_UTILIZATION = 36
 export MACRO_HALO = 2.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -15,6 +15,7 @@ export MACRO_LIBS_SLOW = $(VIEWS)/pm_sensor_ss.lib $(addsuffix _slow.lib,$(PARTI
 export MACRO_LIBS_FAST = $(VIEWS)/pm_sensor_ff.lib $(addsuffix _fast.lib,$(PARTITIONS))
 export MACRO_LIBS_TYPICAL = $(VIEWS)/pm_sensor_tt.lib $(addsuffix _typical.lib,$(PARTITIONS))
 export ADDITIONAL_LEFS =
+export ADDITIONAL_GDS = $(BUILD_DIR)/rdc_bank/final.gds $(BUILD_DIR)/rdc_tracker/final.gds
 # the partitions' memories only let their wrappers elaborate
 export ADDITIONAL_LIBS = $(VIEWS)/pm_sensor_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
