@@ -69,9 +69,73 @@ cycles that check fires.
      - 1000
      - 1000
 
-Mutants were drawn by ``signoff run signoff/rdc_top.toml --only mutants`` once all runs passed:
-24 of 30 over all modules caught (80%, the bar is 85%), and the control draw met its bar, in
-456 s. An earlier draw, made while test=full still failed, caught 21 of 30. Survivors include the
-tracker's read select (``read_valid`` stuck at 1), its writeback block query, the reset term of the
-root clock-gate enables and ``mc_ready_changed``. They need better tests and stand in the pending
-list. Coverage has not been run.
+Mutants and coverage
+--------------------
+
+The first draw by ``signoff run signoff/rdc_top.toml --only mutants``, made once all runs passed,
+caught 24 of 30 over all modules (80%, the bar is 85%) and 17 of 20 in control logic. An earlier
+draw, made while test=full still failed, caught 21 of 30. Four survivors changed what the block
+does at its ports, and test=full now has a case for each. Every one of these cases fails with its
+mutant on and passes on the design.
+
+* Miss reports of four banks taken in turn. Every in-flight entry waits for memory, all four banks
+  hold miss reports, and entries are freed one at a time, so the new reads must come from the
+  banks in turn. A picker that favours bank 3 after its own turn gives a read of bank 3 after one
+  of bank 3.
+* Writebacks behind unsent reads with both tables full. The writebacks in entries 16 and 19 wait
+  behind reads that leave late, the picker sends the other 30 and meets both again when it wraps,
+  and at least 6 of the first 16 commands must be writes. A wrong bit in the picker's prefix OR
+  frees both entries with one write, and a block query that matches any index holds back every
+  writeback.
+* Writeback behind the read that the picker holds. In-flight entry 25 is the read candidate while
+  no credit is free and a read was the last command, and the victim of its line must still wait.
+
+The memory model can now hold its responses and let them through one at a time, and logs the
+kind and bank of each command for these checks. test=resets also applies both resets with
+``test_mode`` high, where the reset inputs bypass their synchronizers.
+
+::
+
+    pass all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    pass control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - mutants caught, all modules
+     - 24 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 19 of 20
+   * - line coverage, all runs
+     - 100% (910 of 910)
+     - 100% (910 of 910)
+   * - branch coverage, all runs
+     - 98.9% (361 of 365)
+     - 100% (365 of 365)
+   * - all twelve runs, one after another
+     - 4.2 s
+     - 4.2 s
+
+Five mutants survive, and none of them changes a port in a way that the specification constrains.
+
+* A constant in bank 3's busy term (``trk_credits != 5``) and the inverted ``mc_ready_changed``
+  keep a root clock gate open for longer. The gated logic holds no work in those cycles, so only
+  power changes.
+* The inverted reset term of the root gate enables forces the gates open in operation and leaves
+  an idle partition's gate shut for about four cycles after ``rst_n`` falls. The partition still
+  sees its reset long before the 50 ns minimum ends.
+* The event flops of the register block without their reset differ only for a reset shorter than
+  two cycles of ``top_rst_n``, which the minimum length excludes. The mutant is reported under the
+  net name of a response queue's reset, which Yosys merged with the register block's.
+* A constant in the read picker's rotation lets in-flight entry 21 go before entry 23 when the
+  picker stands at 22. The order of reads is free, so the bench does not check it.
+
+Coverage was run by ``signoff run signoff/rdc_top.toml --only coverage`` over all twelve runs,
+with no exclusions. The four branches left before were the ``test_mode`` arms of the reset
+selection.

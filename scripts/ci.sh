@@ -45,7 +45,8 @@ for level in rdc_top rdc_bank rdc_tracker; do
   step "function_$level" signoff_step "function_$level" run signoff/$level.toml --only lock,design,bench --out build/ci/function_$level
 done
 
-step mutants signoff_step mutants run signoff/rdc_top.toml --only mutants --out build/ci/mutants
+step mutants signoff_step mutants run signoff/rdc_top.toml --only mutants -j 4 --out build/ci/mutants
+step coverage signoff_step coverage run signoff/rdc_top.toml --only coverage -j 4 --out build/ci/coverage
 
 step flow_rdc_bank make -s ci-flow
 step floorplan_check make -s check-floorplan

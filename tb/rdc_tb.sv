@@ -506,6 +506,22 @@ module rdc_tb;
     return index;
   endfunction
 
+  function automatic int fresh_line_in(input int bank);
+    int index;
+    do begin
+      index = fresh_line();
+    end while (bank_of(index) != bank);
+    return index;
+  endfunction
+
+  function automatic int fresh_line_outside(input int bank);
+    int index;
+    do begin
+      index = fresh_line();
+    end while (bank_of(index) == bank);
+    return index;
+  endfunction
+
   // a set of its own for a directed case, banks in turn
   function automatic int fresh_group();
     group_count = group_count + 1;
@@ -1381,7 +1397,158 @@ module rdc_tb;
     u_memory.credit_delay = CREDIT_DELAY;
   endtask
 
+  // every in-flight entry waits for memory while all four banks hold miss reports, and one entry
+  // is freed at a time, so the new reads come from the banks in turn
+  task automatic case_miss_rotation();
+    logic [2:0] command;
+    int previous;
+    case_name = "miss reports of four banks taken in turn";
+    drain();
+    u_memory.hold_responses = 1'b1;
+    for (int count = 0; count < TRACKER_ENTRIES; count++) begin
+      lookup_from(fresh_line(), SOURCE_MEMORY);
+    end
+    wait_sent();
+    wait_cycles(80);
+    for (int count = 0; count < 12; count++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        lookup_from(fresh_line_in(bank), SOURCE_MEMORY);
+      end
+    end
+    wait_sent();
+    wait_cycles(100);
+    u_memory.command_log.delete();
+    u_memory.logging = 1'b1;
+    for (int count = 0; count < 16; count++) begin
+      u_memory.responses_let_through = 1;
+      wait_cycles(40);
+    end
+    u_memory.logging = 1'b0;
+    u_memory.hold_responses = 1'b0;
+    u_memory.responses_let_through = 0;
+    if (u_memory.command_log.size() != 16) begin
+      fail($sformatf("%0d commands left while 16 entries were freed one at a time", u_memory.command_log.size()));
+    end
+    previous = -1;
+    while (u_memory.command_log.size() > 0) begin
+      command = u_memory.command_log.pop_front();
+      if (command[2]) begin
+        fail($sformatf("a write of bank %0d left while only reads were waiting", command[1:0]));
+      end else if (previous >= 0 && command[1:0] != (previous + 1) % 4) begin
+        fail($sformatf("a read of bank %0d followed one of bank %0d, with miss reports of every bank waiting",
+                       command[1:0], previous));
+        u_memory.command_log.delete();
+      end
+      previous = command[1:0];
+    end
+    drain();
+  endtask
+
+  // The writebacks in entries 16 and 19 wait behind unsent reads of their lines while the picker
+  // sends the rest of a full queue, and it meets both again when it wraps. Reads and writebacks
+  // take turns meanwhile.
+  task automatic case_blocked_writebacks();
+    int first_line;
+    int second_line;
+    int lines [32];
+    logic [12:0] records [32];
+    int writes;
+    case_name = "writebacks behind unsent reads with both tables full";
+    use_all_credits();
+    for (int count = 0; count < 23; count++) begin
+      lookup_from(fresh_line_outside(3), SOURCE_MEMORY);
+    end
+    wait_sent();
+    wait_cycles(40);
+    first_line = fresh_line_in(3);
+    lookup_from(first_line, SOURCE_MEMORY);
+    wait_sent();
+    wait_cycles(20);
+    for (int count = 0; count < 7; count++) begin
+      lookup_from(fresh_line_outside(3), SOURCE_MEMORY);
+    end
+    wait_sent();
+    wait_cycles(40);
+    second_line = fresh_line_in(3);
+    lookup_from(second_line, SOURCE_MEMORY);
+    wait_sent();
+    wait_cycles(20);
+    for (int slot = 0; slot < 32; slot++) begin
+      lines[slot] = slot == 16 ? first_line : (slot == 19 ? second_line : fresh_line_in(3));
+      records[slot] = {INVALID, 3'(slot), 8'(slot * 29 + 3)};
+      update(lines[slot], records[slot]);
+    end
+    wait_sent();
+    wait_cycles(200);
+    u_memory.command_log.delete();
+    u_memory.logging = 1'b1;
+    release_credits();
+    drain();
+    u_memory.logging = 1'b0;
+    writes = 0;
+    for (int count = 0; count < 16 && count < u_memory.command_log.size(); count++) begin
+      writes = writes + u_memory.command_log[count][2];
+    end
+    note($sformatf("%0d of the first 16 commands were writes", writes));
+    if (writes < 6) begin
+      fail($sformatf("%0d of the first 16 commands were writes, with 30 writebacks free to go", writes));
+    end
+    u_memory.command_log.delete();
+    for (int slot = 0; slot < 32; slot++) begin
+      check_memory(lines[slot], records[slot]);
+      lookup_from(lines[slot], SOURCE_MEMORY);
+    end
+    drain();
+  endtask
+
+  // The picker holds the read of in-flight entry 25 while no credit is free, and the victim of its
+  // line arrives then. The read must still leave first, though a read was the last command.
+  task automatic case_held_read();
+    int first_reads;
+    int line;
+    logic [12:0] record;
+    case_name = "writeback behind the read that the picker holds";
+    drain();
+    u_memory.read_latency = 1500;
+    first_reads = u_memory.reads;
+    for (int count = 0; count < 25; count++) begin
+      lookup_from(fresh_line(), SOURCE_MEMORY);
+    end
+    wait_sent();
+    wait_cycles(60);
+    u_memory.hold_credits = 1'b1;
+    for (int count = 0; count < 15; count++) begin
+      update(fresh_line(), {INVALID, 3'(count), 8'(count + 7)});
+    end
+    wait_sent();
+    wait_cycles(60);
+    u_memory.read_latency = MEMORY_LATENCY;
+    lookup_from(fresh_line(), SOURCE_MEMORY);
+    wait_sent();
+    wait_cycles(150);
+    if (u_memory.reads - first_reads != 26 || u_memory.block_credits != 0) begin
+      fail($sformatf("%0d reads and %0d credits left before the held read, expected 26 and 0",
+                     u_memory.reads - first_reads, u_memory.block_credits));
+    end
+    line = fresh_line();
+    record = {INVALID, 3'd6, 8'h5a};
+    lookup_from(line, SOURCE_MEMORY);
+    wait_sent();
+    wait_cycles(30);
+    update(line, record);
+    wait_sent();
+    wait_cycles(60);
+    release_credits();
+    drain();
+    check_memory(line, record);
+    lookup_from(line, SOURCE_MEMORY);
+    drain();
+  endtask
+
   task automatic run_full();
+    case_miss_rotation();
+    case_blocked_writebacks();
+    case_held_read();
     case_command_rate(8);
     case_command_rate(10);
     case_r4();
@@ -1990,7 +2157,30 @@ module rdc_tb;
     check_counters();
   endtask
 
+  // with test_mode high both reset inputs bypass their synchronizers and act directly
+  task automatic case_test_mode_resets();
+    case_name = "both resets in test mode";
+    write_config(4'h6);
+    start_traffic(4'hf);
+    wait_cycles(300);
+    test_mode = 1'b1;
+    fork
+      pulse_core_reset(0.45);
+      pulse_sens_reset(0.45);
+    join
+    wait_cycles(20);
+    test_mode = 1'b0;
+    wait_ready();
+    wait_cycles(300);
+    stop_traffic();
+    check_counters();
+    check_sensor_config(300);
+    wait_cycles(260);
+    check_codes(1'b1);
+  endtask
+
   task automatic run_resets();
+    case_test_mode_resets();
     case_reset_stream(100);
     case_reset_stream(50);
     case_reset_full_queues();

@@ -20,6 +20,8 @@ module rdc_tb_memory (
   int credit_spread = 0;
   bit hold_credits = 1'b0;
   int credits_let_through = 0;
+  bit hold_responses = 1'b0;
+  int responses_let_through = 0;
   bit checking = 1'b0;
   bit trace = 1'b0;
 
@@ -32,6 +34,10 @@ module rdc_tb_memory (
   longint last_command = 0;
   int writes_of [LINES];
   logic [12:0] last_write_of [LINES];
+
+  // kind and bank of each command while logging is on
+  bit logging = 1'b0;
+  logic [2:0] command_log [$];
 
   // reads waiting for their answer, and credits waiting to go back
   bit response_held [SLOTS_HELD];
@@ -116,6 +122,9 @@ module rdc_tb_memory (
     entry = data[53:48];
     record = data[12:0];
     index = line_index(data[47:13]);
+    if (logging) begin
+      command_log.push_back({data[63], data[14:13]});
+    end
     if (block_credits == 0) begin
       fail($sformatf("memory command %016h sent without a credit", data));
     end else begin
@@ -195,10 +204,15 @@ module rdc_tb_memory (
       end
 
       pick = -1;
-      for (int slot = 0; slot < SLOTS_HELD; slot++) begin
-        if (response_held[slot] && response_due[slot] <= cycle && (pick < 0 || response_due[slot] < response_due[pick])) begin
-          pick = slot;
+      if (!hold_responses || responses_let_through > 0) begin
+        for (int slot = 0; slot < SLOTS_HELD; slot++) begin
+          if (response_held[slot] && response_due[slot] <= cycle && (pick < 0 || response_due[slot] < response_due[pick])) begin
+            pick = slot;
+          end
         end
+      end
+      if (pick >= 0 && hold_responses) begin
+        responses_let_through = responses_let_through - 1;
       end
       mc_rsp_valid = pick >= 0;
       mc_rsp_data = 32'h0;
