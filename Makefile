@@ -1,7 +1,8 @@
 LEVELS := rdc_bank rdc_tracker rdc_top
 PARTITIONS := rdc_bank rdc_tracker
 
-.PHONY: all ci model bench signoff clean $(addprefix bench-,$(LEVELS))
+.PHONY: all ci model bench signoff clean scan-shift xcheck $(addprefix bench-,$(LEVELS)) \
+  $(addprefix scan-shift-,$(LEVELS))
 
 all: flow
 
@@ -22,6 +23,18 @@ bench: $(addprefix bench-,$(LEVELS))
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_bench/$*
 
+# scan shift through every chain of a level's final layout, at 200 MHz
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+scan-shift-%: %-final
+	scripts/scan_shift/run.sh $*
+
+# no control output unknown after reset, four-state, on the RTL and the final netlists
+xcheck: rdc_top-final
+	scripts/xcheck/run.sh rtl
+	scripts/xcheck/run.sh -o build/xcheck/final gate build/rdc_top/final.odb build/rdc_bank/final.odb \
+	  build/rdc_tracker/final.odb
+
 # whole sign-off of every level, outside CI
 signoff: flow
 	for level in $(PARTITIONS) rdc_top; do \
@@ -29,4 +42,4 @@ signoff: flow
 	done
 
 clean:
-	rm -rf build/rdc_bank build/rdc_tracker build/rdc_top build/signoff* build/ci
+	rm -rf build/rdc_bank build/rdc_tracker build/rdc_top build/signoff* build/ci build/scan_shift build/xcheck

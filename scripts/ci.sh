@@ -50,10 +50,14 @@ step coverage signoff_step coverage run signoff/rdc_top.toml --only coverage -j 
 
 step flow_rdc_bank make -s ci-flow
 step floorplan_check make -s check-floorplan
+step scan_shift_rdc_bank scripts/scan_shift/run.sh -o build/ci/scan_shift rdc_bank build/rdc_bank/5_1_global_place.odb
 
 for level in rdc_bank rdc_tracker rdc_top; do
   step "early_$level" make -s early-$level
 done
+
+step xcheck_rtl scripts/xcheck/run.sh -o build/ci/xcheck_rtl rtl
+step xcheck_synthesis scripts/xcheck/run.sh -o build/ci/xcheck_gate gate
 
 echo
 for name in "${failures[@]}"; do

@@ -1,0 +1,19 @@
+# gate netlist of one database, without its physical-only cells
+read_db $::env(SCAN_DATABASE)
+
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ni { POWER GROUND } } {
+        incr signals
+      }
+    }
+    if { $signals == 0 } {
+      lappend physical [$master getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
