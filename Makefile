@@ -35,11 +35,29 @@ xcheck: rdc_top-final
 	scripts/xcheck/run.sh -o build/xcheck/final gate build/rdc_top/final.odb build/rdc_bank/final.odb \
 	  build/rdc_tracker/final.odb
 
-# whole sign-off of every level, outside CI
+# the project's own checks on the whole sign-off runs, figures in build/figures
+FIGURES := flat_timing clock_levels idle_power utilization slvt_share ir_split
+.PHONY: figures $(addprefix figure-,$(FIGURES))
+
+figures: $(addprefix figure-,$(FIGURES))
+
+figure-flat_timing figure-clock_levels figure-idle_power:
+	sta -no_init -exit scripts/$(@:figure-%=%).tcl
+
+figure-utilization:
+	openroad -no_init -no_splash -exit -threads 1 scripts/utilization.tcl
+
+figure-slvt_share figure-ir_split:
+	tclsh scripts/$(@:figure-%=%).tcl
+
+# whole sign-off of every level, outside CI: every level to its layout, each level's run, then
+# the project's own checks. A level's run that fails does not stop the others.
 signoff: flow
-	for level in $(PARTITIONS) rdc_top; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; \
-	done
+	status=0; for level in $(PARTITIONS) rdc_top; do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k figures scan-shift xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/rdc_bank build/rdc_tracker build/rdc_top build/signoff* build/ci build/scan_shift build/xcheck

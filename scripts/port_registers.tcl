@@ -1,0 +1,70 @@
+# Clock pins of the top's port registers: the registers that take an input of the west, east or
+# north interface, or drive one of their outputs, through buffers and inverters only. A port that
+# meets other logic on the way is not registered at its pin and stops the check. Unread inputs
+# (the slice field of a request) and outputs tied to a constant are passed over.
+proc port_registers { } {
+  set registers {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set found {}
+  foreach port [get_ports {ha_* mc_* reg_*}] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set nets [list [get_nets $name]]
+    set logic {}
+    for { set depth 0 } { $depth < 8 && [llength $nets] } { incr depth } {
+      set next {}
+      foreach net $nets {
+        set filter [expr { $direction eq "input" ? "direction == input" : "direction == output" }]
+        foreach pin [get_pins -quiet -of_objects $net -filter $filter] {
+          set cell [get_cells -of_objects $pin]
+          if { [dict exists $registers [get_full_name $cell]] } {
+            dict set found [get_full_name $cell] 1
+            continue
+          }
+          set lib_cell [get_lib_cells -of_objects $cell]
+          if { [llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] == 0 } {
+            continue
+          }
+          if { ![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter] } {
+            lappend logic [get_full_name $cell]
+            continue
+          }
+          set other [expr { $direction eq "input" ? "direction == output" : "direction == input" }]
+          foreach through [get_pins -of_objects $cell -filter $other] {
+            lappend next [get_nets -of_objects $through]
+          }
+        }
+      }
+      set nets $next
+    }
+    if { [llength $logic] } {
+      error "the port $name meets logic ([lindex $logic 0]) before a register"
+    }
+  }
+  set pins {}
+  foreach name [dict keys $found] {
+    if { [regexp {^u_(bank\d|tracker|sensor)/} $name] } {
+      error "port register $name lies inside a partition"
+    }
+    set pin [get_pins -of_objects [get_cells $name] -filter "is_clock"]
+    if { [llength $pin] != 1 } {
+      error "port register $name has no single clock pin"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Midway between the early and the late arrival of the rising clock edge at a pin, in ps.
+proc clock_arrival { pin } {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  foreach value [list $early $late] {
+    if { ![string is double -strict $value] || [string match *INF $value] } {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+  }
+  return [expr { ($early + $late) / 2 }]
+}
