@@ -95,8 +95,10 @@ set_false_path -hold -from [get_clocks sens_ref_clk] -to [get_clocks clk]
 # resets
 # rst_n and sens_rst_n are asynchronous and enter each clock through a two-flop synchronizer,
 # so hold is void. the bound keeps the copies in the two clocks within a core cycle of each other.
-# the input delays only give each reset the clock that the tester drives it with in test mode
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$reference 0 [get_ports sens_rst_n]
+# the input delays only give each reset the clock that the tester drives it with in test mode.
+# They count from the clock's source, not from the mean arrival at the registers, because the
+# bound ignores clock latency and must cover the wire from the pin alone.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock sens_ref_clk 0 [get_ports sens_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n sens_rst_n}]
 set_false_path -hold -from [get_ports {rst_n sens_rst_n}]

@@ -608,6 +608,25 @@ at SS (0.63 V, 100 C), hold at SS and FF. The top's tree balances its own regist
 insertion delay measured in each partition, and every port register hangs on one ungated
 branch, so root gating never moves the clock arrival from which the port budgets count.
 
+Clock trees
+-----------
+
+Each partition's tree is built from LVT buffers (BUFx4, BUFx8, BUFx12) with a BUFx12 root.
+The tree builder puts macros on a tree of their own, balanced only coarsely against the
+registers, so the memories' clock pins are taken off the clock net while the tree is built
+and then hung two levels above the leaf of the register tree nearest to them. In the bank this
+clocks the SRAMs about 200 ps before the latest register at SS, which covers the SRAMs' 50 ps
+input hold time, while the SRAM inputs keep enough setup margin and the read data gains it.
+
+The synthesis clock gates inside the partitions add about 70 ps at FF to their branches. The
+scan inputs between gated and free branches then need hold buffers, about 2,800 in a bank.
+The flow repairs hold with ``scan_en`` and ``test_mode`` free, so that shift and the reset
+bypasses are repaired as well, and setup in the ``func`` mode.
+
+The partitions' timing views give the insertion delay of their ``clk`` pin as clock-tree
+arcs, and the top's tree delays its own registers to match them. The SDC is read again once the
+tree is built, so that the port budgets count from the mean arrival at the top's registers.
+
 Resets
 ------
 
@@ -1141,6 +1160,13 @@ the macros and their halos take from the rows, measured on a trial outline. The 
      - 52.7%
      - 52.8%
      - 52.9%
+
+The bank is the exception. Its logic column, between the two stacked SRAMs and the third,
+carries the 768 data pins of the three SRAMs vertically. At 53% the column was 13 um wide, and
+after the clock tree and hold repair its M3 overflowed by 16,770 at global route (run *First full
+pass*). The bank's outline therefore uses 36% in the formula above, which gives a 57.02 um core and
+a 19 um column. Its width is set by routing, not by its cells, and its start utilization misses
+the 53% of the plan.
 
 The 32-entry tracker's cell area is scaled from the 48-entry one by the yosys counts of section
 Tracker depth (22,716 against 27,597 cells), and it stays an estimate until the flow synthesizes

@@ -149,9 +149,20 @@ $(BUILD)/8_route.odb: $(BUILD)/.8_route.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_route.log $(FLOW_DIR)/common/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_route.log; exit 1; }
 
+# hold and setup repair on the extracted routed layout, then an incremental route
+export ECO_HOLD_MARGIN ?= 6
+
+$(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/8_route.odb
+	$(call digest,$@,$(BUILD)/8_route.odb $(BUILD)/8_route.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
+	  $(FLOW_DIR)/common/eco.tcl,ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT)
+
+$(BUILD)/8_1_eco.odb: $(BUILD)/.8_1_eco.sum
+	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/8_1_eco.log; exit 1; }
+
 # fill, database, netlist and parasitics for sign-off and the views
-$(BUILD)/.9_final.sum: FORCE | $(BUILD)/8_route.odb
-	$(call digest,$@,$(BUILD)/8_route.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/final.tcl)
+$(BUILD)/.9_final.sum: FORCE | $(BUILD)/8_1_eco.odb
+	$(call digest,$@,$(BUILD)/8_1_eco.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/final.tcl)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/.9_final.sum
 	$(OPENROAD) -log $(BUILD)/logs/9_final.log $(FLOW_DIR)/common/final.tcl > /dev/null \
@@ -168,7 +179,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(GDS_INPUTS)
 	mkdir -p $(BUILD)/gds
 	cp $(TECH_LEF) $(BUILD)/gds/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
-	  --output $(KLAYOUT_TECH) --lef-files $(BUILD)/gds/klayout_tech.lef $(SC_LEF) $(MACRO_LEFS) \
+	  --output $(KLAYOUT_TECH) --lef-files $(BUILD)/gds/klayout_tech.lef $(filter-out $(TECH_LEF),$(LEF_FILES)) \
 	  --reference-dir $(BUILD) > $(BUILD)/logs/10_gds.log 2>&1
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def \
 	  -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
@@ -176,10 +187,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(GDS_INPUTS)
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/10_gds.log; rm -f $@; exit 1; }
 
-.PHONY: cts groute route final gds
+.PHONY: cts groute route eco final gds
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_1_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

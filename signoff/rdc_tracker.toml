@@ -30,3 +30,22 @@ model = ["tb/models/pm_sensor.sv"]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# fields that the interface fixes (Interface, Memory channel and Partition ports)
+[[allow]]
+what = "constant_output"
+names = ["mc_data[53]", "mc_data[54]", "mc_data[55]", "mc_data[56]", "mc_data[57]", "mc_data[58]",
+  "mc_data[59]", "mc_data[60]", "mc_data[61]", "mc_data[62]"]
+reason = "command bits 62 to 54 are zero, and entry bit 53 is zero with 32 entries"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_status[1]", "cpl_status[2]"]
+reason = "a completion comes from the writeback queue (010) or from memory (011), never poisoned"
+
+[[allow]]
+what = "unread_input"
+names = ["mc_rsp_data[18]", "mc_rsp_data[19]", "mc_rsp_data[20]", "mc_rsp_data[21]",
+  "mc_rsp_data[22]", "mc_rsp_data[23]", "mc_rsp_data[24]", "mc_rsp_data[25]", "mc_rsp_data[26]",
+  "mc_rsp_data[27]", "mc_rsp_data[28]", "mc_rsp_data[29]", "mc_rsp_data[30]", "mc_rsp_data[31]"]
+reason = "response bits 31 to 19 are unused, and entry bit 18 is zero with 32 entries"

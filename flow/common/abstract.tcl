@@ -5,7 +5,6 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_SOURCE)
-read_spef $::env(ABSTRACT_SPEF)
 
 # the SDC here has no set_driving_cell, which would otherwise count into every arc. The tree
 # is built, so the clocks are propagated and the port budgets count from its mean arrival.
@@ -13,6 +12,14 @@ set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# views written before routing, for a top that starts early, use estimated wires
+if { $::env(ABSTRACT_SPEF) ne "" } {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
   $::env(BUILD)/$::env(LEVEL)_$corner.lib

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(BUILD)/8_route.odb
+set stage_input $::env(BUILD)/8_1_eco.odb
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
@@ -16,5 +16,8 @@ write_verilog $::env(BUILD)/final.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/final.spef
+}
 report_clock_tree_summary $::env(BUILD)/reports/9_final_clock.txt
 report_metrics_summary 9_final

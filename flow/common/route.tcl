@@ -8,3 +8,7 @@ if { ![design_is_routed] } {
   utl::error FLW 43 "nets are left unrouted."
 }
 write_db $::env(BUILD)/8_route.odb
+
+# parasitics for the ECO, extracted after the database is written
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD)/8_route.spef
