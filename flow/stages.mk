@@ -160,9 +160,13 @@ $(BUILD)/8_1_eco.odb: $(BUILD)/.8_1_eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_1_eco.log; exit 1; }
 
-# fill, database, netlist and parasitics for sign-off and the views
-$(BUILD)/.9_final.sum: FORCE | $(BUILD)/8_1_eco.odb
-	$(call digest,$@,$(BUILD)/8_1_eco.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/final.tcl)
+# fill, database, netlist and parasitics for sign-off and the views. The ECO's incremental route
+# did not converge in the first full pass (207 and 734 violations after three iterations), so
+# the final layout is the routed one unless FINAL_SOURCE names the ECO's database.
+export FINAL_SOURCE ?= 8_route.odb
+
+$(BUILD)/.9_final.sum: FORCE | $(BUILD)/$(FINAL_SOURCE)
+	$(call digest,$@,$(BUILD)/$(FINAL_SOURCE) $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/final.tcl,FINAL_SOURCE)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/.9_final.sum
 	$(OPENROAD) -log $(BUILD)/logs/9_final.log $(FLOW_DIR)/common/final.tcl > /dev/null \

@@ -10,6 +10,11 @@ foreach corner {slow fast} {
 }
 report_metrics_summary 8_1_eco_before
 
+proc cell_list { } {
+  lmap inst [[ord::get_db_block] getInsts] { list [$inst getName] [[$inst getMaster] getName] }
+}
+set before [cell_list]
+
 global_route -start_incremental
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -max_utilization $::env(MAX_UTILIZATION)
@@ -19,7 +24,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/8_1_eco_congestion.rpt
 
-detailed_route -output_drc $::env(BUILD)/reports/8_1_eco_drc.rpt -droute_end_iter 30 -verbose 1
+# a repair that changed no cell leaves the routing as it is
+if { [cell_list] ne $before } {
+  detailed_route -output_drc $::env(BUILD)/reports/8_1_eco_drc.rpt -droute_end_iter 30 -verbose 1
+} else {
+  utl::info FLW 46 "the repairs changed no cell; the routing stands."
+}
 if { ![design_is_routed] } {
   utl::error FLW 45 "nets are left unrouted after the ECO."
 }

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(BUILD)/8_1_eco.odb
+set stage_input $::env(BUILD)/$::env(FINAL_SOURCE)
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
