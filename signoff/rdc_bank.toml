@@ -25,6 +25,17 @@ lef = "views/pm_sensor.lef"
 lib = { slow = "views/pm_sensor_ss.lib", typical = "views/pm_sensor_tt.lib", fast = "views/pm_sensor_ff.lib" }
 model = ["tb/models/pm_sensor.sv"]
 
+# fields that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[1]"]
+reason = "a bank answers a hit (000), a poisoned set (100) or a victim entry (001); 010 and 011 come from the tracker"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared for the partitions' common scan ports; only the top's reset bypass uses it"
+
 # full load is the workload's sustained window
 [power]
 workload = "test=workload"

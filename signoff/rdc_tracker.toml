@@ -45,7 +45,12 @@ reason = "a completion comes from the writeback queue (010) or from memory (011)
 
 [[allow]]
 what = "unread_input"
-names = ["mc_rsp_data[18]", "mc_rsp_data[19]", "mc_rsp_data[20]", "mc_rsp_data[21]",
+names = ["mc_rsp_data[19]", "mc_rsp_data[20]", "mc_rsp_data[21]",
   "mc_rsp_data[22]", "mc_rsp_data[23]", "mc_rsp_data[24]", "mc_rsp_data[25]", "mc_rsp_data[26]",
   "mc_rsp_data[27]", "mc_rsp_data[28]", "mc_rsp_data[29]", "mc_rsp_data[30]", "mc_rsp_data[31]"]
-reason = "response bits 31 to 19 are unused, and entry bit 18 is zero with 32 entries"
+reason = "response bits 31 to 19 are unused"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared for the partitions' common scan ports; only the top's reset bypass uses it"
