@@ -29,13 +29,13 @@ model = ["tb/models/pm_sensor.sv"]
 name = "rdc_bank"
 lef = "build/rdc_bank/rdc_bank.lef"
 gds = "build/rdc_bank/final.gds"
-lib = { slow = "build/rdc_bank/rdc_bank_slow.lib", fast = "build/rdc_bank/rdc_bank_fast.lib" }
+lib = { slow = "build/rdc_bank/rdc_bank_slow.lib", typical = "build/rdc_bank/rdc_bank_typical.lib", fast = "build/rdc_bank/rdc_bank_fast.lib" }
 
 [[macro]]
 name = "rdc_tracker"
 lef = "build/rdc_tracker/rdc_tracker.lef"
 gds = "build/rdc_tracker/final.gds"
-lib = { slow = "build/rdc_tracker/rdc_tracker_slow.lib", fast = "build/rdc_tracker/rdc_tracker_fast.lib" }
+lib = { slow = "build/rdc_tracker/rdc_tracker_slow.lib", typical = "build/rdc_tracker/rdc_tracker_typical.lib", fast = "build/rdc_tracker/rdc_tracker_fast.lib" }
 
 # full load is the workload's sustained window
 [power]

@@ -2381,13 +2381,25 @@ module rdc_tb;
           u_memory.checking = 1'b1;
         end
       join
-      cfg_illegal = 0;
     end else begin
+      // rst_n is low from time 0, so the power-up reset counts from cycle 0. Its entry cycles show
+      // the start state at the ports rather than answers, so the ports are judged after them.
+      core_in_reset = 1'b1;
+      checks_on = 1'b0;
       u_memory.checking = 1'b1;
-      #(RESET_NS);
-      rst_n = 1'b1;
-      sens_rst_n = 1'b1;
+      fork
+        begin
+          #(RESET_NS);
+          rst_n = 1'b1;
+          sens_rst_n = 1'b1;
+        end
+        begin
+          wait_cycles(RESET_ENTRY_CYCLES + 2);
+          checks_on = 1'b1;
+        end
+      join
     end
+    cfg_judged = 1'b1;
     wait_ready();
     wait_cycles(2);
     case_name = "start";

@@ -5,8 +5,10 @@ package rdc_tb_sensor_pkg;
   logic [7:0] droop = 8'h3b;
   logic alarm_level = 1'b0;
 
-  // configuration values that the register block may deliver
+  // configuration values that the register block may deliver, judged from the end of the first
+  // reset, since before it the sensor's inputs hold the block's start state
   bit cfg_legal [16];
+  bit cfg_judged = 1'b0;
 
   // what the sensor model saw, and its configuration input now
   logic [3:0] cfg_now = 4'h0;
