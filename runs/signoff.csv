@@ -1,0 +1,37 @@
+name,figure,value
+rdc_bank,bench_hit_latency_cycles,10
+rdc_bank,bench_idle_end_ns,29600.1
+rdc_bank,bench_idle_start_ns,27617.7
+rdc_bank,bench_load_end_ns,27414.7
+rdc_bank,bench_load_start_ns,8534.7
+rdc_bank,bench_lookups_per_kcycle,1000
+rdc_bank,cell_area_um2,2407.64
+rdc_bank,core_area_um2,9915.33
+rdc_bank,die_area_um2,10128.1
+rdc_bank,excepted_endpoints,0
+rdc_bank,exceptions,4
+rdc_bank,hold_slack_ns,-0.001059
+rdc_bank,period_ns,0.943
+rdc_bank,power_mw,25.9489
+rdc_bank,setup_slack_ns,0.013211
+rdc_bank,synth_cells,10881
+rdc_bank,timed_endpoints,14706
+rdc_bank,wire_length_um,118185
+rdc_tracker,bench_hit_latency_cycles,10
+rdc_tracker,bench_idle_end_ns,29600.1
+rdc_tracker,bench_idle_start_ns,27617.7
+rdc_tracker,bench_load_end_ns,27414.7
+rdc_tracker,bench_load_start_ns,8534.7
+rdc_tracker,bench_lookups_per_kcycle,1000
+rdc_tracker,cell_area_um2,4102.68
+rdc_tracker,core_area_um2,6985.8
+rdc_tracker,die_area_um2,7180.36
+rdc_tracker,excepted_endpoints,0
+rdc_tracker,exceptions,4
+rdc_tracker,hold_slack_ns,0.001469
+rdc_tracker,period_ns,0.943
+rdc_tracker,power_mw,26.2425
+rdc_tracker,setup_slack_ns,-0.00222
+rdc_tracker,synth_cells,24695
+rdc_tracker,timed_endpoints,19066
+rdc_tracker,wire_length_um,186406

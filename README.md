@@ -9,30 +9,32 @@ queue, with two two-port register files; the top (`rdc_top`) routes and merges b
 holds the memory channel, the register block and the power-management sensor `pm_sensor` as a
 black box. ASAP7, 943 ps (1.06 GHz) at SS.
 
-![placed top](runs/top_placed.png)
+![routed top](runs/top_final.png)
 
-The placed top: west strip, two banks, the sensor in the hub, two mirrored banks, the tracker and the east strip.
+The routed top (run First full pass): west strip, two banks, the sensor in the hub, two mirrored banks, the tracker and the east strip.
 
-The block is **not signed off**. It is at the trial-netlist stage: full-size RTL, testbench,
-constraints and every level placed on its floorplan. Routing, clock trees, GDS and the whole
-sign-off run come next.
+The block is **not signed off**. Both partitions are routed, with GDS and views written from
+their finished layouts, and each has had a whole sign-off run. The top was routed last; its
+whole run is still open. The RTL is frozen at commit 5e25544 (see *RTL freeze* below).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | placement, func mode, ideal clocks: bank +182.6 ps, tracker +30.5 ps, top +87.2 ps | placement trial |
-| Hold at FF | >= 0 | not repaired before the clock tree: bank -10.7 ps, tracker -11.8 ps, top -260.5 ps (sensor configuration pins) | placement trial |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | routed, extracted, func mode: bank -1.0 ps, tracker -4.9 ps (flow report); top +0.1 ps at global route | first full pass |
+| Hold at FF | >= 0 | routed, extracted: bank -1.1 ps, tracker +2.3 ps; top +7.3 ps at global route | first full pass |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 | bench test=workload |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
-| SLVT share | at most 35% | bank 17.4%, tracker 15.5%, top 8.5% (placed cells) | placement trial |
-| Start utilization of partitions | 53% | bank 52.8%, tracker 53.4% | floorplan |
-| Idle standard-cell power | at most 15% of full load | not measured yet | none |
-| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | not measured yet | none |
-| Cells | about 113,000 placed | 74,600 synthesized (bank 10,810 x 4, tracker 24,697, top 6,633) | first synthesis |
-| Testbench | every run passes | 12 of 12 runs pass on the RTL | bench |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%); control draw met; listed in signoff/pending | bench |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | function checks and `--early` only (PARTIAL on every level) | CI |
+| SLVT share | at most 35% | bank 10.6%, tracker 14.2%, top 6.7% (cells at global route) | first full pass |
+| Start utilization of partitions | 53% | tracker 53%; bank 36%, widened for routing (in `signoff/pending`) | first full pass |
+| Idle standard-cell power | at most 15% of full load | not measured on the final netlists yet | none |
+| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | partitions pass their 1% in their whole runs; top not run | first full pass |
+| Cells | about 113,000 placed | bank 14,610 x 4, tracker 27,081, top own 12,559 (global route, before fill) | first full pass |
+| Testbench | every run passes | 12 of 12 runs on the RTL; 12 of 12 on the synthesized netlists | bench |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, control 19 of 20 | bench |
+| Coverage | 90% of lines and branches | 910 of 910 lines, 365 of 365 branches | bench |
+| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains | first full pass |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partitions: whole runs FAIL, misses listed in `signoff/pending`; top: not run | first full pass |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -45,8 +47,9 @@ Figures name the record under `runs/` that made them; `runs/runs.rst` is the tab
 | `model/` | Murphi models of the messages and of the bank and tracker pipelines (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `views/` | sensor views written from its sheet: LEF and Liberty at SS, TT and FF |
-| `flow/` | ORFS synthesis and the project's own stages: floorplan, power grid, scan, placement, abstracts |
+| `flow/` | ORFS synthesis and the project's own stages: floorplan, power grid, scan, placement, clock tree, routing, ECO, fill, layout and views |
 | `signoff/` | sign-off configuration of each level, the locked limits, and `pending` |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, flat timing, clock levels, utilization, SLVT share, IR split, idle power |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -61,16 +64,23 @@ for `make model`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks and mutants, the flow of `rdc_bank` through global placement, the floorplan check, `signoff --early` on every level |
+| `make ci` | the test command: function checks, mutants and coverage, the flow of `rdc_bank` through global placement, the floorplan check, its scan shift, `signoff --early` on every level, the four-state reset check |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
-| `make rdc_bank-place` (any level and stage) | one flow stage and those it needs; `make flow` places every level |
+| `make rdc_bank-route` (any level and stage) | one flow stage and those it needs; `make flow` takes every level to GDS |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | the whole sign-off of every level (outside CI; needs routing stages that are not written yet) |
+| `make signoff` | every level to GDS and views, each level's whole sign-off run, then the project's own checks (outside CI, hours) |
+| `make figures`, `make scan-shift`, `make xcheck` | the project's own checks alone |
 
 `build/` holds every result; it may be a link to another disk.
 
+## RTL freeze
+
+The RTL is frozen at commit 5e25544, the last RTL change. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit message.
+
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. Not yet built: clock trees, routing,
-GDS, the partitions' final views, the scan shift simulation, flat timing, the idle-power, IR-drop
-and SLVT scripts. A whole sign-off run has not been made.
+Every miss stands in `signoff/pending` with its figure. The top has no whole sign-off run yet,
+so flat timing, the top's IR drop, idle power and the top's scan shift have not run on its
+final layout. The partitions' hold ECO did not converge in detailed routing and is not in the
+default flow.
