@@ -1334,6 +1334,12 @@ with 30 ps of skew the wire can run about 400 um. The longest partition to parti
 0 to the tracker, is at most about 265 um (120 ps) in the first-synthesis floorplan. A path
 between a top register and a partition leaves the top 566 ps, enough for any route on the die.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 5e25544. An RTL change after it needs a reason from a report, a
+review or a failing test, written in its commit message.
+
 Targets
 =======
 

@@ -2,11 +2,12 @@
 Runs
 ====
 
-Each row is one run of the flow or of the testbench that decided something. Timing is at the
-placement stage with ideal clocks and placement-estimated wires, in the ``func`` mode
-(``scan_en`` and ``test_mode`` at 0), setup at SS and hold at FF, with the 28 ps and 8 ps
-uncertainty and 5% derates of the constraints. No level has been routed yet, so overflow and
-DRC counts are not available.
+Each row is one run of the flow or of the testbench that decided something. Timing is in the
+``func`` mode (``scan_en`` and ``test_mode`` at 0), setup at SS and hold at FF, with the 28 ps
+and 8 ps uncertainty and 5% derates of the constraints. Placement rows have ideal clocks and
+placement-estimated wires; routed rows have propagated clocks and extracted wires, from the
+flow's final report or, where named, from sign-off. Overflow is global routing's, DRC the
+router's markers left at the end of detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +19,7 @@ DRC counts are not available.
      - Setup WNS (ps)
      - Setup TNS (ps)
      - Hold WNS (ps)
-     - Cells
+     - Cells, overflow, DRC
      - Area (um2, cells)
    * - first synthesis
      - rdc_bank
@@ -84,5 +85,37 @@ DRC counts are not available.
      - -260.5
      - 6,891 own
      - 1,183
-
-Records: *First synthesis and tracker depth*, *Placement trial* and *Testbench and mutants*.
+   * - first full pass, 53% start
+     - rdc_bank
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 14,628, overflow 22,650
+     - 2,412
+   * - first full pass
+     - rdc_bank
+     - routed, final
+     - +13.2 (sign-off)
+     - 0
+     - -1.1 (sign-off)
+     - 14,610, overflow 0, 1 DRC marker
+     - 2,408
+   * - first full pass
+     - rdc_tracker
+     - routed, final
+     - -2.2 (sign-off)
+     - -2.2
+     - +1.5 (sign-off)
+     - 27,081, overflow 0, 0 DRC markers
+     - 4,103
+   * - first full pass
+     - rdc_top
+     - routed, final
+     - -14.3
+     - -97.2
+     - -27.6
+     - 12,559 own, overflow 0
+     - 1,677 own
+Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants* and
+*First full pass*.
