@@ -43,11 +43,8 @@ from = ["rst_n", "sens_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each taken into clk and sens_ref_clk by its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "sens_rst_n"]
-modes = ["shift"]
-reason = "test mode hands both resets from the tester straight to the distribution pipelines, past the synchronizers"
+# in shift, test mode hands both resets from the tester straight to the distribution pipelines,
+# past the synchronizers; sign-off does not search crossings in a mode that only shifts chains
 
 # droop alarm
 [[crossing]]
