@@ -203,3 +203,43 @@ configuration pins (0.3 ns hold) and the port registers' inputs, whose budgets t
 for the sender. Detailed routing of the top took 62 minutes at eight threads. The extracted
 hold misses at the final stage were not repaired: the ECO stage did not converge on the
 partitions and there was no time for it here.
+
+Top sign-off and flat timing
+============================
+
+``signoff run signoff/rdc_top.toml -j 10 --record`` on the final top. Among the checks that had
+finished when this record was written, structure (fixed fields not yet listed), crossings (a
+shift-mode entry that matches nothing, since removed; ``--only crossings`` passes), electrical
+(7 pins over the slew limit at SS), slack and clocks failed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.005012 ns, mc_rsp_data[8] to u_east_port.tracker_rsp_data[8]; 3 endpoints
+   fail hold/func/SS: -0.049265 ns, u_bank3/rsp_txn[5] to u_west_port.u_merge.gen_source[3].word[5]/D; 88 endpoints
+   fail hold/func/FF: -0.027562 ns, u_bank3/rsp_txn[0] to u_west_port.u_merge.gen_source[3].word[0]/D; 146 endpoints
+   fail port_skew/func/SS/clk: 0.11179 ns (at most 0.04715), u_reset_ctrl.u_rst_sync.stage1 at 0.6184, mean 0.7302
+
+Flat timing in sta (``scripts/flat_timing.tcl``, the three final netlists and each partition's
+extraction by ``-path``) gives setup +30.0 ps at SS and +173.8 ps at FF in ``func``, but hold
+-163.5 ps at SS and -121.8 ps at FF, from bank 3's response outputs into the west port's merge
+registers. The partitions' registers sit 152 to 203 ps before the top's port registers at SS.
+The cause is the partition views: write_timing_model gives each partition's ``clk`` pin the
+wire to its root buffer as one 16 fF load, which slows the root gate's output in the top's
+timing and overstates its latency to the partitions (about 535 ps through the view against
+about 410 ps flat), so the top's tree delayed its own registers too far. A buffer at each
+partition's clock pin, so that the view sees one buffer's input, is the next change. The
+flat figures count the port budgets from the mean over every register, memories aside, since
+plain sta has no database to tell the partitions' registers from the top's; sign-off's top run,
+which times the partitions by their views, shows the same hold paths at -49.3 ps.
+
+The project's other checks: SLVT share 11.08% of all placed cells (pass); utilization at the
+floorplan bank 36.19% and tracker 53.41% (fails on the bank); partition clock levels 44 to 81 ps
+before the port registers at SS (fails the 30 ps bound). Not run on the final layouts: idle
+power, the IR split and the top's scan shift.
+
+CI
+==
+
+A run of ``.ci/run`` on a clean checkout (commit 8d18b12) passed all 14 steps in about 45
+minutes: mutants 738 s, coverage 625 s, the bank's flow through global placement 212 s, its
+scan shift 49 s, the four-state checks 47 s.

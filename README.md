@@ -15,7 +15,7 @@ The routed top (run First full pass): west strip, two banks, the sensor in the h
 
 The block is **not signed off**. Both partitions are routed, with GDS and views written from
 their finished layouts, and each has had a whole sign-off run. The top was routed last; its
-whole run is still open. The RTL is frozen at commit 5e25544 (see *RTL freeze* below).
+whole run was made last and fails. The RTL is frozen at commit 5e25544 (see *RTL freeze* below).
 
 ## Targets
 
@@ -25,7 +25,7 @@ whole run is still open. The RTL is frozen at commit 5e25544 (see *RTL freeze* b
 | Hold at FF | >= 0 | routed, extracted: bank -1.1 ps, tracker +2.3 ps; top +7.3 ps at global route | first full pass |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 | bench test=workload |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
-| SLVT share | at most 35% | bank 10.6%, tracker 14.2%, top 6.7% (cells at global route) | first full pass |
+| SLVT share | at most 35% | 11.08% of all placed cells, banks counted four times (`scripts/slvt_share.tcl`) | first full pass |
 | Start utilization of partitions | 53% | tracker 53%; bank 36%, widened for routing (in `signoff/pending`) | first full pass |
 | Idle standard-cell power | at most 15% of full load | not measured on the final netlists yet | none |
 | Static IR drop | 3% core (1% partition, 2% top), 2% sensor | partitions pass their 1% in their whole runs; top not run | first full pass |
@@ -34,7 +34,8 @@ whole run is still open. The RTL is frozen at commit 5e25544 (see *RTL freeze* b
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, control 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 910 of 910 lines, 365 of 365 branches | bench |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains | first full pass |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partitions: whole runs FAIL, misses listed in `signoff/pending`; top: not run | first full pass |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | setup +30.0 ps at SS; hold -163.5 ps at SS, -121.8 ps at FF (`scripts/flat_timing.tcl`) | first full pass |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank and tracker: whole runs FAIL on small misses; top: whole run made, FAIL; every miss in `signoff/pending` | first full pass |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -80,7 +81,8 @@ reason from a report, a review or a failing test, written in its commit message.
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The top has no whole sign-off run yet,
-so flat timing, the top's IR drop, idle power and the top's scan shift have not run on its
-final layout. The partitions' hold ECO did not converge in detailed routing and is not in the
+Every miss stands in `signoff/pending` with its figure. The largest is hold between the
+partitions and the top's port registers: the top's tree was balanced against partition views
+that overstate the partitions' clock latency, so flat timing misses hold by up to 163.5 ps.
+Idle power, the IR split and the top's scan shift have not run on the final layouts. The partitions' hold ECO did not converge in detailed routing and is not in the
 default flow.
