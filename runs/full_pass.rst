@@ -219,6 +219,15 @@ shift-mode entry that matches nothing, since removed; ``--only crossings`` passe
    fail hold/func/FF: -0.027562 ns, u_bank3/rsp_txn[0] to u_west_port.u_merge.gen_source[3].word[0]/D; 146 endpoints
    fail port_skew/func/SS/clk: 0.11179 ns (at most 0.04715), u_reset_ctrl.u_rst_sync.stage1 at 0.6184, mean 0.7302
 
+Later in the same run, bench (16 of 16), gatesim (24 of 24), routing, power, coverage and
+mutants passed, and ir failed: the static drop reaches 3.71% on VDD at the tracker and 8.48% on
+VSS at a cell on the north edge, against the top's 2%.
+
+.. code-block:: text
+
+   fail drop/VDD: 3.7089 % (at most 2), 26 mV at u_tracker (387.912, 95.592)
+   fail drop/VSS: 8.4789 % (at most 2), 59.4 mV at wire3233 (170.424, 184.14)
+
 Flat timing in sta (``scripts/flat_timing.tcl``, the three final netlists and each partition's
 extraction by ``-path``) gives setup +30.0 ps at SS and +173.8 ps at FF in ``func``, but hold
 -163.5 ps at SS and -121.8 ps at FF, from bank 3's response outputs into the west port's merge
