@@ -220,13 +220,16 @@ shift-mode entry that matches nothing, since removed; ``--only crossings`` passe
    fail port_skew/func/SS/clk: 0.11179 ns (at most 0.04715), u_reset_ctrl.u_rst_sync.stage1 at 0.6184, mean 0.7302
 
 Later in the same run, bench (16 of 16), gatesim (24 of 24), routing, power, coverage and
-mutants passed, and ir failed: the static drop reaches 3.71% on VDD at the tracker and 8.48% on
+mutants passed, lvs passed (7 of 7, metal traced to the cells' pins), and ir failed: the static drop reaches 3.71% on VDD at the tracker and 8.48% on
 VSS at a cell on the north edge, against the top's 2%.
 
 .. code-block:: text
 
    fail drop/VDD: 3.7089 % (at most 2), 26 mV at u_tracker (387.912, 95.592)
    fail drop/VSS: 8.4789 % (at most 2), 59.4 mV at wire3233 (170.424, 184.14)
+
+The run's drc, levels and record checks had not finished when this record was written, so
+the run has no verdict here; the levels check cannot pass while the partitions' runs fail.
 
 Flat timing in sta (``scripts/flat_timing.tcl``, the three final netlists and each partition's
 extraction by ``-path``) gives setup +30.0 ps at SS and +173.8 ps at FF in ``func``, but hold

@@ -35,7 +35,7 @@ whole run was made last and fails. The RTL is frozen at commit 5e25544 (see *RTL
 | Coverage | 90% of lines and branches | 910 of 910 lines, 365 of 365 branches | bench |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains | first full pass |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | setup +30.0 ps at SS; hold -163.5 ps at SS, -121.8 ps at FF (`scripts/flat_timing.tcl`) | first full pass |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank and tracker: whole runs FAIL on small misses; top: whole run made, FAIL; every miss in `signoff/pending` | first full pass |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank and tracker: whole runs FAIL on small misses; top: whole run made, failing checks recorded, drc unfinished; every miss in `signoff/pending` | first full pass |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
