@@ -623,9 +623,19 @@ scan inputs between gated and free branches then need hold buffers, about 2,800 
 The flow repairs hold with ``scan_en`` and ``test_mode`` free, so that shift and the reset
 bypasses are repaired as well, and setup in the ``func`` mode.
 
-The partitions' timing views give the insertion delay of their ``clk`` pin as clock-tree
-arcs, and the top's tree delays its own registers to match them. The SDC is read again once the
-tree is built, so that the port budgets count from the mean arrival at the top's registers.
+Each partition's ``clk`` pin hangs behind its root gate, and the registers that face the top
+are its port registers. Each partition writes, beside its timing views, a copy for the top's
+flow whose clock-tree arcs give the mean clock arrival of those port registers (at SS, 273 ps in
+the bank and 247 ps in the tracker, run Second full pass) in place of the earliest and latest
+register. The top's tree builder clocks the top's own registers alone: the five root gates are
+taken off the clock while it builds the tree, then each moves beside its partition's clock pin
+and takes the clock from the ``clk`` port through a chain of BUFx12 buffers. The chains are
+lengthened, and the top's own tree delayed at its root where needed, until each partition's
+port registers meet the mean arrival of the top's port registers at SS within half a buffer.
+In the first full pass the tree builder balanced the top against the latest partition register
+instead, and clocked the top's port registers 150 to 200 ps after the partitions' registers.
+The SDC is read again once the tree is built, so that the port budgets count from the mean
+arrival at the top's port registers.
 
 Resets
 ------

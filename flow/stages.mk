@@ -17,6 +17,8 @@ export BUILD = $(BUILD_DIR)/$(LEVEL)
 include $(FLOW_DIR)/settings.mk
 include $(LEVEL_DIR)/config.mk
 include $(PLATFORM_DIR)/config.mk
+# a level's settings for the stages after placement, outside the digests of the earlier ones
+-include $(LEVEL_DIR)/late.mk
 
 # the platform resets this
 export DONT_USE_CELLS = $(FLOW_DONT_USE)
@@ -49,6 +51,10 @@ SYNTH_VARIABLES = DESIGN_NAME CORNER ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS SYNT
 COMMON_TCL = $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl $(FLOW_DIR)/common/floorplan_util.tcl $(FLOW_DIR)/common/report.tcl
 CONFIG = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/settings.mk
 
+# each corner's view, and the copy for the top's tree whose clock-tree path is the port registers'
+# mean arrival (see abstract.tcl)
+VIEW_FILES = $(BUILD)/$(LEVEL).lef $(foreach c,slow fast typical,$(BUILD)/$(LEVEL)_$(c).lib $(BUILD)/$(LEVEL)_$(c)_cts.lib)
+
 .PHONY: synth floorplan pdn scan place abstract FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -56,7 +62,7 @@ pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
 global_place: $(BUILD)/5_1_global_place.odb
-abstract: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib
+abstract: $(VIEW_FILES)
 
 # synthesis
 $(BUILD)/.1_synth.sum: FORCE
@@ -122,22 +128,28 @@ export MEMORY_CLOCK_LEAD ?= 2
 LATE_TCL = $(COMMON_TCL) $(FLOW_DIR)/common/clock_util.tcl
 CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFER_PERCENT MEMORY_CLOCK_LEAD
 
+# a level may wrap the common stage in a script of its own
+CTS_TCL ?= $(FLOW_DIR)/common/cts.tcl
+
 $(BUILD)/.6_cts.sum: FORCE | $(BUILD)/5_place.odb
-	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/cts.tcl,$(CTS_VARIABLES))
+	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/cts.tcl $(CTS_TCL)),$(CTS_VARIABLES))
 
 $(BUILD)/6_cts.odb: $(BUILD)/.6_cts.sum
-	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(FLOW_DIR)/common/cts.tcl > /dev/null \
+	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(CTS_TCL) > /dev/null \
 	  || { tail -20 $(BUILD)/logs/6_cts.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/6_cts_summary.txt
 
 # global route
 export ROUTING_ADJUSTMENT ?= 0.25
 
+# a level may wrap the common stage in a script of its own
+GROUTE_TCL ?= $(FLOW_DIR)/common/global_route.tcl
+
 $(BUILD)/.7_groute.sum: FORCE | $(BUILD)/6_cts.odb
-	$(call digest,$@,$(BUILD)/6_cts.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/global_route.tcl,ROUTING_ADJUSTMENT HOLD_MARGIN HOLD_BUFFER_PERCENT)
+	$(call digest,$@,$(BUILD)/6_cts.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/global_route.tcl $(GROUTE_TCL)),ROUTING_ADJUSTMENT HOLD_MARGIN HOLD_BUFFER_PERCENT)
 
 $(BUILD)/7_groute.odb: $(BUILD)/.7_groute.sum
-	$(OPENROAD) -log $(BUILD)/logs/7_groute.log $(FLOW_DIR)/common/global_route.tcl > /dev/null \
+	$(OPENROAD) -log $(BUILD)/logs/7_groute.log $(GROUTE_TCL) > /dev/null \
 	  || { tail -20 $(BUILD)/logs/7_groute.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/7_groute_summary.txt
 
@@ -160,10 +172,23 @@ $(BUILD)/8_1_eco.odb: $(BUILD)/.8_1_eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_1_eco.log; exit 1; }
 
+# threshold swaps on the routed layout, which need no routing (vt_eco.tcl)
+export VT_ECO_MARGIN ?= 2
+
+$(BUILD)/.8_2_vt.sum: FORCE | $(BUILD)/8_route.odb
+	$(call digest,$@,$(BUILD)/8_route.odb $(BUILD)/8_route.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
+	  $(FLOW_DIR)/common/vt_eco.tcl,VT_ECO_MARGIN)
+
+$(BUILD)/8_2_vt.odb: $(BUILD)/.8_2_vt.sum
+	$(OPENROAD) -log $(BUILD)/logs/8_2_vt.log $(FLOW_DIR)/common/vt_eco.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/8_2_vt.log; exit 1; }
+	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_2_vt_summary.txt
+
 # fill, database, netlist and parasitics for sign-off and the views. The ECO's incremental route
 # did not converge in the first full pass (207 and 734 violations after three iterations), so
-# the final layout is the routed one unless FINAL_SOURCE names the ECO's database.
-export FINAL_SOURCE ?= 8_route.odb
+# the final layout is the routed one with threshold swaps only, unless FINAL_SOURCE names the
+# ECO's database or the routed one.
+export FINAL_SOURCE ?= 8_2_vt.odb
 
 $(BUILD)/.9_final.sum: FORCE | $(BUILD)/$(FINAL_SOURCE)
 	$(call digest,$@,$(BUILD)/$(FINAL_SOURCE) $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/final.tcl,FINAL_SOURCE)
@@ -191,11 +216,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(GDS_INPUTS)
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/10_gds.log; rm -f $@; exit 1; }
 
-.PHONY: cts groute route eco final gds
+.PHONY: cts groute route eco vt final gds
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_1_eco.odb
+vt: $(BUILD)/8_2_vt.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -207,7 +233,7 @@ export ABSTRACT_SDC = $(BUILD)/abstract.sdc
 $(BUILD)/.abstract.sum: FORCE | $(ABSTRACT_SOURCE)
 	$(call digest,$@,$(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/abstract.tcl)
 
-$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib &: $(BUILD)/.abstract.sum
+$(VIEW_FILES) &: $(BUILD)/.abstract.sum
 	grep -v set_driving_cell $(SDC_FILE) > $(ABSTRACT_SDC)
 	for corner in slow fast typical; do \
 	  export ABSTRACT_CORNER=$$corner; $(OPENROAD) -log $(BUILD)/logs/abstract_$$corner.log \

@@ -73,6 +73,15 @@ if { [info exists ::env(FLAT_SESSION)] } {
   # the top, are read again
   read_spef $top_dir/parasitics/$corner.spef
 
+  # a net that crosses a partition's edge has its wires in two files, joined at a hierarchical
+  # pin, and plain sta annotates neither part: those nets are timed with pin loads only. Their
+  # count is a figure, so that it is seen.
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+    error "unparsed parasitic annotation report: $annotation"
+  }
+  puts $results "unannotated_drivers_${mode}_$corner $unannotated"
+
   # slack
   report_checks -path_delay max -format full_clock_expanded > $reports/${mode}_${corner}_setup.rpt
   report_checks -path_delay min -format full_clock_expanded > $reports/${mode}_${corner}_hold.rpt

@@ -21,8 +21,72 @@ if { $::env(ABSTRACT_SPEF) ne "" } {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
-  $::env(BUILD)/$::env(LEVEL)_$corner.lib
+set view $::env(BUILD)/$::env(LEVEL)_$corner.lib
+write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $view
+
+# The view's clock pin carries the earliest and the latest register's insertion delay, and the
+# top's tree builder balances the top's registers against the latest. The registers that face
+# the top are the port registers, which the tree reaches much earlier (at SS, 178 ps against
+# 325 in the first full pass), so a top balanced against the view clocked its own port
+# registers 150 to 200 ps after the partitions' (flat timing, run First full pass). The top's
+# flow therefore reads a copy whose clock-tree path is the mean clock arrival of this level's
+# port registers: the registers that take a functional input or drive a functional output.
+# Sign-off reads the view itself.
+set excluded {clk rst_n scan_en test_mode scan_in* scan_out*}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if { [lsearch -glob $excluded [regsub {\[.*} $name {}]] < 0 } {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if { [lsearch -glob $excluded [regsub {\[.*} $name {}]] < 0 } {
+    lappend outputs $port
+  }
+}
+set registers {}
+foreach cell [all_registers -edge_triggered -cells] {
+  if { ![string match fake* [get_property $cell ref_name]] } {
+    dict set registers [get_full_name $cell] 1
+  }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+  if { [dict exists $registers [get_full_name $cell]] } {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+set arrivals {}
+foreach name [dict keys $port_registers] {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock"] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $early] || ![string is double -strict $late] } {
+      utl::error FLW 60 "no clock arrival at [get_full_name $pin]."
+    }
+    lappend arrivals [expr { ($early + $late) / 2 }]
+  }
+}
+if { [llength $arrivals] == 0 } {
+  utl::error FLW 61 "no port register found."
+}
+set mean [format %.3f [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]]
+utl::info FLW 62 "[llength $arrivals] port registers, mean clock arrival $mean at $corner."
+set source [open $view]
+set text [read $source]
+close $source
+set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
+set count [regsub -all $pattern $text "\\1$mean\\2$mean\\3" text]
+if { $count != 2 } {
+  utl::error FLW 63 "$view holds $count clock-tree paths, not 2."
+}
+set output [open $::env(BUILD)/$::env(LEVEL)_${corner}_cts.lib w]
+puts -nonewline $output $text
+close $output
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD)/$::env(LEVEL).lef
 }

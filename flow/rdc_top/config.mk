@@ -11,9 +11,11 @@ export SYNTH_BLACKBOXES = rdc_bank rdc_tracker
 PARTITIONS = $(BUILD_DIR)/rdc_bank/rdc_bank $(BUILD_DIR)/rdc_tracker/rdc_tracker
 VIEWS = $(PROJECT_ROOT)/views
 export MACRO_LEFS = $(VIEWS)/pm_sensor.lef $(addsuffix .lef,$(PARTITIONS))
-export MACRO_LIBS_SLOW = $(VIEWS)/pm_sensor_ss.lib $(addsuffix _slow.lib,$(PARTITIONS))
-export MACRO_LIBS_FAST = $(VIEWS)/pm_sensor_ff.lib $(addsuffix _fast.lib,$(PARTITIONS))
-export MACRO_LIBS_TYPICAL = $(VIEWS)/pm_sensor_tt.lib $(addsuffix _typical.lib,$(PARTITIONS))
+# the partitions' views as written for the top's flow: their clock-tree path is the mean clock
+# arrival of the port registers, which the tree builder balances the top's registers against
+export MACRO_LIBS_SLOW = $(VIEWS)/pm_sensor_ss.lib $(addsuffix _slow_cts.lib,$(PARTITIONS))
+export MACRO_LIBS_FAST = $(VIEWS)/pm_sensor_ff.lib $(addsuffix _fast_cts.lib,$(PARTITIONS))
+export MACRO_LIBS_TYPICAL = $(VIEWS)/pm_sensor_tt.lib $(addsuffix _typical_cts.lib,$(PARTITIONS))
 export ADDITIONAL_LEFS =
 export ADDITIONAL_GDS = $(BUILD_DIR)/rdc_bank/final.gds $(BUILD_DIR)/rdc_tracker/final.gds
 # the partitions' memories only let their wrappers elaborate
@@ -25,6 +27,7 @@ export CHANNEL = 8.64
 export EAST_STRIP = 12.096
 export DIE_MARGIN_Y = 7.56
 export PARTITION_HALO = 1.08
+export PDN_PARTITION_HALO = 0.54
 export SENSOR_KEEPOUT = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -36,3 +39,6 @@ export PLACE_DENSITY = 0.45
 
 # scan chains by clock port, counts from the package
 export SCAN_CHAINS = clk:TOP_CLK_SCAN_CHAINS sens_ref_clk:TOP_REF_SCAN_CHAINS
+
+# clock tree: the partitions' root gates are clocked by chains of their own (cts.tcl)
+export CTS_TCL = $(FLOW_DIR)/rdc_top/cts.tcl

@@ -26,8 +26,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# sign-off feeds each partition's power at one point of the grid, so M8 and M9 are twice as
+# dense as the M7 straps: at 21.6 um the first full pass dropped 3.71% at the tracker
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -36,9 +38,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: the M6 straps drop onto their M5 supply pins
+# partitions: the M6 straps drop onto their M5 supply pins. The core's M5 stripes stop short of
+# the partitions by a halo narrower than the rows', so that the rails of the first row beside a
+# partition reach them: with the rows' halo, the first row north of bank 1 was fed only along
+# its rail and rose 59 mV on VSS in the first full pass.
+set halo $::env(PDN_PARTITION_HALO)
 define_pdn_grid -name partitions -macro -cells {rdc_bank rdc_tracker} -voltage_domains CORE \
-  -halo [list $::env(PARTITION_HALO) $::env(PARTITION_HALO) $::env(PARTITION_HALO) $::env(PARTITION_HALO)]
+  -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # sensor: its own straps from M6 to M9, down onto its M5 supply bars

@@ -1,0 +1,120 @@
+# Threshold swaps on the routed layout. The kit's three flavours of a cell share one footprint
+# and one set of pin shapes, so a swap leaves every wire where it is and needs no routing. A
+# register that launches a hold miss, or a cell on a path whose hold misses, takes the next
+# slower flavour; a cell on a path whose setup misses takes the next faster one. Each swap is
+# kept only if it leaves the other check's worst slack no worse and not below zero. This
+# replaces the ECO stage's incremental route, which did not converge in the first full pass.
+set ::clock_tree_built 1
+set stage_input $::env(BUILD)/8_route.odb
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/clock_util.tcl
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/8_route.spef
+}
+report_metrics_summary 8_2_vt_before
+
+# flavours from slow to fast, by the suffix of a cell's name
+set flavours {R L SL}
+# slack a repaired path is given, ps
+set margin $::env(VT_ECO_MARGIN)
+
+proc flavour_master { inst step } {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour] } {
+    return ""
+  }
+  set index [expr { [lsearch -exact $::flavours $flavour] + $step }]
+  if { $index < 0 || $index >= [llength $::flavours] } {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $stem[lindex $::flavours $index]]
+  if { $master eq "NULL" } {
+    return ""
+  }
+  return $master
+}
+
+proc worst { side } {
+  sta::time_sta_ui [sta::worst_slack_cmd $side]
+}
+
+# endpoint pin and instances along each path, the startpoint's register first and without the
+# endpoint's register. A path's own object lapses at the first change, so this is read first.
+proc path_records { side } {
+  set records {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 20 -slack_max $::margin \
+                  -sort_by_slack] {
+    set insts {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if { [lsearch -exact $insts $inst] < 0 } {
+        lappend insts $inst
+      }
+    }
+    lappend records [list [get_full_name [get_property $path endpoint]] [lrange $insts 0 end-1]]
+  }
+  return $records
+}
+
+# one swap on a path, kept only if it mends the endpoint's slack and leaves the other check's
+# worst slack no worse than it was or than zero; returns 1 if one was kept
+proc swap_on_path { record step side other } {
+  lassign $record endpoint insts
+  set floor [expr { min(0.0, [worst $other]) }]
+  set pin [get_pins [string map {[ \\[ ] \\]} $endpoint]]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 82 "no single pin $endpoint."
+  }
+  set property [expr { $side eq "min" ? "slack_min" : "slack_max" }]
+  foreach inst $insts {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set master [flavour_master $inst $step]
+    if { $master eq "" } {
+      continue
+    }
+    set before [get_property $pin $property]
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    if { [get_property $pin $property] <= $before || [worst $other] < $floor } {
+      $inst swapMaster $old
+      continue
+    }
+    utl::info FLW 80 "[$inst getName]: [$old getName] to [$master getName]."
+    return 1
+  }
+  return 0
+}
+
+proc repair { step side other } {
+  set swaps 0
+  for { set round 0 } { $round < 50 } { incr round } {
+    set done 0
+    foreach record [path_records $side] {
+      incr done [swap_on_path $record $step $side $other]
+    }
+    incr swaps $done
+    if { $done == 0 } {
+      break
+    }
+  }
+  return $swaps
+}
+
+# hold with the test controls free, which covers both modes, then setup in the functional mode,
+# whose faster cells can cost the shift paths hold, then hold again
+set swaps [repair -1 min max]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+incr swaps [repair 1 max min]
+unset_case_analysis [get_ports {scan_en test_mode}]
+incr swaps [repair -1 min max]
+utl::info FLW 81 "$swaps threshold swaps."
+
+report_metrics_summary 8_2_vt
+write_db $::env(BUILD)/8_2_vt.odb
