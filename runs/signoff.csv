@@ -10,10 +10,10 @@ rdc_bank,core_area_um2,9915.33
 rdc_bank,die_area_um2,10128.1
 rdc_bank,excepted_endpoints,0
 rdc_bank,exceptions,4
-rdc_bank,hold_slack_ns,-0.001059
+rdc_bank,hold_slack_ns,0.005983
 rdc_bank,period_ns,0.943
 rdc_bank,power_mw,25.9489
-rdc_bank,setup_slack_ns,0.013211
+rdc_bank,setup_slack_ns,0.017807
 rdc_bank,synth_cells,10881
 rdc_bank,timed_endpoints,14706
 rdc_bank,wire_length_um,118185
@@ -30,8 +30,8 @@ rdc_tracker,excepted_endpoints,0
 rdc_tracker,exceptions,4
 rdc_tracker,hold_slack_ns,0.001469
 rdc_tracker,period_ns,0.943
-rdc_tracker,power_mw,26.2425
-rdc_tracker,setup_slack_ns,-0.00222
+rdc_tracker,power_mw,26.2426
+rdc_tracker,setup_slack_ns,0.006565
 rdc_tracker,synth_cells,24695
 rdc_tracker,timed_endpoints,19066
 rdc_tracker,wire_length_um,186406

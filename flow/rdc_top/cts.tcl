@@ -147,7 +147,8 @@ proc clock_partitions { } {
   }
   lassign [centre $bterm] port_x port_y
 
-  # each gate beside its partition's clock pin, on the side of the port
+  # each gate beside its partition's clock pin, on the side of the port, and a buffer between
+  # them: the gate alone drives the pin's 15 fF at 232 ps of slew at SS
   foreach gate $::partition_gate_list {
     lassign $gate inst partition latency pin
     lassign [centre $pin] x y
@@ -155,6 +156,8 @@ proc clock_partitions { } {
     set y [expr { $port_y < [$box yMin] ? [$box yMin] - 2000 : [$box yMax] + 2000 }]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    build_chain partition_clock_[$partition getName]_pin [[$inst findITerm GCLK] getNet] \
+      [list $pin] 1 $x $y $x $y
   }
 
   # chains: the shortest that a buffer at every reach allows, then as long as balance needs

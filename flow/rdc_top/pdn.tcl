@@ -19,17 +19,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SENS -region SENS -power VDD_SENS -ground VSS_SENS
 
 # core: rails, M5 and M6 stripes over the top's own cells, M7 straps, and the M8 and M9 mesh
-# that the bumps feed
+# that the bumps feed. Sign-off feeds each partition's power at one point of the grid near its
+# centre, so the grid over the partitions is dense: M6 and M7 every 2.7 um, M8 and M9 every
+# 5.4 um, M7 at 0.608 um and M8 and M9 at 1.92 um, under the layers' width limits (M7 640 nm,
+# odd multiples of 32 nm; M8 and M9 2 um). M6 keeps 0.288 um, since the top's long nets and
+# clock run on it: with M6 at 0.608 um every 2.7 um (half of M6) global routing needed 20 extra
+# rounds and the detours cost 220 ps of setup. In the first full pass (M6 every 5.4 um, M7
+# every 10.8 um, M8 and M9 every 21.6 um) the tracker's point sat 26 mV (3.71%) under the
+# supply. A static drop with the partitions' powers alone read 5.8 mV for this grid, 13.7 mV
+# with M6 every 5.4 um, and 21.4 mV with only M8 and M9 doubled (run Second full pass).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# sign-off feeds each partition's power at one point of the grid, so M8 and M9 are twice as
-# dense as the M7 straps: at 21.6 um the first full pass dropped 3.71% at the tracker
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.608 -spacing 0.128 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 0.4 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 0.4 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -50,7 +56,7 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 # sensor: its own straps from M6 to M9, down onto its M5 supply bars
 define_pdn_grid -name sensor -voltage_domains SENS -pins M9
 add_pdn_stripe -grid sensor -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sensor -layer M7 -width 0.608 -spacing 0.128 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 0.4 -pitch 7.2 -offset 1.0
 add_pdn_stripe -grid sensor -layer M9 -width 1.6 -spacing 0.4 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.34 0.08}
