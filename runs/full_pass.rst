@@ -228,8 +228,16 @@ VSS at a cell on the north edge, against the top's 2%.
    fail drop/VDD: 3.7089 % (at most 2), 26 mV at u_tracker (387.912, 95.592)
    fail drop/VSS: 8.4789 % (at most 2), 59.4 mV at wire3233 (170.424, 184.14)
 
-The run's drc, levels and record checks had not finished when this record was written, so
-the run has no verdict here; the levels check cannot pass while the partitions' runs fail.
+The run's drc, levels and record checks had not finished when this record was written. The
+same layout was run whole once more at the start of the second pass (``-j 4``, its own
+``--out``, the configuration of the end of the first pass): drc passed (3 of 3, 172 windows; the run took
+2.8 hours at four cores, most of it in drc), levels failed because the partitions' runs had failed, and record failed
+because ``runs/signoff.csv`` had no row for the top yet.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rdc_top (not signed off): 23 passed; failed: levels, record; open: structure,
+   ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing in sta (``scripts/flat_timing.tcl``, the three final netlists and each partition's
 extraction by ``-path``) gives setup +30.0 ps at SS and +173.8 ps at FF in ``func``, but hold
