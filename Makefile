@@ -1,7 +1,7 @@
 LEVELS := rdc_bank rdc_tracker rdc_top
 PARTITIONS := rdc_bank rdc_tracker
 
-.PHONY: all ci model bench signoff clean scan-shift xcheck $(addprefix bench-,$(LEVELS)) \
+.PHONY: all ci model bench signoff handoff clean scan-shift xcheck $(addprefix bench-,$(LEVELS)) \
   $(addprefix scan-shift-,$(LEVELS))
 
 all: flow
@@ -59,5 +59,15 @@ signoff: flow
 	$(MAKE) -k figures scan-shift xcheck || status=1; \
 	exit $$status
 
+# the views that chip integration takes of the finished top: layout, abstract, Liberty at SS, TT
+# and FF (one session a corner), netlist, extracted parasitics and constraints
+HANDOFF := build/handoff
+handoff: rdc_top-gds rdc_top-abstract
+	mkdir -p $(HANDOFF)
+	cp build/rdc_top/final.gds build/rdc_top/rdc_top.lef build/rdc_top/rdc_top_slow.lib \
+	  build/rdc_top/rdc_top_typical.lib build/rdc_top/rdc_top_fast.lib build/rdc_top/final.v \
+	  build/rdc_top/final.spef constraints/rdc_top.sdc $(HANDOFF)/
+
 clean:
-	rm -rf build/rdc_bank build/rdc_tracker build/rdc_top build/signoff* build/ci build/scan_shift build/xcheck
+	rm -rf build/rdc_bank build/rdc_tracker build/rdc_top build/signoff* build/ci build/scan_shift build/xcheck \
+	  build/handoff
