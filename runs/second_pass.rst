@@ -164,3 +164,23 @@ clock around it: global routing needed 20 extra rounds (one in the first pass), 
 route func setup was -223.6 ps (a 97 fF detour between the west port's skid and the dispatch
 registers) and hold -120.9 ps, with 613 hold endpoints that repair could not close. The top was
 stopped there and restarted from the grid with M6 at its first width.
+
+The top's result
+================
+
+With M6 at 0.288 um every 2.7 um the top reached global route with func setup +2.6 ps, hold
++7.6 ps and no overflow; detailed routing took 71 minutes at eight threads and ended with no
+marker; the threshold stage made 12 swaps; the flow's final report read func setup +20.1 ps and
+hold +2.0 ps. Scan shift through all 49 chains of the final top passed. The whole run
+(``-j 14 --record``):
+
+.. code-block:: text
+
+   fail slew/func/SS: 8 pins over; worst _05739_/Y 0.3507 ns (at most 0.32)
+   fail hold/func/FF: -0.042194 ns, ha_req_valid to u_west_port.valid_pin$_DFF_P_/D; 23 of 4716 endpoints
+   fail hold/func/TT: -0.020419 ns; fail hold/func/SS: -0.002734 ns, scan_in[15] to u_bank1/scan_in[7]
+   fail port_skew/func/SS/clk: 0.093232 ns (at most 0.04715), u_east_port.credit_pin at 0.3306, mean 0.4239
+   PASS ir 0.83% (5.8 mV); PASS drc, lvs, routing, power, gatesim, mutants, coverage; setup +48.8 ps at SS
+   SIGNOFF FAIL rdc_top: failed electrical, slack, clocks; levels open (the bank's run is OPEN)
+
+Flat timing, clock levels, idle power and the IR split were not rerun on these layouts.

@@ -11,11 +11,12 @@ black box. ASAP7, 943 ps (1.06 GHz) at SS.
 
 ![routed top](runs/top_final.png)
 
-The routed top (run First full pass): west strip, two banks, the sensor in the hub, two mirrored banks, the tracker and the east strip.
+The routed top (run Second full pass): west strip, two banks, the sensor in the hub, two mirrored banks, the tracker and the east strip.
 
-The block is **not signed off**. Both partitions are routed, with GDS and views written from
-their finished layouts, and each has had a whole sign-off run. The top was routed last; its
-whole run was made last and fails. The RTL is frozen at commit 5e25544 (see *RTL freeze* below).
+The block is **not signed off**. Every level is routed, with GDS and views written from its
+finished layout, and each has had a whole sign-off run in both modes (run Second full pass):
+`rdc_tracker` SIGNOFF PASS, `rdc_bank` SIGNOFF OPEN on two listed items, `rdc_top` as recorded
+in `runs/second_pass.rst`. The RTL is frozen at commit 5e25544 (see *RTL freeze* below).
 
 ## Targets
 
@@ -35,7 +36,7 @@ whole run was made last and fails. The RTL is frozen at commit 5e25544 (see *RTL
 | Coverage | 90% of lines and branches | 910 of 910 lines, 365 of 365 branches | bench |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains | first full pass |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | setup +30.0 ps at SS; hold -163.5 ps at SS, -121.8 ps at FF (`scripts/flat_timing.tcl`) | first full pass |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank and tracker: whole runs FAIL on small misses; top: whole run made, failing checks recorded, drc unfinished; every miss in `signoff/pending` | first full pass |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | second pass, both modes: tracker PASS; bank OPEN (one M4 marker, port skew 56.8 ps); top FAIL on slew (8 pins), hold (-42.2 ps at FF) and port skew (93.2 ps); top setup +48.8 ps, ir 0.83%, drc and lvs pass; every miss in `signoff/pending` | second full pass |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -81,8 +82,8 @@ reason from a report, a review or a failing test, written in its commit message.
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The largest is hold between the
-partitions and the top's port registers: the top's tree was balanced against partition views
-that overstate the partitions' clock latency, so flat timing misses hold by up to 163.5 ps.
-Idle power, the IR split and the top's scan shift have not run on the final layouts. The partitions' hold ECO did not converge in detailed routing and is not in the
-default flow.
+Every miss stands in `signoff/pending` with its figure. The top's whole run fails on 8 slew
+pins, hold at TT and FF (up to -42.2 ps, with no hold repair after routing) and port-register
+skew (93.2 ps); the bank is OPEN on one M4 marker and its port skew. Flat timing, clock levels,
+idle power and the IR split were not rerun on the second pass's layouts. The top's scan shift
+passed on its final layout (49 chains).
