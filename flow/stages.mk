@@ -132,7 +132,7 @@ CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BU
 CTS_TCL ?= $(FLOW_DIR)/common/cts.tcl
 
 $(BUILD)/.6_cts.sum: FORCE | $(BUILD)/5_place.odb
-	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/cts.tcl $(CTS_TCL)),$(CTS_VARIABLES))
+	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/cts.tcl $(CTS_TCL)) $(CTS_INPUTS),$(CTS_VARIABLES))
 
 $(BUILD)/6_cts.odb: $(BUILD)/.6_cts.sum
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(CTS_TCL) > /dev/null \

@@ -13,7 +13,7 @@ proc port_registers { } {
     set direction [get_property $port direction]
     set nets [list [get_nets $name]]
     set logic {}
-    for { set depth 0 } { $depth < 8 && [llength $nets] } { incr depth } {
+    for { set depth 0 } { $depth < 64 && [llength $nets] } { incr depth } {
       set next {}
       foreach net $nets {
         set filter [expr { $direction eq "input" ? "direction == input" : "direction == output" }]
@@ -41,6 +41,11 @@ proc port_registers { } {
     }
     if { [llength $logic] } {
       error "the port $name meets logic ([lindex $logic 0]) before a register"
+    }
+    # a routed layout strings hold buffers on an input; a path longer than this is not searched
+    # to its end, which is an error rather than a register fewer
+    if { [llength $nets] } {
+      error "the port $name reaches no register within 64 buffers"
     }
   }
   set pins {}
