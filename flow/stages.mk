@@ -132,7 +132,7 @@ CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BU
 CTS_TCL ?= $(FLOW_DIR)/common/cts.tcl
 
 $(BUILD)/.6_cts.sum: FORCE | $(BUILD)/5_place.odb
-	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/cts.tcl $(CTS_TCL)) $(CTS_INPUTS),$(CTS_VARIABLES))
+	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/cts.tcl $(CTS_TCL)),$(CTS_VARIABLES))
 
 $(BUILD)/6_cts.odb: $(BUILD)/.6_cts.sum
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(CTS_TCL) > /dev/null \
@@ -161,16 +161,29 @@ $(BUILD)/8_route.odb: $(BUILD)/.8_route.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_route.log $(FLOW_DIR)/common/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_route.log; exit 1; }
 
-# hold and setup repair on the extracted routed layout, then an incremental route
+# the routed layout's ECO (eco.tcl): port-register clock balance where a level asks for it,
+# slew and capacitance, setup and hold, then an incremental route. Its input is the threshold
+# swaps' database, whose wires are the routed stage's.
+export ECO_SOURCE ?= 8_2_vt.odb
 export ECO_HOLD_MARGIN ?= 6
+export ECO_SLEW_MARGIN ?= 10
+export ECO_PORT_BALANCE ?= 0
+export ECO_PORT_TOLERANCE ?= 25
+export ECO_PORT_REACH ?= 50
+export ECO_LEAF_SLEW ?= 55
+export ECO_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+export ECO_DELAY_STEP ?= 16
+ECO_VARIABLES = ECO_SOURCE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_PORT_BALANCE ECO_PORT_TOLERANCE \
+  ECO_PORT_REACH ECO_LEAF_SLEW ECO_DELAY_BUFFER ECO_DELAY_STEP HOLD_BUFFER_PERCENT
 
-$(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/8_route.odb
-	$(call digest,$@,$(BUILD)/8_route.odb $(BUILD)/8_route.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
-	  $(FLOW_DIR)/common/eco.tcl,ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT)
+$(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/$(ECO_SOURCE)
+	$(call digest,$@,$(BUILD)/$(ECO_SOURCE) $(BUILD)/8_route.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
+	  $(FLOW_DIR)/common/eco.tcl $(PROJECT_ROOT)/scripts/port_registers.tcl,$(ECO_VARIABLES))
 
-$(BUILD)/8_1_eco.odb: $(BUILD)/.8_1_eco.sum
+$(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef &: $(BUILD)/.8_1_eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_1_eco.log; exit 1; }
+	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_1_eco_summary.txt
 
 # threshold swaps on the routed layout, which need no routing (vt_eco.tcl)
 export VT_ECO_MARGIN ?= 2
@@ -184,10 +197,10 @@ $(BUILD)/8_2_vt.odb: $(BUILD)/.8_2_vt.sum
 	  || { tail -20 $(BUILD)/logs/8_2_vt.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_2_vt_summary.txt
 
-# fill, database, netlist and parasitics for sign-off and the views. The ECO's incremental route
-# did not converge in the first full pass (207 and 734 violations after three iterations), so
-# the final layout is the routed one with threshold swaps only, unless FINAL_SOURCE names the
-# ECO's database or the routed one.
+# fill, database, netlist and parasitics for sign-off and the views. The final layout is the
+# routed one with threshold swaps only, unless a level's FINAL_SOURCE names the ECO's database.
+# (The first full pass's ECO, which repaired setup and hold on every path and left the wires of
+# changed nets in place, did not converge: 207 and 734 violations after three iterations.)
 export FINAL_SOURCE ?= 8_2_vt.odb
 
 $(BUILD)/.9_final.sum: FORCE | $(BUILD)/$(FINAL_SOURCE)

@@ -1,37 +1,238 @@
+# ECO on the routed layout, with the routed wires' extraction: port-register clock balance (where
+# the level asks for it), slew and capacitance, hold, then an incremental route of the nets that
+# changed. Its input is the threshold-swap stage's database, whose wires are the routed stage's.
 set ::clock_tree_built 1
-set stage_input $::env(BUILD)/8_route.odb
+set stage_input $::env(BUILD)/$::env(ECO_SOURCE)
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
-# hold, and any setup it costs, on the extracted wires of the routed layout
 # one extraction serves both corners; a read without -corner annotates only one of them
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD)/8_route.spef
 }
+set_propagated_clock [all_clocks]
+# the SDC takes its port budgets from the register nearest the mean clock arrival when it is
+# read, so it is read again on the extracted wires
+read_constraints $::env(SDC_FILE)
 report_metrics_summary 8_1_eco_before
 
-proc cell_list { } {
-  lmap inst [[ord::get_db_block] getInsts] { list [$inst getName] [[$inst getMaster] getName] }
+set block [ord::get_db_block]
+
+# what a net's routing depends on: its pins, their cells, masters and places
+proc net_signature { net } {
+  lsort [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getOrigin] \
+      [$inst getOrient]
+  }]
 }
-set before [cell_list]
+set signatures {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] \
+    [$inst getPlacementStatus]]
+}
 
 global_route -start_incremental
+
+# --- port-register clock balance ------------------------------------------------------------
+# A register on a port path whose clock arrives more than ECO_PORT_TOLERANCE ps from the mean
+# arrival of all the clock's registers at SS moves to a nearby leaf of the same branch (the same
+# root, so under the same clock gate) whose registers arrive near that mean. An early register
+# with no such leaf takes a chain of buffers ahead of its clock pin.
+if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
+  source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
+  set tolerance $::env(ECO_PORT_TOLERANCE)
+  set reach [expr { round($::env(ECO_PORT_REACH) * 1000) }]
+  set ::delay_master [[ord::get_db] findMaster $::env(ECO_DELAY_BUFFER)]
+  set mean [expr { [mean_clock_arrival clk slow] }]
+
+  # slow-corner arrival at a clock pin, midway between early and late, ps
+  # or empty where clk does not reach it
+  proc slow_clock_arrival { pin } {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $times clk slow] } {
+      return ""
+    }
+    expr { [dict get $times clk slow] * 1e12 }
+  }
+  proc driver_inst { net } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  # the net at the head of a net's chain of clock buffers
+  proc tree_root { net } {
+    for { set depth 0 } { $depth < 64 } { incr depth } {
+      set driver [driver_inst $net]
+      if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+        return $net
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    utl::error FLW 91 "no root above [$net getName]."
+  }
+
+  # leaves: nets of the clock tree that reach register clock pins, with their mean arrival and
+  # worst slew at SS
+  set leaves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set driver [driver_inst $net]
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    dict lappend leaves [$net getName] $pin
+  }
+  set leaf_data {}
+  dict for {name pins} $leaves {
+    set net [$block findNet $name]
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [slow_clock_arrival $pin]
+      if { $arrival ne "" } {
+        lappend arrivals $arrival
+      }
+    }
+    if { [llength $arrivals] == 0 } {
+      continue
+    }
+    set slew 0
+    foreach pin $pins {
+      set slew [expr { max($slew, [get_property $pin slew_max_rise] * 1.0) }]
+    }
+    lassign [net_driver_location $net] x y
+    dict set leaf_data $name [list [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }] \
+      $slew $x $y [tree_root $net] 0]
+  }
+
+  set moved 0
+  set delayed 0
+  set left {}
+  foreach pin [port_registers] {
+    set arrival [slow_clock_arrival $pin]
+    if { $arrival eq "" } {
+      utl::error FLW 90 "no slow arrival of clk at the port register [get_full_name $pin]."
+    }
+    set offset [expr { $arrival - $mean }]
+    if { abs($offset) <= $tolerance } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    lassign [$inst getOrigin] px py
+    set current [$iterm getNet]
+    set root [tree_root $current]
+    set best ""
+    set best_distance 0
+    dict for {name data} $leaf_data {
+      lassign $data leaf_arrival slew x y leaf_root added
+      if { $name eq [$current getName] || $leaf_root ne $root || $added >= 4 } {
+        continue
+      }
+      if { abs($leaf_arrival - $mean) > $tolerance / 2.0 || $slew > $::env(ECO_LEAF_SLEW) } {
+        continue
+      }
+      set distance [expr { abs($x - $px) + abs($y - $py) }]
+      if { $distance <= $reach && ($best eq "" || $distance < $best_distance) } {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    set name [get_full_name $pin]
+    if { $best ne "" } {
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      dict set leaf_data $best [lreplace [dict get $leaf_data $best] 5 5 \
+        [expr { [lindex [dict get $leaf_data $best] 5] + 1 }]]
+      utl::info FLW 92 "$name at [format %+.1f $offset] ps moves from [$current getName] to $best\
+        ([format %+.1f [expr { [lindex [dict get $leaf_data $best] 0] - $mean }]] ps, [expr { $best_distance / 1000.0 }] um)."
+      incr moved
+    } elseif { $offset < 0 } {
+      set count [expr { max(1, int(round(-$offset / $::env(ECO_DELAY_STEP)))) }]
+      set net $current
+      for { set i 0 } { $i < $count } { incr i } {
+        set buffer [odb::dbInst_create $block $::delay_master eco_port_delay_${delayed}_$i]
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block eco_port_delay_${delayed}_${i}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+      }
+      $iterm disconnect
+      $iterm connect $net
+      utl::info FLW 93 "$name at [format %+.1f $offset] ps takes $count buffers ahead of its clock pin."
+      incr delayed
+    } else {
+      lappend left "$name [format %+.1f $offset]"
+    }
+  }
+  utl::info FLW 94 "port balance against the mean [format %.1f $mean] ps at SS: $moved registers moved,\
+    $delayed delayed, [llength $left] late with no leaf near the mean: [join $left {, }]."
+}
+
+# --- slew, capacitance and hold ---------------------------------------------------------------
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -max_utilization $::env(MAX_UTILIZATION)
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/8_1_eco_congestion.rpt
 
-# a repair that changed no cell leaves the routing as it is
-if { [cell_list] ne $before } {
-  detailed_route -output_drc $::env(BUILD)/reports/8_1_eco_drc.rpt -droute_end_iter 30 -verbose 1
-} else {
-  utl::info FLW 46 "the repairs changed no cell; the routing stands."
+# only new and resized cells move while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 95 "placement violations: [check_placement -verbose]"
+
+# the wires of every net whose pins changed are taken away and routed again
+set changed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net] } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+utl::info FLW 96 "$changed nets to route again."
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/8_1_eco_congestion.rpt
+detailed_route -output_drc $::env(BUILD)/reports/8_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if { ![design_is_routed] } {
   utl::error FLW 45 "nets are left unrouted after the ECO."
 }
 global_connect
 write_db $::env(BUILD)/8_1_eco.odb
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD)/8_1_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/8_1_eco.spef
+}
+report_metrics_summary 8_1_eco

@@ -1,21 +1,10 @@
 # The top's global route: the common stage, with slew and capacitance repaired to a margin
-# under their limits, and the port budgets taken again once the wires are estimated.
-#
-# The estimate from global routing reads the top's long nets faster than their extracted
-# wires: in the first full pass seven pins of the routed top were over the 320 ps slew limit at
-# SS, by up to 45 ps (14%), with no violation left at global route.
-#
-# The SDC counts the port budgets from the register nearest the mean clock arrival, which it
-# picks when it is read. The stage's opening reads it before any parasitics exist, and on bare
-# pins it picked a register that the routed wires put 26 ps after the mean at FF: the stage's
-# hold repair then saw input paths 26 ps better than sign-off did, which found ha_req_valid to
-# u_west_port.valid_pin 42 ps short at FF (run Second full pass). The SDC is therefore read again
-# on the routing estimate, ahead of every repair.
+# under their limits. The estimate from global routing reads the top's long nets faster than
+# their extracted wires: in the first full pass seven pins of the routed top were over the
+# 320 ps slew limit at SS, by up to 45 ps (14%), with no violation left at global route.
+# margins in percent of the limits
 rename repair_design repair_design_common
 proc repair_design { args } {
-  read_constraints $::env(SDC_FILE)
-  estimate_parasitics -global_routing
-  # margins in percent of the limits
   repair_design_common -slew_margin 20 -cap_margin 10 {*}$args
 }
 source $::env(FLOW_DIR)/common/global_route.tcl
