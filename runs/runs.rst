@@ -117,5 +117,38 @@ router's markers left at the end of detailed routing.
      - -27.6
      - 12,559 own, overflow 0
      - 1,677 own
-Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants* and
-*First full pass*.
+   * - second full pass
+     - rdc_bank
+     - routed, threshold swaps, final
+     - +17.8 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 14,610, overflow 0, 1 DRC marker
+     - 2,408
+   * - second full pass
+     - rdc_tracker
+     - routed, threshold swaps, final
+     - +6.6 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 27,081, overflow 0, 0 DRC markers
+     - 4,103
+   * - second full pass
+     - rdc_top
+     - routed, threshold swaps, final
+     - +48.8 (sign-off)
+     - 0
+     - -42.2 (sign-off)
+     - 10,757 own, overflow 0, 0 DRC markers
+     - 1,532 own
+   * - routed ECO of the top
+     - rdc_top
+     - ECO detailed route, not finished
+     - +48.8 before the ECO
+     - 0
+     - -41.4 before, +6.3 estimated after
+     - 10,757 + 139 own, 456 violations in the second router iteration
+     - n/a
+
+Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
+*First full pass*, *Second full pass* and *Routed ECO of the top*.

@@ -16,26 +16,26 @@ The routed top (run Second full pass): west strip, two banks, the sensor in the 
 The block is **not signed off**. Every level is routed, with GDS and views written from its
 finished layout, and each has had a whole sign-off run in both modes (run Second full pass):
 `rdc_tracker` SIGNOFF PASS, `rdc_bank` SIGNOFF OPEN on two listed items, `rdc_top` as recorded
-in `runs/second_pass.rst`. The RTL is frozen at commit 5e25544 (see *RTL freeze* below).
+in the record *Second full pass*. The RTL is frozen at commit 5e25544 (see *RTL freeze* below).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | routed, extracted, func mode: bank -1.0 ps, tracker -4.9 ps (flow report); top +0.1 ps at global route | first full pass |
-| Hold at FF | >= 0 | routed, extracted: bank -1.1 ps, tracker +2.3 ps; top +7.3 ps at global route | first full pass |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +17.8 ps, tracker +6.6 ps, top +48.8 ps | second full pass |
+| Hold at FF | >= 0 | sign-off: bank +6.0 ps, tracker +1.5 ps, top -42.2 ps (in `signoff/pending`) | second full pass |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 | bench test=workload |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
-| SLVT share | at most 35% | 11.08% of all placed cells, banks counted four times (`scripts/slvt_share.tcl`) | first full pass |
+| SLVT share | at most 35% | 11.26% of all placed cells, banks counted four times (`scripts/slvt_share.tcl`) | second full pass |
 | Start utilization of partitions | 53% | tracker 53%; bank 36%, widened for routing (in `signoff/pending`) | first full pass |
-| Idle standard-cell power | at most 15% of full load | not measured on the final netlists yet | none |
-| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | partitions pass their 1% in their whole runs; top not run | first full pass |
-| Cells | about 113,000 placed | bank 14,610 x 4, tracker 27,081, top own 12,559 (global route, before fill) | first full pass |
+| Idle standard-cell power | at most 15% of full load | 7.99% (3.84 of 48.13 mW, final netlists of every level, `scripts/idle_power.tcl`) | second full pass |
+| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.17%, tracker 0.77%, top 0.83%, sensor 0.11%, core 1.60% (`scripts/ir_split.tcl` on the whole runs) | second full pass |
+| Cells | about 113,000 placed | bank 14,610 x 4, tracker 27,081, top own 10,757: 96,278 (routed, before fill) | second full pass |
 | Testbench | every run passes | 12 of 12 runs on the RTL; 12 of 12 on the synthesized netlists | bench |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, control 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 910 of 910 lines, 365 of 365 branches | bench |
-| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains | first full pass |
-| Flat timing over both levels | setup and hold >= 0 at SS and FF | setup +30.0 ps at SS; hold -163.5 ps at SS, -121.8 ps at FF (`scripts/flat_timing.tcl`) | first full pass |
+| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains (first full pass); top 49 of 49 chains from the top's scan ports | second full pass |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | setup +58.0 ps at SS; hold -0.8 ps at SS, -42.6 ps at FF; port registers 99.5 ps from their mean (`scripts/flat_timing.tcl`) | second full pass |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | second pass, both modes: tracker PASS; bank OPEN (one M4 marker, port skew 56.8 ps); top FAIL on slew (8 pins), hold (-42.2 ps at FF) and port skew (93.2 ps); top setup +48.8 ps, ir 0.83%, drc and lvs pass; every miss in `signoff/pending` | second full pass |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
@@ -82,8 +82,16 @@ reason from a report, a review or a failing test, written in its commit message.
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The top's whole run fails on 8 slew
-pins, hold at TT and FF (up to -42.2 ps, with no hold repair after routing) and port-register
-skew (93.2 ps); the bank is OPEN on one M4 marker and its port skew. Flat timing, clock levels,
-idle power and the IR split were not rerun on the second pass's layouts. The top's scan shift
-passed on its final layout (49 chains).
+Every miss stands in `signoff/pending` with its figure. The top's whole run (second full pass)
+fails on 8 slew pins, hold at TT and FF (up to -42.2 ps) and port-register skew (93.2 ps); the
+bank is OPEN on one M4 marker and its port skew. The causes, read from that run's paths, are in the
+record *Routed ECO of the top*: the flow took the input budgets from a register picked before any wires
+were loaded (44 ps from sign-off's at FF), the tree builder's repeater on one long net clocks 24
+port registers about 70 ps late, and eight long nets to the partitions exceed the slew limit
+once extracted. An ECO stage on the routed top (`make rdc_top-eco`) reads the
+extraction, moves late and early port registers onto leaves near the mean, and repairs slew and
+hold; its first run had not finished detailed routing within the session, so the final layout
+is still the second pass's. Flat timing (hold -42.6 ps at FF, port registers 99.5 ps from
+their mean) and clock levels (partitions' registers up to 83.2 ps after the top's port
+registers) fail on the second pass's layouts; idle power (7.99%), the IR split and the SLVT
+share pass. The top's scan shift passed on its final layout (49 chains).
