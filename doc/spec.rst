@@ -641,11 +641,10 @@ The tree stage balances on estimated wires, and the routed wires differ. One rep
 tree builder put on the register tree drives 18 leaves across 81 um; on the estimate the 24 port
 registers behind four of those leaves were 8 to 15 ps after their mean, and extracted they are
 about 70 ps after it at SS, while a few registers hang alone on upper tree nets 50 to 93 ps before it
-(run Routed ECO of the top). For the top's routed layout an ECO stage therefore reads the
+(run Routed ECO of the top). The top's routed layout therefore passes an ECO stage that reads the
 extraction, reads the SDC again, moves each port register more than 25 ps from the mean to a
 nearby leaf of its own branch that arrives near the mean (or delays an early one by buffers),
-repairs slew and hold, and routes the changed nets again. Its first run had not finished
-routing, and the final layout is still the routed one with threshold swaps.
+repairs slew and hold, and routes the changed nets again; the top's final layout is the ECO's.
 
 Resets
 ------

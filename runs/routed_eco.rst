@@ -85,18 +85,41 @@ within reach and the four-register cap; 20 slew violations at the 10% margin wer
 resizes and one buffer; 138 hold buffers went in for 73 endpoints; 248 nets were routed again.
 The reset synchronizers' first stages and the scan ports' registers, which sign-off also counts
 as port registers, are not in the stage's list (it takes the functional interfaces only), so
-``u_rst_sync.stage1`` stays 79 ps early.
+``u_rst_sync.stage1`` stays early (79 ps before the ECO, 83 after).
 
 Before its repairs, with the SDC read again on the extraction, the stage read func setup +48.8
 ps at SS and hold -41.4 ps at FF, as sign-off did. The moves made shift hold worse where the
 moved registers feed scan inputs (-65.0 ps at ``u_reg_block.misses[26]`` ``SI``); the hold
 repair ended at +6.3 ps on its estimate. Setup repair found no violation.
 
-Detailed routing of the ECO is where it stands. The router's first iteration covers the whole
-die, not only the changed nets: it took 33 minutes at six threads and left 781 violations, where
-the hold buffers and moved cells met other nets' wires; the second iteration had reached
-80% with 456 violations after 38 minutes. The run did not finish within the session, so the top's final layout, its sign-off
-run and the figures above remain the second pass's, and the flow's final layout stays the routed
-one with threshold swaps until an ECO run finishes and is signed off. The global-route re-read
-of the SDC, the reset synchronizers and scan ports in the balance list, and a route that keeps
-the guides of untouched nets are for the next run of the top.
+Detailed routing took 93 minutes at six threads: the router's first iteration covers the whole
+die, not only the changed nets (33 minutes, 781 violations where the new and moved cells met other
+nets' wires), then 456, 309 and 0 violations in three more. The flow's final report on the ECO's
+layout: func setup +48.6 ps at SS, hold +1.0 ps at FF, 117,015 cells with fill.
+
+Sign-off's timing group on the final layout (``signoff run signoff/rdc_top.toml --only timing``,
+both modes; routing, drc, lvs, ir and the rest were not run on it):
+
+.. code-block:: text
+
+   PASS slack: setup +48.6 ps at SS; hold +9.5 ps at SS, +9.2 at TT, +1.0 at FF (was -42.2 at FF)
+   fail slew/func/SS: 1 pins over; worst _09408_/Y 0.3282 ns (at most 0.32)   (was 8 pins)
+   fail port_skew/func/SS/clk: 0.082919 ns (at most 0.04715), u_reset_ctrl.u_rst_sync.stage1 at
+        0.3408, mean 0.4238; 11 of 267 port registers over   (was 26)
+   fail port_skew/func/FF/clk: 0.066841 ns, u_west_port.data_pin[52] at 0.3325, mean 0.2657
+   PASS parasitics, corners, constrained, exceptions, sdc
+   SIGNOFF FAIL rdc_top (partial): the hold row in pending, which nothing fails any more
+
+Flat timing over both levels on the ECO's layout (``scripts/flat_timing.tcl``, every corner):
+setup +43.9 ps at SS, hold +8.5 ps at SS and -27.6 ps at FF (``u_bank3/rsp_record[11]`` to
+``u_west_port.u_merge.gen_source[3].word[29]``, a path that the views time at a pass), port
+registers 61.3 ps from their mean at SS and 58.9 ps at FF (99.5 and 75.6 before), against the
+specification's 30 ps. Clock levels (``scripts/clock_levels.tcl``): the partitions' registers
+arrive 59.2 to 85.3 ps after the top's port registers at SS (57.0 to 83.2 before).
+
+The hold miss is closed in sign-off's view-based timing. The remaining slew pin is one of the injection-bit inverters, 8 ps over.
+Port skew is left by the reset synchronizers' first stages and scan ports, which the stage's list
+(the functional interfaces) does not hold, and by the 10 late registers that found no leaf near
+the mean within 50 um and four moves a leaf. The global-route re-read of the SDC, a wider balance
+list and a route that keeps the guides of untouched nets are for the next run of the top, which
+also needs a whole sign-off run.

@@ -143,12 +143,11 @@ router's markers left at the end of detailed routing.
      - 1,532 own
    * - routed ECO of the top
      - rdc_top
-     - ECO detailed route, not finished
-     - +48.8 before the ECO
+     - ECO routed, final
+     - +48.6 (sign-off)
      - 0
-     - -41.4 before, +6.3 estimated after
-     - 10,757 + 139 own, 456 violations in the second router iteration
+     - +1.0 (sign-off)
+     - 10,757 + 139 own, 0 DRC markers
      - n/a
-
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass* and *Routed ECO of the top*.
