@@ -14,6 +14,8 @@ set ::delay_step 18.0
 # port registers on one leaf buffer, and the longest wire a trunk buffer drives, um
 set ::port_leaf_size 14
 set ::trunk_reach 60.0
+# the farthest a register may stand from its leaf buffer, um
+set ::stray_reach 60.0
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -214,6 +216,7 @@ proc clock_tree_synthesis { args } {
     [$gate findITerm CLK] disconnect
   }
   clock_tree_synthesis_common {*}$args
+  leaf_for_strays
 
   # the memories take branches of their own here, in place of the common stage's
   set memories [build_memory_branches $memory_clocks]
@@ -221,6 +224,32 @@ proc clock_tree_synthesis { args } {
 
   build_port_branch $root $free_pins [dict values $gates]
   balance_tree $port_names $memories
+}
+
+# The tree builder can hang a register on a leaf far from it: on the bank at 40% one register
+# of a clock gate, placed 90 um south of the gate's other registers, ended a 145 um leaf net at
+# 127 ps of slew at TT. Such a register takes a leaf buffer of its own beside it.
+proc leaf_for_strays { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm CLK]
+    if { $pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [$pin getNet] eq "NULL" } {
+      continue
+    }
+    set driver [driver_of [$pin getNet]]
+    if { $driver eq "" } {
+      continue
+    }
+    lassign [centre $inst] x y
+    lassign [centre $driver] driver_x driver_y
+    set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 }]
+    if { $distance > $::stray_reach } {
+      insert_buffer_at stray_clock_$count $::leaf_master [$pin getNet] [list $pin] $x $y
+      utl::info FLW 67 "[$inst getName]: own leaf buffer, [format %.1f $distance] um from its leaf."
+      incr count
+    }
+  }
+  utl::info FLW 68 "$count registers farther than $::stray_reach um from their leaf."
 }
 
 # leaf buffers for a group of clock pins in x order, every few pins, on the net source
