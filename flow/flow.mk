@@ -3,8 +3,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f flow/stages.mk
 FLOW_LEVELS = rdc_bank rdc_tracker rdc_top
 FLOW_BUILD = $(FLOW_ROOT)/build
 
-# threads of each level's stages. The placer and the router give other results at another
-# count, so the count is fixed and a thread count on the command line does not reach them.
+# the placer and router give other results at another thread count, so each level's count is
+# fixed and NUM_CORES on the command line does not reach them
 THREADS_rdc_bank = 4
 THREADS_rdc_tracker = 4
 THREADS_rdc_top = 8

@@ -39,7 +39,7 @@ ORFS_RESULTS = $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 
 # a stage reruns when the content of its inputs or the command-line settings change, not
-# their dates or paths. Each stage's .sum file is rewritten only when that digest changes.
+# their dates or paths. a .sum file is rewritten only when its digest changes.
 define digest
 	@mkdir -p $(BUILD)/logs
 	@rm -f $(1).new
@@ -56,8 +56,8 @@ COMMON_TCL = $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl $(FLOW_DI
 VIEW_LIBS = $(filter $(BUILD_DIR)/% $(PROJECT_ROOT)/views/%,$(sort $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL)))
 CONFIG = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/settings.mk $(VIEW_LIBS)
 
-# each corner's view, and the copy for the top's tree whose clock-tree path is the port registers'
-# mean arrival (see abstract.tcl)
+# each corner's view, and the copy for the top's tree whose clock-tree path is the port
+# registers' mean arrival
 VIEW_FILES = $(BUILD)/$(LEVEL).lef $(foreach c,slow fast typical,$(BUILD)/$(LEVEL)_$(c).lib $(BUILD)/$(LEVEL)_$(c)_cts.lib)
 
 .PHONY: synth floorplan pdn scan place abstract FORCE
@@ -166,9 +166,7 @@ $(BUILD)/8_route.odb: $(BUILD)/.8_route.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_route.log $(FLOW_DIR)/common/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_route.log; exit 1; }
 
-# the routed layout's ECO (eco.tcl): port-register clock balance where a level asks for it,
-# slew and capacitance, setup and hold, then an incremental route. Its input is the threshold
-# swaps' database, whose wires are the routed stage's.
+# routed ECO, on the threshold swaps' database, whose wires are the routed stage's
 export ECO_SOURCE ?= 8_2_vt.odb
 export ECO_HOLD_MARGIN ?= 6
 export ECO_SLEW_MARGIN ?= 10
@@ -190,7 +188,7 @@ $(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef &: $(BUILD)/.8_1_eco.sum
 	  || { tail -20 $(BUILD)/logs/8_1_eco.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_1_eco_summary.txt
 
-# threshold swaps on the routed layout, which need no routing (vt_eco.tcl)
+# threshold swaps on the routed layout, which need no routing
 export VT_ECO_MARGIN ?= 2
 export VT_ECO_SLEW ?= 0
 
@@ -203,8 +201,9 @@ $(BUILD)/8_2_vt.odb: $(BUILD)/.8_2_vt.sum
 	  || { tail -20 $(BUILD)/logs/8_2_vt.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_2_vt_summary.txt
 
-# fill, database, netlist and parasitics for sign-off and the views. The final layout is the
-# routed one with threshold swaps only, unless a level's FINAL_SOURCE names the ECO's database.
+# fill, database, netlist and parasitics for sign-off and the views
+# the final layout is the routed one with threshold swaps only, unless a level's FINAL_SOURCE
+# names the ECO's database
 export FINAL_SOURCE ?= 8_2_vt.odb
 
 $(BUILD)/.9_final.sum: FORCE | $(BUILD)/$(FINAL_SOURCE)
@@ -215,8 +214,8 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(
 	  || { tail -20 $(BUILD)/logs/9_final.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/9_final_summary.txt
 
-# layout, merged with the cells' and blocks' own layouts. The kit's memories and the sensor
-# have none, so their outlines stay empty.
+# layout, merged with the cells' and blocks' own layouts
+# the kit's memories and the sensor have none, so their outlines stay empty
 KLAYOUT_TECH = $(BUILD)/gds/klayout.lyt
 GDS_INPUTS = $(GDS_FILES) $(ADDITIONAL_GDS)
 export GDS_ALLOW_EMPTY = fake.*|pm_sensor

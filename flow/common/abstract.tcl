@@ -1,4 +1,4 @@
-# one corner a session: with several loaded, the fast view would get the slow clock-to-output.
+# one corner a session, because with several loaded the fast view gets the slow clock-to-output
 set corner $::env(ABSTRACT_CORNER)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -6,8 +6,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(ABSTRACT_SOURCE)
 
-# the SDC here has no set_driving_cell, which would otherwise count into every arc. The tree
-# is built, so the clocks are propagated and the port budgets count from its mean arrival.
+# the SDC copy has no set_driving_cell, which would count into every arc
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
@@ -24,14 +23,12 @@ if { $::env(ABSTRACT_SPEF) ne "" } {
 set view $::env(BUILD)/$::env(LEVEL)_$corner.lib
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $view
 
-# The view's clock pin carries the earliest and the latest register's insertion delay, and the
-# top's tree builder balances the top's registers against the latest. The registers that face
-# the top are the port registers, which the tree reaches much earlier (at SS, 178 ps against
-# 325 in the first full pass), so a top balanced against the view clocked its own port
-# registers 150 to 200 ps after the partitions' (flat timing, run First full pass). The top's
-# flow therefore reads a copy whose clock-tree path is the mean clock arrival of this level's
-# port registers: the registers that take a functional input or drive a functional output.
-# Sign-off reads the view itself.
+# the view's clock pin carries the earliest and latest insertion delay, and the top's tree
+# builder balances against the latest, well after the port registers that face the top. the
+# top's flow therefore reads a copy whose clock-tree path is the port registers' mean arrival,
+# and sign-off reads the view itself.
+
+# port registers, on functional ports only
 set excluded {clk rst_n scan_en test_mode scan_in* scan_out*}
 set inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -60,6 +57,8 @@ foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells
     dict set port_registers [get_full_name $cell] 1
   }
 }
+
+# mean clock arrival
 set arrivals {}
 foreach name [dict keys $port_registers] {
   foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock"] {
@@ -76,6 +75,8 @@ if { [llength $arrivals] == 0 } {
 }
 set mean [format %.3f [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]]
 utl::info FLW 62 "[llength $arrivals] port registers, mean clock arrival $mean at $corner."
+
+# copy for the top's flow
 set source [open $view]
 set text [read $source]
 close $source
@@ -87,6 +88,7 @@ if { $count != 2 } {
 set output [open $::env(BUILD)/$::env(LEVEL)_${corner}_cts.lib w]
 puts -nonewline $output $text
 close $output
+
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD)/$::env(LEVEL).lef
 }

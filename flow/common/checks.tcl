@@ -1,6 +1,4 @@
-# an SDC name that matches nothing only warns in OpenSTA. These procs turn that, unconstrained
-# endpoints, illegal macros and open supplies into errors, so that a stage stops on them.
-
+# an SDC name that matches nothing only warns in OpenSTA, so a stage stops on it here
 proc read_constraints { sdc } {
   utl::teeStringBegin
   read_sdc $sdc
@@ -63,7 +61,7 @@ proc check_macros { } {
   return [llength $macros]
 }
 
-# before legalization only fixed instances (macros, taps) are judged.
+# before legalization only fixed instances (macros, taps) are judged
 proc check_supplies { nets { floorplanning 0 } } {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {

@@ -7,10 +7,9 @@ estimate_parasitics -placement
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # memories
-# the tree builder puts macros on a tree of their own, balanced coarsely against the registers.
-# Their clock pins leave the net while the tree is built, and each is then hung a few levels
-# above the nearest leaf of the register tree that was its clock. The early clock covers most
-# of the memory's input hold time, and its inputs have slack to spare.
+# the tree builder would give the macros a coarsely balanced tree of their own, so their clock
+# pins leave the net while the tree is built and are hung a few levels above the nearest
+# register leaf afterwards. the early clock covers most of a memory's input hold time.
 set memory_clocks {}
 foreach inst [get_macros fake*] {
   foreach iterm [$inst getITerms] {

@@ -1,24 +1,22 @@
-# ECO on the routed layout, with the routed wires' extraction: port-register clock balance (where
-# the level asks for it), slew and capacitance, hold, then an incremental route of the nets that
-# changed. Its input is the threshold-swap stage's database, whose wires are the routed stage's.
 set ::clock_tree_built 1
 set stage_input $::env(BUILD)/$::env(ECO_SOURCE)
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
-# one extraction serves both corners; a read without -corner annotates only one of them
+# the threshold swaps kept the routed wires, so the routed extraction still holds. a read
+# without -corner annotates only one corner.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD)/8_route.spef
 }
 set_propagated_clock [all_clocks]
-# the SDC takes its port budgets from the register nearest the mean clock arrival when it is
-# read, so it is read again on the extracted wires
+
+# read again, because the port budgets follow the mean clock arrival on the extracted wires
 read_constraints $::env(SDC_FILE)
 report_metrics_summary 8_1_eco_before
 
 set block [ord::get_db_block]
 
-# what a net's routing depends on: its pins, their cells, masters and places
+# what a net's routing depends on
 proc net_signature { net } {
   lsort [lmap iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -40,11 +38,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# --- port-register clock balance ------------------------------------------------------------
-# A register on a port path whose clock arrives more than ECO_PORT_TOLERANCE ps from the mean
-# arrival of all the clock's registers at SS moves to a nearby leaf of the same branch (the same
-# root, so under the same clock gate) whose registers arrive near that mean. An early register
-# with no such leaf takes a chain of buffers ahead of its clock pin.
+# port-register clock balance
+# a port register more than ECO_PORT_TOLERANCE ps from the mean arrival at SS moves to a nearby
+# leaf of its own root, so under the same clock gate, that arrives near the mean. an early one
+# with no such leaf takes delay buffers ahead of its clock pin.
 if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
   source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
   set tolerance $::env(ECO_PORT_TOLERANCE)
@@ -52,8 +49,7 @@ if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
   set ::delay_master [[ord::get_db] findMaster $::env(ECO_DELAY_BUFFER)]
   set mean [expr { [mean_clock_arrival clk slow] }]
 
-  # slow-corner arrival at a clock pin, midway between early and late, ps
-  # or empty where clk does not reach it
+  # arrival of clk at SS in ps, midway between early and late, or empty
   proc slow_clock_arrival { pin } {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if { ![dict exists $times clk slow] } {
@@ -81,8 +77,7 @@ if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
     utl::error FLW 91 "no root above [$net getName]."
   }
 
-  # leaves: nets of the clock tree that reach register clock pins, with their mean arrival and
-  # worst slew at SS
+  # leaves, with their mean arrival and worst slew at SS
   set leaves {}
   foreach pin [get_pins -hierarchical */CLK] {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -117,6 +112,7 @@ if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
       $slew $x $y [tree_root $net] 0]
   }
 
+  # moves and delay chains
   set moved 0
   set delayed 0
   set left {}
@@ -183,7 +179,7 @@ if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
     $delayed delayed, [llength $left] late with no leaf near the mean: [join $left {, }]."
 }
 
-# --- slew, capacitance and hold ---------------------------------------------------------------
+# slew, capacitance and hold
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -max_utilization $::env(MAX_UTILIZATION)
@@ -207,7 +203,7 @@ foreach inst $locked {
 }
 utl::info FLW 95 "placement violations: [check_placement -verbose]"
 
-# the wires of every net whose pins changed are taken away and routed again
+# nets whose pins changed
 set changed 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
@@ -227,6 +223,7 @@ detailed_route -output_drc $::env(BUILD)/reports/8_1_eco_drc.rpt -droute_end_ite
 if { ![design_is_routed] } {
   utl::error FLW 45 "nets are left unrouted after the ECO."
 }
+
 global_connect
 write_db $::env(BUILD)/8_1_eco.odb
 

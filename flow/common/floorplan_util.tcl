@@ -48,7 +48,7 @@ proc snap_to_rows { value } {
   return [expr { round($value / 0.27) * 0.27 }]
 }
 
-# core widths are whole multiples of 0.432 um, eight placement sites and nine M5 tracks. The die
+# core widths are whole multiples of 0.432 um, eight placement sites and nine M5 tracks. the die
 # adds two rows above and below and eight sites at each side, so the outer rails and their vias
 # stay inside it.
 proc make_outline { width height } {

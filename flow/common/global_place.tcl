@@ -8,9 +8,8 @@ check_macros
 remove_buffers
 buffer_ports
 
-# timing is driven and repaired in the functional mode of sign-off. The flow SDC leaves scan_en
-# and test_mode free at the functional period, where no scan enable tree meets its budget and
-# where sign-off never times it: shift runs at 5 ns.
+# placement is timed in the functional mode. the flow SDC leaves the test controls free at the
+# functional period, where no scan-enable tree meets its budget and sign-off never times it.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1

@@ -1,5 +1,3 @@
-# one session a mode, on the finished layout: the port budgets count from the mean clock arrival
-# of the extracted layout at SS, so they are read after the parasitics
 set mode $::env(HANDOFF_MODE)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -8,6 +6,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(BUILD)/final.odb
 read_spef $::env(BUILD)/final.spef
 
+# port budgets count from the mean arrival on the extracted layout, so the SDC follows the SPEF
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 read_sdc $::env(SDC_FILE)

@@ -5,8 +5,8 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
 }
-# a macro with a typical view only serves both corners. OpenSTA keeps one library of a name,
-# so the fast corner reads a copy under its own name.
+# OpenSTA keeps one library a name, so a macro view that serves both corners is read again at
+# the fast corner as a renamed copy
 file mkdir $::env(BUILD)/views
 foreach lib $::env(FAST_LIB_FILES) {
   if { [lsearch -exact $::env(SLOW_LIB_FILES) $lib] >= 0 } {

@@ -40,8 +40,8 @@ proc clock_port { net } {
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # scan flops
-# every DFFHQN becomes the SDFH of the same drive and threshold. Both have only QN, so the
-# function keeps its polarity. Any other register type has no scan twin here and stops the stage.
+# DFFHQN and SDFH both have only QN, so the swap keeps the polarity. any other register type has
+# no scan twin here and stops the stage.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -167,9 +167,8 @@ foreach port [dict keys $domains] {
 }
 
 # chains by location
-# each clock's flops are cut into as many vertical strips as it has chains. A chain climbs the
-# west half of its strip and comes down the east half, so that both ends lie near the south edge
-# where the scan ports are. No chain ends on a synchronizer's first stage.
+# a chain climbs the west half of its vertical strip and comes down the east half, so both ends
+# lie near the scan ports on the south edge
 set report [open $::env(BUILD)/reports/4_scan.txt w]
 set order_file [open $::env(BUILD)/scan_chains.txt w]
 set port_index 0
@@ -185,10 +184,8 @@ foreach entry $::env(SCAN_CHAINS) {
   set flops [lsort -integer -index 1 $flops]
   set count [llength $flops]
 
-  # with SCAN_ORDER = branch the flops behind each clock gate follow one another, gates in the
-  # order of their flops' mean x and the free branch last, each branch in strips up and down.
-  # A shift path then joins two branches only where a chain passes from one to the next, not
-  # wherever a gated flop stands beside a free one. The chains are cut from that sequence.
+  # with SCAN_ORDER = branch the flops behind each clock gate follow one another, so a shift
+  # path joins two branches only where a chain passes from one to the next
   if { $by_branch } {
     set branches {}
     foreach item $flops {
@@ -228,6 +225,7 @@ foreach entry $::env(SCAN_CHAINS) {
       set order [lmap item $order { lindex $item 0 }]
     }
 
+    # no chain ends on a synchronizer's first stage
     for { set last [expr { [llength $order] - 1 }] } { $last >= 0 } { incr last -1 } {
       if { ![string match *stage1* [[lindex $order $last] getName]] } {
         break
@@ -253,9 +251,8 @@ foreach entry $::env(SCAN_CHAINS) {
       puts $order_file "$index [$flop getName]"
     }
 
-    # the RTL ties scan_out low. The port leaves that net and takes the last flop's QN,
-    # through an inverter when the chain is odd and a buffer otherwise, so that every chain
-    # shifts without inversion.
+    # scan_out leaves the RTL's tie and takes the last QN through an inverter on an odd chain,
+    # so every chain shifts without inversion
     set old [$scan_out getNet]
     $scan_out disconnect
     if { $old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 1 } {

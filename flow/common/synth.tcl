@@ -13,8 +13,7 @@ renames -wire
 opt -purge
 
 # clock gates
-# every group of at least CLOCKGATE_MIN_FLOPS registers with one enable gets an ICG. Its SE
-# pin is tied low here and moved to scan_en by the scan stage.
+# SE is tied low here and moved to scan_en by the scan stage
 clockgate -pos {*}$::env(CLOCKGATE_CELL) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(CLOCKGATE_MIN_FLOPS)
 
@@ -44,8 +43,7 @@ tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 
-# the partitions' black boxes carry their local parameters, which no later reader of the netlist
-# takes, so their instances lose them.
+# no later reader of the netlist takes the black boxes' local parameters
 foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
   set dump [tee -q -s result.string dump t:$module]
   foreach { line name } [regexp -all -inline -line {^\s+parameter \\(\S+)} $dump] {

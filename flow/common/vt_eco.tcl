@@ -1,5 +1,3 @@
-# the three flavours of a cell share one footprint and pin shapes, so a swap needs no routing.
-# a swap is kept only if the other check's worst slack stays no worse and not below zero
 set ::clock_tree_built 1
 set stage_input $::env(BUILD)/8_route.odb
 source $::env(FLOW_DIR)/common/open.tcl
@@ -10,7 +8,7 @@ foreach corner {slow fast} {
 }
 report_metrics_summary 8_2_vt_before
 
-# flavours from slow to fast, by the suffix of a cell's name
+# flavours from slow to fast. they share footprint and pin shapes, so a swap needs no routing.
 set flavours {R L SL}
 # slack a repaired path is given, ps
 set margin $::env(VT_ECO_MARGIN)
@@ -58,7 +56,7 @@ proc path_records { side } {
 }
 
 # one swap on a path, kept only if it mends the endpoint's slack and leaves the other check's
-# worst slack no worse than it was or than zero; returns 1 if one was kept
+# worst slack no worse than it was or than zero
 proc swap_on_path { record step side other } {
   lassign $record endpoint insts
   set floor [expr { min(0.0, [worst $other]) }]
@@ -111,9 +109,9 @@ incr swaps [repair 1 max min]
 unset_case_analysis [get_ports {scan_en test_mode}]
 incr swaps [repair -1 min max]
 
-# slew, where a level sets VT_ECO_SLEW: the driver of each pin over its slew limit takes the next
-# faster flavour, kept only if hold's worst slack does not fall and setup's stays no worse than
-# it was or than zero
+# slew, where a level sets VT_ECO_SLEW
+# a driver takes the next faster flavour only if hold's worst slack does not fall and setup's
+# stays no worse than it was or than zero
 proc slew_violators { } {
   utl::teeStringBegin
   report_check_types -max_slew -violators

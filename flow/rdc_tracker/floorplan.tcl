@@ -5,8 +5,8 @@ set height $::env(CORE_HEIGHT)
 set halo $::env(MACRO_HALO)
 set cell_area [standard_cell_area]
 
-# the payload register files stand on the east edge, pins facing west into the logic. The
-# in-flight payload (64x64) sits above the writeback payload (32x46), the pair centred.
+# register files on the east edge, the in-flight payload above the writeback payload, pins
+# facing west into the logic
 set inflight [get_macros fakeregfile_64x64]
 set writeback [get_macros fakeregfile_32x46]
 if { [llength $inflight] != 1 || [llength $writeback] != 1 } {
@@ -46,9 +46,8 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
   -halo_width_x $halo -halo_width_y $halo
 
 # pins
-# bank messages and completions enter and leave on the west edge, which faces the banks and the
-# west strip. The memory channel leaves on the east edge above the register files, toward the
-# east strip.
+# bank messages and completions face the banks and the west strip, the memory channel faces the
+# east strip above the register files
 set top_y [expr { $height + 1.08 }]
 set rf_top [expr { [ord::dbu_to_microns [[$inflight getBBox] yMax]] + $halo }]
 pin_group "left:0-$top_y" {trk_valid trk_kind trk_txn trk_set trk_tag trk_record trk_credit trk_victim_ack}
