@@ -1,4 +1,4 @@
 # functional mode
-# test controls are tied off in the chip outside test, so the scan muxes and the reset bypass stay idle
+# the chip ties the test controls off outside test, so the scan muxes and reset bypasses stay idle
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -23,11 +23,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets
-# every input is captured in a flop at the bank's edge and every output leaves one, so a
-# boundary path runs from a flop in one partition across the top to a flop in the other. each
-# partition gets 40% of the period and the flight 20%, so the outside takes 60% each way
-# (566 ps of 943). a minimum of 0 takes no credit for the sender's clock-to-output, so each
-# partition closes its own hold
+# a boundary path runs flop to flop across the top. each partition keeps 40% of the period and
+# the flight takes 20%, so 60% (566 ps) lies outside. a minimum of 0 takes no credit for the
+# sender's clock-to-output, so each partition closes its own hold.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.6 * $clk_period}]

@@ -55,15 +55,15 @@ set_output_delay {*}$core -min 0 $outputs
 
 # droop alarm, north
 # the chip's clock-stretch logic takes the alarm unregistered, within 250 ps of the sensor pin.
-# no arc leads to that pin, so the timer warns that it is no valid start point, yet only -from
-# starts a path there. the output delay of 0 only gives the port a clock
+# the timer warns that a pin with no arc into it is no valid start point, yet only -from starts
+# a path there. the output delay of 0 only gives the port a clock.
 set_output_delay {*}$core 0 [get_ports droop_alarm]
 set_max_delay 250 -ignore_clock_latency -from [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
 
 # test ports, south
-# the chains pass straight through to the partitions, so the tester gets 40% of the period,
-# the top's wiring 20% and the partition the 40% that its own budget leaves it
-# every chain but the last runs on clk, the last on sens_ref_clk
+# the chains pass straight through to the partitions, so the tester gets 40% of the period, the
+# top's wiring 20% and the partition the 40% that its own budget leaves it. the last chain runs
+# on sens_ref_clk.
 set reference_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set budget [expr {0.4 * $clk_period}]
 set inputs {test_mode scan_en}
@@ -86,7 +86,7 @@ set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$reference_chain\]"]
 # crossings between clk and sens_ref_clk
 # every path between the clocks ends in a two-flop synchronizer or in a value held still until a
 # synchronized toggle takes it (the code snapshot and the sensor configuration), so hold is void.
-# one core cycle keeps each held value settled before its toggle can be seen
+# one core cycle keeps each held value settled before its toggle can be seen.
 set crossing_bound 943
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sens_ref_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sens_ref_clk]
@@ -96,9 +96,8 @@ set_false_path -hold -from [get_clocks sens_ref_clk] -to [get_clocks clk]
 # resets
 # rst_n and sens_rst_n are asynchronous and enter each clock through a two-flop synchronizer,
 # so hold is void. the bound keeps the copies in the two clocks within a core cycle of each other.
-# the input delays only give each reset the clock that the tester drives it with in test mode.
-# They count from the clock's source, not from the mean arrival at the registers, because the
-# bound ignores clock latency and must cover the wire from the pin alone.
+# the input delays only give each reset its tester clock in test mode, and they count from the
+# clock's source because the bound ignores clock latency and covers the wire from the pin alone.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock sens_ref_clk 0 [get_ports sens_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n sens_rst_n}]
