@@ -358,8 +358,8 @@ module rdc_bank
     .all_poisoned  (compare_all_poisoned)
   );
 
-  // the new entry is encoded here, beside the compare, to keep B4 down to the set mux.
-  // An update to invalid frees its way with the all-zero codeword.
+  // the new entry is encoded here, beside the compare, to keep B4 down to the set mux. an
+  // update to invalid frees its way with the all-zero codeword.
   assign new_entry = (b2_record[REC_W-1 -: 2] == STATE_INVALID) ? '0 : {b2_tag, b2_record};
 
   rdc_secded_enc u_encode (

@@ -62,7 +62,7 @@ module rdc_bank_queue
   end
 
   // the head register reloads whenever it is empty or popped, so pop drives a single
-  // select. A reload with nothing behind it leaves hold_valid low.
+  // select. a reload with nothing behind it leaves hold_valid low.
   assign take = !hold_valid | pop;
   // the read pointer is one-hot to keep the 65-bit read mux shallow
   always_comb begin

@@ -17,8 +17,7 @@ module rdc_east_port
 );
 
   // a command may leave the tracker up to this many cycles after the ready cycle that
-  // allowed it: the tracker registers mc_ready, selects, reads the payload and
-  // registers the command
+  // allowed it (mc_ready register, select and payload read, command register)
   localparam int READY_LATENCY = 3;
   localparam int COUNT_W = $clog2(MC_CREDITS + 1);
   localparam int HELD_W = $clog2(READY_LATENCY + 1);

@@ -126,8 +126,8 @@ module rdc_reg_block
 
   // four-phase handshake
   // a request is served once, while reg_ack is low, and reg_ack then waits for reg_req
-  // to fall. The first cycle of a request is skipped because its decode is not yet
-  // registered. A configuration write also waits until the crossing takes it.
+  // to fall. the first cycle of a request is skipped because its decode is not yet
+  // registered, and a configuration write also waits until the crossing takes it.
   assign pending = req_pin & req_held & ~reg_ack;
   assign cfg_access = write_pin & select[SELECT_SENS_CFG];
   assign perform = pending & (~cfg_access | cfg_write_done);

@@ -153,8 +153,8 @@ module rdc_rsp_merge
 
   // output stage
   // ha_rsp_ready is registered at its pin, so the block learns one cycle late whether
-  // the word it presented was taken. The presented word moves to the confirm register
-  // and goes out again two cycles later if it was not taken.
+  // the word it presented was taken. the word moves to the confirm register and goes out
+  // again two cycles later if it was not taken.
   always_ff @(posedge clk) begin
     ready_pin <= ha_rsp_ready;
   end

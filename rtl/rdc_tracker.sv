@@ -591,8 +591,8 @@ module rdc_tracker
 
   // arriving transfers also raise the clock request, because the root gate
   // follows stat_busy a cycle late
-  // the registered sources stay in their own net, so that synthesis puts the late port bits into
-  // the last gate before the flop rather than at the bottom of the wide OR
+  // the registered sources stay in their own net, so synthesis puts the late port bits into the
+  // last gate before the flop rather than at the bottom of the wide OR
   (* keep *) logic state_busy;
   logic busy;
 

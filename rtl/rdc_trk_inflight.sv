@@ -144,9 +144,9 @@ module rdc_trk_inflight
         from_writeback[i] <= alloc_from_writeback;
       end
       // the index is taken whenever the staged victim meets the entry, applied or not, to keep
-      // the writeback match out of these clock-gate enables. The two differ only while the victim
-      // waits for a free writeback entry, and the entry is then unblocked: a blocked entry's
-      // writeback is valid with its line until the read is sent, so that victim would match it.
+      // the writeback match out of these clock-gate enables. the two differ only while the victim
+      // waits for a free writeback entry, and the entry is then unblocked, since a blocked
+      // entry's writeback would still hold the line and match that victim.
       if (probe_here[i]) begin
         blocked_by[i] <= block_index;
       end
