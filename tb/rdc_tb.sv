@@ -309,8 +309,9 @@ module rdc_tb;
     end
   end
 
-  // port state during reset, and no unknown control output once reset has acted. Unknown bits are
-  // found by a reduction, because Icarus calls every concatenation unknown in $isunknown.
+  // port state during reset, and no unknown control output once reset has acted
+  // unknown bits are found by a reduction, because Icarus calls every concatenation unknown in
+  // $isunknown
   always @(negedge clk) begin : port_monitor
     if (checks_on && core_reset_acting() && reg_ack === 1'b1) begin
       fail("reg_ack is high while the block is in reset");
@@ -1370,7 +1371,7 @@ module rdc_tb;
     drain();
   endtask
 
-  // with credits back within 10 cycles the channel carries one command a cycle. Reads and writes
+  // with credits back within 10 cycles the channel carries one command a cycle. reads and writes
   // wait in equal numbers, the writeback queue full, while the controller keeps its credits, and
   // then leave in turn as the credits return.
   task automatic case_command_rate(input int delay);
@@ -1453,8 +1454,8 @@ module rdc_tb;
     drain();
   endtask
 
-  // The writebacks in entries 16 and 19 wait behind unsent reads of their lines while the picker
-  // sends the rest of a full queue, and it meets both again when it wraps. Reads and writebacks
+  // the writebacks in entries 16 and 19 wait behind unsent reads of their lines while the picker
+  // sends the rest of a full queue, and it meets both again when it wraps. reads and writebacks
   // take turns meanwhile.
   task automatic case_blocked_writebacks();
     int first_line;
@@ -1524,8 +1525,8 @@ module rdc_tb;
     drain();
   endtask
 
-  // The victim of a line whose read is unsent waits while the writeback queue is full, and is
-  // applied once the first writeback leaves. Its writeback must still follow the read.
+  // the victim of a line whose read is unsent waits while the writeback queue is full, and is
+  // applied once the first writeback leaves. its writeback must still follow the read.
   task automatic case_victim_waits_behind_read();
     int line;
     logic [12:0] record;
@@ -1552,8 +1553,8 @@ module rdc_tb;
     check_memory(line, record);
   endtask
 
-  // The picker holds the read of in-flight entry 25 while no credit is free, and the victim of its
-  // line arrives then. The read must still leave first, though a read was the last command.
+  // the picker holds the read of in-flight entry 25 while no credit is free, and the victim of its
+  // line arrives then. the read must still leave first, though a read was the last command.
   task automatic case_held_read();
     int first_reads;
     int line;
@@ -1728,7 +1729,7 @@ module rdc_tb;
   endtask
 
   // every bit number of the injector in one way after another, alone and as both bits of a pair.
-  // Numbers 0 to 44 give a corrected error at the next read, and 45 to 63 give none.
+  // numbers 0 to 44 give a corrected error at the next read, and 45 to 63 give none.
   task automatic case_every_bit(input int bank);
     int group;
     int way;
@@ -2434,7 +2435,7 @@ module rdc_tb;
         end
       join
     end else begin
-      // rst_n is low from time 0, so the power-up reset counts from cycle 0. Its entry cycles show
+      // rst_n is low from time 0, so the power-up reset counts from cycle 0. its entry cycles show
       // the start state at the ports rather than answers, so the ports are judged after them.
       core_in_reset = 1'b1;
       checks_on = 1'b0;
