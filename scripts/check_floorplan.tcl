@@ -1,5 +1,3 @@
-# levels, build folder and database can be set from the environment. Without a database named,
-# a level is judged on placed.odb, else on its global placement.
 set levels [expr { [info exists ::env(CHECK_LEVELS)] ? $::env(CHECK_LEVELS) : "rdc_bank" }]
 set build [expr { [info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build" }]
 set database [expr { [info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "" }]
@@ -100,6 +98,7 @@ set scan_chains {
 set top_layers {rdc_bank M5 rdc_tracker M5 rdc_top M7}
 
 foreach level $levels {
+  # placed.odb, else the global placement, unless a database is named
   set db_path $build/$level/$database
   if { $database eq "" } {
     set db_path $build/$level/placed.odb
@@ -249,9 +248,7 @@ foreach level $levels {
     }
   }
 
-  # scan: every register a scan flop on scan_en, chains by clock as the package counts them,
-  # each at most 500 long, traced from scan_in to scan_out, none ending on a synchronizer's
-  # first stage
+  # scan flops and chains
   set enabled [lmap item [scan_sinks [[$block findBTerm scan_en] getNet] SE] { lindex $item 1 }]
   set flops 0
   foreach inst [$block getInsts] {

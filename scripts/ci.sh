@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# runs every CI step in four lanes side by side, keeps going after a failure, and ends with the
-# count of passed and failed steps
 set -u
 cd "$(dirname "$0")/.."
 

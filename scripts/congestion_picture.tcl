@@ -1,11 +1,10 @@
-# picture of a level's global-routing congestion for runs/, run as
-#   QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/congestion_picture.tcl
-# with PICTURE_DB (a global-route database), PICTURE_PNG (output), and the level's
-# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and ROUTING_ADJUSTMENT set
+# usage: QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/congestion_picture.tcl
+#   with PICTURE_DB, PICTURE_PNG and the level's MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and
+#   ROUTING_ADJUSTMENT set
 read_db $::env(PICTURE_DB)
 
-# the database keeps no routing grid, so global routing is run again on it, with ten rounds
-# against overflow as the records quote
+# the database keeps no routing grid, so global routing runs again, with the ten rounds that
+# the run records quote
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)

@@ -4,10 +4,9 @@ proc setting { name default } {
   expr { [info exists ::env($name)] ? $::env($name) : $default }
 }
 
-# activity of a window from two traces of one run, each from time 0 to one end of the window.
-# Both hold the same nets in the same order, so the state times and toggle counts of the window
-# are the differences, line by line. Only the testbench's own tree is kept, since the timer reads
-# one top instance and the packages' variables follow it as others.
+# activity of a window, the difference of two traces of one run from time 0 to each end
+# only the testbench's own tree is kept, because the timer reads one top instance and the
+# packages' variables follow it as others
 proc saif_difference { later earlier output } {
   set long [open $later]
   set short [open $earlier]
@@ -88,8 +87,9 @@ foreach level {rdc_top rdc_bank rdc_tracker} {
   }
 }
 
-# cell models from the typical Liberty files. Yosys leaves out the clock gate, whose latch is a
-# state table, so the testbench's own model of it stands in.
+# cell models from the typical Liberty files
+# yosys leaves out the clock gate, whose latch is a state table, so the testbench's own model of
+# it stands in
 set libraries [lsearch -all -inline [corner_libraries TT] *asap7sc7p5t_*]
 set commands [lmap lib $libraries { list read_liberty -ignore_miss_func $lib }]
 lappend commands "write_verilog -noattr $work/cells.v"
@@ -107,8 +107,8 @@ foreach source [list [info script] {*}$sources] {
     set stale 1
   }
 }
-# optimization is cut, which halves the compile time of the 110,000-cell model. Synthesis names
-# most cells with a leading underscore, which tracing would otherwise skip.
+# optimization is cut, which halves the compile time of the 110,000-cell model, and
+# --trace-underscore keeps the cells that synthesis names with a leading underscore
 if { $stale } {
   file delete -force $work/obj
   exec verilator --binary --timing --trace-saif --trace-underscore -j $jobs --build-jobs $jobs \
@@ -178,8 +178,9 @@ if { ($to - $from) / $period_ns < $idle_cycles } {
   lappend failures "the idle window is shorter than $idle_cycles cycles"
 }
 
-# power at the typical corner with extracted parasitics. Only activity comes from the runs: a
-# clock from the constraints would be run at its full rate even where the root gates stop it.
+# power at the typical corner with extracted parasitics
+# no constraints are read, because a clock from them would run at full rate even where the root
+# gates stop it
 foreach lib [corner_libraries TT] {
   read_liberty $lib
 }

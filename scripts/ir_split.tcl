@@ -2,8 +2,7 @@ proc setting { name default } {
   expr { [info exists ::env($name)] ? $::env($name) : $default }
 }
 
-# worst static drop on one net in volts, over the supply pins of its cells. A ground net rises
-# from 0 V, a power net falls from the supply.
+# worst static drop on one net in volts, over the supply pins of its cells
 proc worst_drop { path supply } {
   if { ![file exists $path] } {
     error "no voltage file $path"

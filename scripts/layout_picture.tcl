@@ -1,6 +1,5 @@
-# picture of a level's layout for runs/, run as
-#   QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
-# with PICTURE_DB (database) and PICTURE_PNG (output) set
+# usage: QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
+#   with PICTURE_DB and PICTURE_PNG set
 read_db $::env(PICTURE_DB)
 
 set block [ord::get_db_block]

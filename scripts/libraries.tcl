@@ -1,6 +1,5 @@
-# Liberty files of one corner (SS, TT or FF) for a flat session of any level: the kit's cells in
-# the three threshold flavours that synthesis maps to, the memories and the sensor. The memories
-# have typical views only, which serve every corner.
+# Liberty files of one corner (SS, TT or FF) for a flat session
+# the memories have typical views only, which serve every corner
 proc corner_libraries { corner } {
   set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
   set kit $flow_home/platforms/asap7/lib/NLDM

@@ -1,12 +1,12 @@
 `timescale 1ns / 1ps
 
-// The SAIF writer counts every net from time 0 whenever tracing starts, so a run is traced from
-// its start up to +saif_end_ns, and a window is the difference of two such traces.
 module power_trace;
 
   real end_ns;
   string file_name;
 
+  // the SAIF writer counts every net from time 0 whenever tracing starts, so a run is traced
+  // from its start to +saif_end_ns and a window is the difference of two such traces
   initial begin
     if ($value$plusargs("saif_end_ns=%f", end_ns) && $value$plusargs("saif_file=%s", file_name)) begin
       $dumpfile(file_name);

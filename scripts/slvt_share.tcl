@@ -2,8 +2,8 @@ proc setting { name default } {
   expr { [info exists ::env($name)] ? $::env($name) : $default }
 }
 
-# standard cells of one netlist by threshold flavour, and the instances of other modules. The
-# final netlist holds no tap, fill or decap cell.
+# standard cells of one netlist by threshold flavour, and the instances of other modules
+# the final netlist holds no tap, fill or decap cell
 proc count_cells { path } {
   if { ![file exists $path] } {
     error "no netlist $path"

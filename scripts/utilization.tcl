@@ -2,9 +2,8 @@ proc setting { name default } {
   expr { [info exists ::env($name)] ? $::env($name) : $default }
 }
 
-# standard-cell area and free core of a database, in um2. The rows are cut around the macros and
-# their halos, so their area is the core outside them. Taps, fill and decap have no signal pin
-# and are left out, as the netlist holds none of them.
+# standard-cell area and free core of a database, in um2
+# taps, fill and decap have no signal pin and are left out, as the netlist holds none of them
 proc areas { path } {
   if { ![file exists $path] } {
     error "no database $path"

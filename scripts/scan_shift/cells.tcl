@@ -1,7 +1,8 @@
+yosys -import
+
 # cell models from the slow Liberty of every threshold voltage
 # read_liberty leaves the clock gates out, since their Liberty gives no function, so the
-# testbench adds its own model of ICGx1.
-yosys -import
+# testbench adds its own model of ICGx1
 
 set liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt { LVT RVT SLVT } {

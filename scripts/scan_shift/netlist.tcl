@@ -1,6 +1,6 @@
-# gate netlist of one database, without its physical-only cells
 read_db $::env(SCAN_DATABASE)
 
+# physical-only cells
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {

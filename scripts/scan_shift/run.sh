@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/scan_shift/run.sh [-o DIR] [-t TABLE] LEVEL [DESIGN [BANK TRACKER]]
-#   DESIGN, BANK and TRACKER are databases (.odb) or netlists (.v). The top takes the partitions'
-#   netlists from BANK and TRACKER. Each defaults to build/LEVEL/final.odb, else the latest stage.
-#   Expected lengths come from reports/4_scan.txt beside each design, or from TABLE
-#   ("index flops inversion" a line).
+#   databases (.odb) or netlists (.v), by default final.odb, else the latest stage
+#   TABLE holds "index flops inversion" lines, by default from reports/4_scan.txt
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -87,8 +85,8 @@ for index in "${!designs[@]}"; do
 done
 
 # expected chains from the stitching reports
-# every chain shifts without inversion, because the stitching puts an inverter on the scan_out
-# of each chain with an odd number of flops.
+# every chain shifts without inversion, because stitching puts an inverter on the scan_out of
+# each odd chain
 if [ -z "$table" ]; then
   table=$out/chains.txt
   : > "$table"

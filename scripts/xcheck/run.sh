@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/xcheck/run.sh [-o DIR] rtl [+PLUSARG ...]
 #        scripts/xcheck/run.sh [-o DIR] gate [TOP [BANK TRACKER]] [+PLUSARG ...]
-#   TOP, BANK and TRACKER are netlists (.v) or databases (.odb), by default each level's synth.v.
-#   +skip_reset and +unknown=INPUT make the check fail on purpose.
+#   netlists (.v) or databases (.odb), by default each level's synth.v
+#   +skip_reset and +unknown=INPUT make the check fail on purpose
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
