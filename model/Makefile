@@ -68,7 +68,7 @@ $(BUILD)/pipeline_c3.m: pipeline.m | $(BUILD)
 # verifiers
 
 # one thread searches breadth first in order, so the trace of a first-plan run
-# is the shortest and matches counterexamples.rst
+# is the shortest, as the counterexamples are recorded
 $(foreach run,$(FIRST_PLAN),$(BUILD)/$(run).c): RUMUR_THREADS = 1
 
 $(BUILD)/%.c: $(BUILD)/%.m | tools
