@@ -2,13 +2,13 @@
 eirene-rdc design review
 ========================
 
-The plan was reviewed by working concrete cases through it: the requests and their hazards,
-limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Each
-row keeps one fault that was shown, with its failing case, the fix now in the design and the test
+The plan was reviewed by working concrete cases through it (the requests and their hazards,
+limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power). Each
+row is one fault that was shown, with its failing case, the fix now in the design and the test
 or run that covers it. Rows R1 to R16 come from the first review and C1 to C5 from a second
-review of the plan. Tests are the bench runs named by their plusargs, and an entry marked passes
+review of the plan. A test is a bench run named by its plusargs, and one marked passes
 passed in the bench runs of the record *Testbench and mutants*. Other entries name the run that
-covers them, or say that no case covers them yet.
+covers them, or state that no case covers them yet.
 
 Review of the plan
 ==================
@@ -274,7 +274,7 @@ and idle share (flop density per unit width unchanged).
      - At 56 entries the tracker holds about 6,190 flops, so its 12 chains hold 516 flops each,
        above the limit of about 500 a chain.
      - serious
-     - ``TRACKER_SCAN_CHAINS`` is 13 (477 flops a chain). The top has 50 scan ports: the
+     - ``TRACKER_SCAN_CHAINS`` is 13 (477 flops a chain). Of the top's 50 scan ports the
        tracker takes chains 32 to 44, the top 45 to 48 and the ``sens_ref_clk`` chain 49.
      - floorplan check of chain length, scan shift through every chain of the final layouts
    * - T3
@@ -288,7 +288,7 @@ and idle share (flop density per unit width unchanged).
    * - T4
      - The specification budgeted the address match at about 650 ps. At 56 entries the counted
        path is clock to Q, the probe-line select, four buffer levels to 88 comparators a bit,
-       then the XNOR and a two-level reduction of 35 bits: about 850 ps of arrival and +18.9 ps
+       then the XNOR and a two-level reduction of 35 bits, about 850 ps of arrival and +18.9 ps
        at placement. At 32 entries the ``trk_valid`` input path lost 27 ps from placement to the
        routed layout.
      - minor

@@ -71,11 +71,10 @@ Supplies and bumps
      - four M9 stripes of each net, 1.6 um wide every 7.2 um and 29.44 um long, over the sensor
        and its keep-out
 
-The block has no bumps. The chip's bumps or redistribution layer land on the M9
-stripes. ``VDD_SENS`` and ``VSS_SENS`` must come from separate bumps and package connections
-and must not be joined to ``VDD`` or ``VSS`` on the chip, so that core ground bounce does
-not reach the sensor. Inside the block they form a separate grid over the sensor and its 5 um
-keep-out.
+The block has no bumps, and the chip's bumps or redistribution layer land on the M9 stripes.
+``VDD_SENS`` and ``VSS_SENS`` must come from separate bumps and package connections and must not
+be joined to ``VDD`` or ``VSS`` on the chip, so that core ground bounce does not reach the
+sensor. Inside the block they form a separate grid over the sensor and its 5 um keep-out.
 
 Static IR drop is shared between the levels, because the drops of the levels add. The limits
 are given as a share of the supply and are measured from the M9 pins. The drop from the package
@@ -154,13 +153,12 @@ Clocks
 edge. The insertion delays are from sign-off's timing group on the final layout (run Routed ECO
 of the top).
 
-Every port budget counts from the mean clock arrival at the top's registers, the
-partitions' registers left out, and the port registers are balanced to that arrival. The chip's
-clock tree must therefore balance the block's ``clk`` pin, as a sink with the insertion delay
-above, against the neighbours' registers. The
-block was timed with 28 ps of setup and 8 ps of hold uncertainty, which must cover the chip's
-jitter and the skew between the block's port registers and the neighbours' registers. No port
-is on a divided or generated clock.
+Every port budget counts from the mean clock arrival at the top's registers, the partitions'
+registers left out, and the port registers are balanced to that arrival. The chip's clock tree
+must therefore balance the block's ``clk`` pin, as a sink with the insertion delay above, against
+the neighbours' registers. The block was timed with 28 ps of setup and 8 ps of hold uncertainty,
+which must cover the chip's jitter and the skew between the block's port registers and the
+neighbours' registers. No port is on a divided or generated clock.
 
 The Liberty view's clock pin carries the insertion delay of the earliest and the latest
 register in the block, not the mean. A chip timing run on the Liberty view should take the
@@ -246,10 +244,11 @@ register files are not in the chains. The tester holds both resets high while it
      - 57 (run Second full pass)
 
 In ``shift`` the scan inputs and outputs have 2.0 ns (40% of 5.0 ns) outside the block, against
-``clk``, or ``sens_ref_clk`` for chain 49. The scan shift simulation passed through all 49
-chains of the final layout of run Second full pass, which had 12 tracker chains. The constraints cover the modes ``func`` and
-``shift`` only. A capture cycle, with ``test_mode`` high and ``scan_en`` low, has no mode of
-its own. Outside ``shift`` the ``scan_out`` bits carry no meaning and can be unknown after reset.
+``clk``, or ``sens_ref_clk`` for chain 49. The scan shift simulation passed through all 49 chains
+of the final layout of run Second full pass, which had 12 tracker chains. The constraints cover
+the modes ``func`` and ``shift`` only, so a capture cycle, with ``test_mode`` high and ``scan_en``
+low, has no mode of its own. Outside ``shift`` the ``scan_out`` bits carry no meaning and can be
+unknown after reset.
 
 Plain OpenSTA passes no rising edge through an ICG whose SE input is held high, so a chip
 timing run of ``shift`` outside sign-off shows the registers behind the root gates as
@@ -331,10 +330,10 @@ Clock-stretch logic
 -------------------
 
 ``droop_alarm`` is asynchronous. The chip's clock-stretch logic must take it unregistered, or
-through a synchronizer, and its path from the block's pin adds to the block's 250 ps.
-The output delay of 0 on ``droop_alarm`` in the block's SDC only gives the port a clock. The
-chip should bound its part with ``set_max_delay -ignore_clock_latency`` from the block's pin
-rather than time it against ``clk``.
+through a synchronizer, and its path from the block's pin adds to the block's 250 ps. The output
+delay of 0 on ``droop_alarm`` in the block's SDC only gives the port a clock, so the chip should
+bound its part with ``set_max_delay -ignore_clock_latency`` from the block's pin rather than time
+it against ``clk``.
 
 Home agent
 ----------

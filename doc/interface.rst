@@ -189,7 +189,7 @@ high, and requests take effect in the order they are accepted. The block does no
 driven from a register and can fall in any cycle. Its behaviour around ``rst_n`` is given in
 section Resets.
 
-The block does not check transaction ids. Two requests with the same txn are each handled.
+Transaction ids are not checked, and two requests with the same txn are each handled.
 
 Home-agent response
 ===================
@@ -217,8 +217,8 @@ Home-agent response
      - txn
      - transaction id of the LOOKUP
 
-Each LOOKUP gets exactly one response and an UPDATE gets none. Responses leave in any order, and
-the home agent matches them by txn.
+Each LOOKUP gets one response, and an UPDATE gets none. Responses leave in any order, and the
+home agent matches them by txn.
 
 A word is transferred at a rising edge at which ``ha_rsp_valid`` and ``ha_rsp_ready`` are both
 high. A word that is not taken is presented again two cycles later, ahead of any new word. While
@@ -230,8 +230,8 @@ any two consecutive cycles takes it. The home agent may hold ``ha_rsp_ready`` lo
 of time, and the block then stops taking requests once its queues are full, and loses nothing.
 
 A LOOKUP that hits in the cache, accepted at edge 0 with every queue on its way empty and
-``ha_rsp_ready`` high, is shown on the pins from edge 9. The limit is 10 cycles. Words answered
-from the victim buffer, and poisoned words, take the same path.
+``ha_rsp_ready`` high, is shown on the pins from edge 9, within the specification's limit of 10
+cycles. Words answered from the victim buffer, and poisoned words, take the same path.
 
 Request outcomes
 ----------------
@@ -264,6 +264,315 @@ line is absent, it takes the lowest-numbered invalid way, or else the pseudo-LRU
 poisoned way, and the displaced record is written to memory. An UPDATE to invalid removes the
 line from the cache and writes its record to memory. Records are stored and returned as
 given, including the owner and presence bits of an UPDATE to invalid.
+
+Memory channel
+==============
+
+.. list-table:: Command
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``mc_cmd_data`` bits
+     - Field
+     - Meaning
+   * - [63]
+     - kind
+     - 0 read, 1 write
+   * - [62:54]
+     - zero
+     -
+   * - [53:48]
+     - entry
+     - tracker entry of a read (0 to 55), 0 for a write
+   * - [47:13]
+     - line[34:0]
+     - {tag, set, bank}, addr[39:5]
+   * - [12:0]
+     - record
+     - record of a write, 0 for a read
+
+.. list-table:: Response
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``mc_rsp_data`` bits
+     - Field
+     - Meaning
+   * - [31:19]
+     - unused
+     - ignored
+   * - [18:13]
+     - entry
+     - entry of the read that this answers
+   * - [12:0]
+     - record
+     - the line's record
+
+The channel uses credits. The block holds 16 credits when ``rst_n`` ends, spends one for each
+cycle in which ``mc_cmd_valid`` is high, and gains one for each cycle in which
+``mc_cmd_credit`` is high. It never sends a command without a credit. Responses carry no credit
+and are never refused.
+
+The memory controller must:
+
+* execute the commands to one line in the order it receives them,
+* answer every read once, with the read's entry and the record that the line holds at that
+  point of the command order, in any order among reads,
+* never answer a write,
+* return one credit for each command once it can take another,
+* be reset with ``rst_n``, and neither return a credit nor answer a read for a command it
+  received before its own reset,
+* ignore, and never credit, a command received while ``rst_n`` is low. ``mc_cmd_valid`` can stay
+  high for up to 6 cycles after ``rst_n`` falls.
+* accept commands from the moment ``ha_req_ready`` first rises after reset.
+
+With the workload's controller, which returns each credit 8 cycles after its command, the
+channel carries one command a cycle. It keeps that rate while credits return within 10 cycles.
+
+Register port
+=============
+
+The register port is a four-phase handshake:
+
+#. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+   holds them until ``reg_ack`` rises.
+#. The block acts and raises ``reg_ack``. After a read, ``reg_rdata`` holds the value while
+   ``reg_ack`` is high, and after a write it holds 0.
+#. The master lowers ``reg_req``.
+#. The block lowers ``reg_ack``. The master raises the next request only after that.
+
+``reg_ack`` rises within 8 ``clk`` cycles of ``reg_req`` and falls within 8 cycles of its fall.
+A SENS_CFG write also waits until no configuration transfer is in flight and both domains are
+out of reset. While ``rst_n`` is in effect ``reg_ack`` is low, and a request held on ``reg_req``
+is served after the reset ends.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Any other address, unaligned ones included,
+reads as zero and ignores writes. Writes to read-only registers are ignored. Every register is
+cleared by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5244_4301
+   * - 0x004
+     - STATUS
+     - RO
+     - state flags, below
+   * - 0x010
+     - LOOKUPS
+     - RO
+     - LOOKUPs that have left their bank's pipeline, 32 bits, wrapping
+   * - 0x014
+     - HITS
+     - RO
+     - LOOKUPs answered from the cache or a victim buffer, 32 bits, wrapping
+   * - 0x018
+     - MISSES
+     - RO
+     - miss reports taken by the tracker, 32 bits, wrapping
+   * - 0x01C
+     - UPDATES
+     - RO
+     - UPDATEs that have left their bank's pipeline, 32 bits, wrapping
+   * - 0x020
+     - ECC_CORRECTED
+     - RO
+     - set reads in which at least one way had a corrected error, 32 bits, wrapping
+   * - 0x024
+     - ECC_LOG
+     - RW1C
+     - first poison event and a count, below
+   * - 0x028
+     - RSP_DROP
+     - RO
+     - [15:0] memory responses dropped, saturating at 0xFFFF
+   * - 0x030
+     - ERR_INJECT
+     - WO
+     - arms a bank's error injector, below, and reads 0
+   * - 0x040
+     - SENS_CFG
+     - RW
+     - [3:0] sensor configuration, below
+   * - 0x044
+     - SENS_CODES
+     - RO
+     - latest sensor codes, below
+
+The counters add every event of every bank in the cycle in which the event reaches the register
+block. They are exact once the block is idle, and while requests are in flight a read can lag the
+pins by the pipeline's latency. Once the block is idle, LOOKUPS less HITS less MISSES is the
+number of poisoned answers. A set with a corrected error counts once for every read until an
+UPDATE rewrites the set.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Meaning
+   * - [0]
+     - every bank has finished its reset sweep
+   * - [1]
+     - a configuration transfer is in flight, or one is due after a reset
+   * - [2]
+     - a sensor snapshot is valid, as SENS_CODES[31]
+   * - [31:3]
+     - zero
+
+.. list-table:: ECC_LOG
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Meaning
+   * - [31]
+     - valid, set by a poison event, cleared by writing 1 to this bit
+   * - [30:24]
+     - zero
+   * - [23:16]
+     - poison events since reset, saturating at 255, not changed by a clear
+   * - [15:10]
+     - zero
+   * - [9:8]
+     - bank of the poison event that set valid
+   * - [7:0]
+     - set of that event
+
+A poison event is a read of a set, by any request, that finds at least one poisoned way.
+Bank and set have meaning only while valid is 1. A poisoned way is never given new contents, so
+it counts again at every read of its set until ``rst_n``.
+
+.. list-table:: ERR_INJECT (write only)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Meaning
+   * - [0]
+     - arm, and a write with 0 here has no effect
+   * - [2:1]
+     - bank
+   * - [5:3]
+     - way
+   * - [11:6]
+     - first codeword bit to flip
+   * - [17:12]
+     - second codeword bit to flip
+   * - [18]
+     - 1 to flip the second bit too
+
+An armed injector flips the named bits of the named way's codeword in the next set write of an
+UPDATE in its bank, then disarms. Codeword bits 0 to 37 are the entry ({tag, record}) and 38 to
+44 the check bits. A bit number from 45 to 63 flips nothing, and a second bit equal to the first
+flips one bit. An UPDATE that does not write its set (to invalid with no readable match, or to a
+set with every way poisoned) leaves the injector armed. One flipped bit is corrected at every
+read, and two make the way poisoned. A way that is already poisoned is not flipped, so it stays
+poisoned, and the injector disarms at that set write as usual.
+
+.. list-table:: SENS_CFG
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Meaning
+   * - [3:0]
+     - configuration value for the sensor, and reads return the last value written
+   * - [31:4]
+     - zero
+
+A write is acknowledged when both domains are out of reset and no transfer is in flight, and it
+starts a transfer of the new value. A transfer completes within five ``sens_ref_clk`` periods
+and five ``clk`` periods (about 55 ns), and the sensor's configuration input then holds the
+value. After either reset ends the block sends SENS_CFG's value again, so once STATUS[1] is 0 the
+sensor holds the register's value.
+
+.. list-table:: SENS_CODES
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Meaning
+   * - [11:0]
+     - temperature code
+   * - [19:12]
+     - droop code
+   * - [30:20]
+     - zero
+   * - [31]
+     - a snapshot has arrived since both domains last left reset
+
+A snapshot is taken from a sensor cycle with ``code_valid`` high, and both codes come from that
+one cycle. The block takes a new snapshot only after the core has taken the previous one, about
+four reference periods, so a code that follows sooner is skipped. Both resets clear this register
+to zero.
+
+Sensor
+======
+
+The sensor ``pm_sensor`` is clocked by ``sens_ref_clk``. It launches its 12-bit temperature code,
+8-bit droop code and ``code_valid`` 1.5 ns after the reference clock, and takes its 4-bit
+configuration with 1.0 ns setup and 0.3 ns hold. Its ``alarm`` output reaches ``droop_alarm``
+through buffers only, within 250 ps, in every mode and reset state, for the chip's clock-stretch
+logic.
+
+Test
+====
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.943 ns, ``sens_ref_clk`` 10.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 5.0 ns
+
+With ``test_mode`` high the reset inputs bypass their synchronizers and act directly, and the
+tester holds both high while it shifts.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+   * - 8 x *b* + *k*
+     - bank *b* chain *k* (*b* 0 to 3, *k* 0 to 7)
+     - ``clk``
+   * - 32 + *k*
+     - tracker chain *k* (*k* 0 to 11)
+     - ``clk``
+   * - 44 + *k*
+     - top chain *k* (*k* 0 to 3)
+     - ``clk``
+   * - 48
+     - top reference chain
+     - ``sens_ref_clk``
+
+In the RTL every ``scan_out`` is tied to 0 and ``scan_in`` is unread. The chains are inserted
+after synthesis. In ``shift``, ``scan_in`` has an input delay and ``scan_out`` an output delay of
+2.0 ns (40% of 5.0 ns) against the clock of its chain.
 
 Requests that meet
 ==================
@@ -434,259 +743,6 @@ One resource
        ``reg_ack`` is high. A set write built earlier goes without it, and with the old fields
        if the injector was still armed.
 
-Memory channel
-==============
-
-.. list-table:: Command
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - ``mc_cmd_data`` bits
-     - Field
-     - Meaning
-   * - [63]
-     - kind
-     - 0 read, 1 write
-   * - [62:54]
-     - zero
-     -
-   * - [53:48]
-     - entry
-     - tracker entry of a read (0 to 55), 0 for a write
-   * - [47:13]
-     - line[34:0]
-     - {tag, set, bank}, addr[39:5]
-   * - [12:0]
-     - record
-     - record of a write, 0 for a read
-
-.. list-table:: Response
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - ``mc_rsp_data`` bits
-     - Field
-     - Meaning
-   * - [31:19]
-     - unused
-     - ignored
-   * - [18:13]
-     - entry
-     - entry of the read that this answers
-   * - [12:0]
-     - record
-     - the line's record
-
-The channel uses credits. The block holds 16 credits when ``rst_n`` ends, spends one for each
-cycle in which ``mc_cmd_valid`` is high, and gains one for each cycle in which
-``mc_cmd_credit`` is high. It never sends a command without a credit. Responses carry no credit
-and are never refused.
-
-The memory controller must:
-
-* execute the commands to one line in the order it receives them,
-* answer every read once, with the read's entry and the record that the line holds at that
-  point of the command order, in any order among reads,
-* never answer a write,
-* return one credit for each command once it can take another,
-* be reset with ``rst_n``, and neither return a credit nor answer a read for a command it
-  received before its own reset,
-* ignore, and never credit, a command received while ``rst_n`` is low. ``mc_cmd_valid`` can stay
-  high for up to 6 cycles after ``rst_n`` falls.
-* accept commands from the moment ``ha_req_ready`` first rises after reset.
-
-With the workload's controller, which returns each credit 8 cycles after its command, the
-channel carries one command a cycle. It keeps that rate while credits return within 10 cycles.
-
-Register port
-=============
-
-The register port is a four-phase handshake:
-
-#. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
-   holds them until ``reg_ack`` rises.
-#. The block acts and raises ``reg_ack``. After a read, ``reg_rdata`` holds the value while
-   ``reg_ack`` is high, and after a write it holds 0.
-#. The master lowers ``reg_req``.
-#. The block lowers ``reg_ack``. The master raises the next request only after that.
-
-``reg_ack`` rises within 8 ``clk`` cycles of ``reg_req`` and falls within 8 cycles of its fall.
-A SENS_CFG write also waits until no configuration transfer is in flight and both domains are
-out of reset. While ``rst_n`` is in effect ``reg_ack`` is low, and a request held on ``reg_req``
-is served after the reset ends.
-
-Registers
----------
-
-Addresses are byte addresses of 32-bit registers. Any other address, unaligned ones included,
-reads as zero and ignores writes. Writes to read-only registers are ignored. Every register is
-cleared by ``rst_n``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 10 62
-
-   * - Address
-     - Name
-     - Access
-     - Contents
-   * - 0x000
-     - ID
-     - RO
-     - 0x5244_4301
-   * - 0x004
-     - STATUS
-     - RO
-     - state flags, below
-   * - 0x010
-     - LOOKUPS
-     - RO
-     - LOOKUPs that have left their bank's pipeline, 32 bits, wrapping
-   * - 0x014
-     - HITS
-     - RO
-     - LOOKUPs answered from the cache or a victim buffer, 32 bits, wrapping
-   * - 0x018
-     - MISSES
-     - RO
-     - miss reports taken by the tracker, 32 bits, wrapping
-   * - 0x01C
-     - UPDATES
-     - RO
-     - UPDATEs that have left their bank's pipeline, 32 bits, wrapping
-   * - 0x020
-     - ECC_CORRECTED
-     - RO
-     - set reads in which at least one way had a corrected error, 32 bits, wrapping
-   * - 0x024
-     - ECC_LOG
-     - RW1C
-     - first poison event and a count, below
-   * - 0x028
-     - RSP_DROP
-     - RO
-     - [15:0] memory responses dropped, saturating at 0xFFFF
-   * - 0x030
-     - ERR_INJECT
-     - WO
-     - arms a bank's error injector, below, and reads 0
-   * - 0x040
-     - SENS_CFG
-     - RW
-     - [3:0] sensor configuration, below
-   * - 0x044
-     - SENS_CODES
-     - RO
-     - latest sensor codes, below
-
-The counters add every event of every bank in the cycle in which the event reaches the register
-block. They are
-exact once the block is idle. While requests are in flight a read can lag the pins by the
-pipeline's latency. Once idle, LOOKUPS less HITS less MISSES is the number of poisoned answers.
-A set with a corrected error counts once for every read until an UPDATE rewrites the set.
-
-.. list-table:: STATUS
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Bits
-     - Meaning
-   * - [0]
-     - every bank has finished its reset sweep
-   * - [1]
-     - a configuration transfer is in flight, or one is due after a reset
-   * - [2]
-     - a sensor snapshot is valid, as SENS_CODES[31]
-   * - [31:3]
-     - zero
-
-.. list-table:: ECC_LOG
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Bits
-     - Meaning
-   * - [31]
-     - valid, set by a poison event, cleared by writing 1 to this bit
-   * - [30:24]
-     - zero
-   * - [23:16]
-     - poison events since reset, saturating at 255, not changed by a clear
-   * - [15:10]
-     - zero
-   * - [9:8]
-     - bank of the poison event that set valid
-   * - [7:0]
-     - set of that event
-
-A poison event is a read of a set, by any request, that finds at least one poisoned way.
-Bank and set have meaning only while valid is 1. A poisoned way is never given new contents, so
-it counts again at every read of its set until ``rst_n``.
-
-.. list-table:: ERR_INJECT (write only)
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Bits
-     - Meaning
-   * - [0]
-     - arm, and a write with 0 here has no effect
-   * - [2:1]
-     - bank
-   * - [5:3]
-     - way
-   * - [11:6]
-     - first codeword bit to flip
-   * - [17:12]
-     - second codeword bit to flip
-   * - [18]
-     - 1 to flip the second bit too
-
-An armed injector flips the named bits of the named way's codeword in the next set write of an
-UPDATE in its bank, then disarms. Codeword bits 0 to 37 are the entry ({tag, record}) and 38 to
-44 the check bits. A bit number from 45 to 63 flips nothing, and a second bit equal to the first
-flips one bit. An UPDATE that does not write its set (to invalid with no readable match, or to a
-set with every way poisoned) leaves the injector armed. One flipped bit is corrected at every
-read, and two make the way poisoned. A way that is already poisoned is not flipped, so it stays
-poisoned, and the injector disarms at that set write as usual.
-
-.. list-table:: SENS_CFG
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Bits
-     - Meaning
-   * - [3:0]
-     - configuration value for the sensor, and reads return the last value written
-   * - [31:4]
-     - zero
-
-A write is acknowledged when both domains are out of reset and no transfer is in flight, and it
-starts a transfer of the new value. A transfer completes within five ``sens_ref_clk`` periods
-and five ``clk`` periods (about 55 ns), and the sensor's configuration input then holds the
-value. After either reset ends the block sends SENS_CFG's value again, so once STATUS[1] is 0 the
-sensor holds the register's value.
-
-.. list-table:: SENS_CODES
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Bits
-     - Meaning
-   * - [11:0]
-     - temperature code
-   * - [19:12]
-     - droop code
-   * - [30:20]
-     - zero
-   * - [31]
-     - a snapshot has arrived since both domains last left reset
-
-A snapshot is taken from a sensor cycle with ``code_valid`` high, and both codes come from that
-one cycle. The block takes a new snapshot only after the core has taken the previous one, about
-four reference periods, so a code that follows sooner is skipped. Both resets clear this register
-to zero.
-
 Resets
 ======
 
@@ -775,62 +831,6 @@ When both resets are asserted together, the effects of both apply, and the confi
 once both have ended. In the first cycle after a reset ends, a request on ``ha_req_valid`` is not
 accepted (``ha_req_ready`` is low), a register request is held until the register block leaves
 reset, and a SENS_CFG write waits for the reference domain.
-
-Sensor
-======
-
-The sensor ``pm_sensor`` is clocked by ``sens_ref_clk``. It launches its 12-bit temperature code,
-8-bit droop code and ``code_valid`` 1.5 ns after the reference clock, and takes its 4-bit
-configuration with 1.0 ns setup and 0.3 ns hold. Its ``alarm`` output reaches ``droop_alarm``
-through buffers only, within 250 ps, in every mode and reset state, for the chip's clock-stretch
-logic.
-
-Test
-====
-
-.. list-table:: Modes
-   :header-rows: 1
-   :widths: 16 16 16 52
-
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - Clocks
-   * - ``func``
-     - 0
-     - 0
-     - ``clk`` 0.943 ns, ``sens_ref_clk`` 10.0 ns
-   * - ``shift``
-     - 1
-     - 1
-     - both 5.0 ns
-
-With ``test_mode`` high the reset inputs bypass their synchronizers and act directly, and the
-tester holds both high while it shifts.
-
-.. list-table:: Scan chains
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - ``scan_in`` and ``scan_out`` bits
-     - Chains
-     - Clock
-   * - 8 x *b* + *k*
-     - bank *b* chain *k* (*b* 0 to 3, *k* 0 to 7)
-     - ``clk``
-   * - 32 + *k*
-     - tracker chain *k* (*k* 0 to 11)
-     - ``clk``
-   * - 44 + *k*
-     - top chain *k* (*k* 0 to 3)
-     - ``clk``
-   * - 48
-     - top reference chain
-     - ``sens_ref_clk``
-
-In the RTL every ``scan_out`` is tied to 0 and ``scan_in`` is unread. The chains are inserted
-after synthesis. In ``shift``, ``scan_in`` has an input delay and ``scan_out`` an output delay of
-2.0 ns (40% of 5.0 ns) against the clock of its chain.
 
 Partition ports
 ===============

@@ -155,8 +155,7 @@ A set is one row of 384 bits, held by the three SRAMs of the bank at one address
      - written as zero and ignored on read
 
 SRAM 0 holds row bits [127:0], SRAM 1 bits [255:128] and SRAM 2 bits [383:256]. The all-zero
-row is eight invalid entries with the tree at zero, and it is what the reset sweep
-writes.
+row is eight invalid entries with the tree at zero, and it is what the reset sweep writes.
 
 Replacement
 -----------
@@ -407,8 +406,8 @@ tracker. An UPDATE reserves a victim-buffer slot, released at B4 when unused.
 
 An UPDATE to invalid always sends its record to memory, because memory can hold an older remote
 record of the line. Every set write writes the corrected codewords of the ways that are not
-poisoned and the raw 45 bits of each poisoned way, so a
-poisoned way stays poisoned and a corrected error is repaired at the next write of its set.
+poisoned and the raw 45 bits of each poisoned way, so a poisoned way stays poisoned and a
+corrected error is repaired at the next write of its set.
 
 The victim buffer holds four entries of {set, tag, record}, filled at B4 in order and freed
 oldest first by ``trk_victim_ack``. After reset the bank writes zero rows to sets 0 to 255, one a
@@ -437,6 +436,7 @@ A victim is applied when it matches a writeback entry that is not being sent in 
 when an entry is free. On such a match its record replaces the entry's payload, and otherwise
 it allocates a new entry. With neither it waits in its stage, and its bank's later messages wait
 behind it.
+
 The victim's line is also matched against every in-flight entry that has not sent its read. Each
 such entry records the writeback index, and that writeback is not sent until all such reads
 have been. A read sent in the victim's cycle has already gone and blocks nothing.
@@ -1021,11 +1021,11 @@ entries keep 0.67 misses a cycle only to about 64. The entry index field of a me
 bits, and every bit of it is used at 56 entries. The plan's rule of half the memory latency plus
 10 gave 40 entries, but no requirement sets a minimum inside the accepted range.
 
-The depth was first set to 32, the one nearest the tracker's estimate of 23,000 cells. The second
-full pass then placed 96,278 cells in the block against the planned 113,000, so the depth was
-raised to 56, the top of the accepted range and the depth nearest the plan. The counts below come
-from yosys with abc at 943 ps, which maps to fewer cells than the flow's synthesis (30,160 cells
-at 48 entries, section Cell counts).
+At 32 entries, the depth nearest the tracker's estimate of 23,000 cells, the block placed 96,278
+cells (run Second full pass) against the planned 113,000. The depth is therefore 56, the top of
+the accepted range and the depth nearest the plan. The counts below come from yosys with abc at
+943 ps, which maps to fewer cells than the flow's synthesis (30,160 cells at 48 entries, section
+Cell counts).
 
 .. list-table::
    :header-rows: 1
