@@ -14,7 +14,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# memories: the core's M5 stripes run over them and drop onto their M4 supply bars
+# memories
+# the core's M5 stripes run over them and drop onto their M4 supply bars
 set halo $::env(MACRO_HALO)
 set memories [lsort -unique [lmap inst [get_macros *] { [$inst getMaster] getName }]]
 define_pdn_grid -name memories -macro -cells $memories -voltage_domains CORE \

@@ -110,8 +110,8 @@ module xcheck_tb;
     end
 
     $display("xcheck: ha_req_ready rose %0d cycles after reset", ready_cycle);
-    // scan_out is the last flop of its chain, which often holds data with no reset. It carries
-    // no meaning outside shift, so an unknown value there is counted but does not fail.
+    // scan_out often ends on a data flop with no reset and carries no meaning outside shift, so
+    // an unknown value there is counted but does not fail
     failures = 0;
     unknown_scan = 0;
     for (int port = 0; port < CONTROLS + SCAN_CHAINS; port++) begin
