@@ -199,7 +199,7 @@ The changed plan was reviewed in the same way, and rows V1 to V6 keep what was s
        tracker at 53.4%, above the 53% start.
      - serious
      - The flow sizes each partition's outline from its synthesized cell area for 53% at the
-       start, as derived in the specification, section Area and floorplan.
+       start, as derived in *eirene-rdc specification*, section Area and floorplan.
      - floorplan check, tracker at 53.41% (passes). The bank starts at 36.19%, widened after
        its M3 overflowed at 53%, and is listed as pending (run First full pass).
    * - V2
