@@ -33,8 +33,8 @@ proc worst { side } {
   sta::time_sta_ui [sta::worst_slack_cmd $side]
 }
 
-# endpoint pin and instances along each path, the startpoint's register first and without the
-# endpoint's register. A path's own object lapses at the first change, so this is read first.
+# endpoint pin and instances along each path, without the endpoint's register. a path's own
+# object lapses at the first change, so these are read first.
 proc path_records { side } {
   set records {}
   foreach path [find_timing_paths -path_delay $side -group_path_count 20 -slack_max $::margin \
