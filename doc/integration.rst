@@ -45,7 +45,7 @@ north and south edges on M5, each 0.084 um deep and 0.024 um wide, at least two 
      - 428.98 um
      - ``clk``, ``rst_n``, ``sens_ref_clk``, ``sens_rst_n``, ``test_mode`` and ``scan_en`` at
        the center (x from 214.52 to 215.00 um), each partition's ``scan_in`` and ``scan_out``
-       below it, the top's chains 44 to 48 below the west strip
+       below it, the top's chains 45 to 49 below the west strip
      - 104
      - clock and reset distribution, tester
 
@@ -425,9 +425,9 @@ give the code outputs nominal transition tables on their clock arcs, 14 to 110 p
 carry no antenna areas. The alarm has no arc and so no drive, and it starts from an ideal edge
 in timing.
 
-The LEF is an input of the top's floorplan stage and the SS Liberty of its synthesis, so a change
-to either builds the whole top again. The TT and FF files are read by the later stages but are in
-no stage's digest, so a change to them alone does not rebuild anything.
+The LEF is an input of the top's floorplan stage and the SS Liberty of its synthesis, and every
+Liberty file of the sensor and the partitions counts in the settings of each of the top's stages,
+so a change to any of them builds the top again.
 
 Partition budgets
 =================
@@ -596,9 +596,9 @@ in ``signoff/pending``.
   budgets resolved to a reference register, so a chip timer needs no sign-off procedure.
 * Sensor views, ``views/pm_sensor.lef`` and ``views/pm_sensor_ss.lib``, ``_tt.lib`` and
   ``_ff.lib``, committed and written from the sensor's sheet (section Sensor views). ``make
-  handoff`` does not copy them.
+  handoff`` copies them to ``build/handoff/pm_sensor``.
 * Flat timing over both levels with extracted parasitics, from ``make figure-flat_timing``,
   on the netlist and extraction of each level's sign-off run, so it follows ``make signoff``.
-  Nets that cross a partition's edge have their wires in two files and are timed with pin loads
-  only (1,932 drivers, run Routed ECO of the top).
+  A net that crosses a partition's edge has its wires in two extractions, which are joined
+  into one network, and the script fails on a driver that it cannot annotate.
 * Partition budgets, section Partition budgets above.

@@ -142,12 +142,12 @@ Top ports
      - 0 in ``func``, 1 in ``shift``
    * - ``scan_in``
      - in
-     - 49
+     - 50
      - south
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 49
+     - 50
      - south
      - scan chain outputs
 
@@ -561,12 +561,12 @@ tester holds both high while it shifts.
      - bank *b* chain *k* (*b* 0 to 3, *k* 0 to 7)
      - ``clk``
    * - 32 + *k*
-     - tracker chain *k* (*k* 0 to 11)
+     - tracker chain *k* (*k* 0 to 12)
      - ``clk``
-   * - 44 + *k*
+   * - 45 + *k*
      - top chain *k* (*k* 0 to 3)
      - ``clk``
-   * - 48
+   * - 49
      - top reference chain
      - ``sens_ref_clk``
 
