@@ -48,8 +48,8 @@ the full-table case fills all 56 entries. Responses naming entries 56 and 63 are
 counted, with entries 24 and 31 waiting. Every bench run passes on the RTL (16 of 16 items at
 the top, run at c8f890d).
 
-Routing
-=======
+Routing at 53%
+==============
 
 Global routing at 53% crowds M3 beside the in-flight payload's top edge, where the vertical
 wires of the match network meet the register file's pins. With the platform's 25% derate, one
@@ -57,7 +57,59 @@ global route kept adding rounds against overflow and was stopped after 35; a sec
 one overflowed gcell (capacity 19, usage 20), and its detailed route ended with no marker after
 four rounds (40, 6, 6, 0). That netlist came before change c673545, so its layout is not the
 tracker of the current RTL. With the derate lowered to 15% (c8f890d), the global route of the
-current RTL was still adding rounds after 38 minutes.
+current RTL ended with no overflow after 40 minutes (M3 at 74.1%, M4 at 27.9%), with ``func``
+setup +0.4 ps at SS and hold -3.7 ps at FF.
 
-Not done: the 56-entry tracker of the current RTL has no routed layout, no views and no
-sign-off run yet, and the top has not been rebuilt on it.
+Its detailed route did not converge. The first pass took 64 minutes at four threads and left
+30,591 violations, and the second round still held 16,351 at 90% after another 80 minutes, so
+the run was stopped at 2 hours 49 minutes. A congestion picture of that database at the common
+25% derate shows the crowding across the whole width of the upper half, not in one band: the
+outline is 54 um wide and 174 um tall, and the wires that run its height fill M3 while the
+horizontal layers stay under a third used.
+
+Routing at 45%
+==============
+
+The tracker therefore starts at 45% with the common 25% derate. The outline widens to 61.78 um
+(62.64 um with the halo), which adds vertical tracks in proportion while the wires along the
+height stay about as long. The die grows by twice the tracker's extra width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 53%, 15% derate
+     - 45%, 25% derate
+   * - global route, M3 usage
+     - 74.1%
+     - 69.8%
+   * - global route, overflow
+     - 0
+     - 0
+   * - global route time
+     - 40 min
+     - 21 min
+   * - ``func`` setup at SS after global route
+     - +0.4 ps
+     - -13.0 ps
+   * - hold at FF after global route
+     - -3.7 ps
+     - -11.9 ps (one shift path)
+   * - detailed route
+     - not converged, stopped at 2 h 49 min
+     - first pass not ended after 1 h 36 min, stopped
+
+The detailed route at 45% was stopped with its first pass not yet ended, 96 minutes in, to end
+the session's runs; its log gives no violation count before that pass ends. Neither start has a
+routed layout, so the 56-entry tracker has no views and no sign-off run. The tracker's stages now
+run at eight threads, since its detailed route is the longest stage of a release build.
+
+The global route at 45% left one hold miss at FF, a shift path between two in-flight entries
+(``u_inflight.line[0][87]`` to ``u_inflight.line[1][725]/SI``, -11.9 ps), which hold repair
+gave up on (RSZ-0064); the leaf that clocks the capture register hangs on a 55 ps tree stage.
+
+.. figure:: tracker_53_congestion.png
+   :width: 150
+
+   Global-routing congestion of the tracker at 53%, routed again at the common 25% derate.
