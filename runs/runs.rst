@@ -205,7 +205,40 @@ router's markers left at the end of detailed routing.
      - -2.5
      - n/a
      - n/a
+   * - bank slew closure
+     - rdc_bank
+     - routed, sign-off
+     - +86.5 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 12,527, 0 overflow, 0 DRC
+     - 2,257
+   * - tracker at 56 entries, 53%
+     - rdc_tracker
+     - global route
+     - +0.4
+     - 0
+     - -3.7
+     - 35,609, 0 overflow
+     - 5,469
+   * - tracker at 56 entries, 53%
+     - rdc_tracker
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 16,351 markers in round 2
+     - n/a
+   * - tracker at 56 entries, 45%
+     - rdc_tracker
+     - global route
+     - -13.0
+     - -13.0
+     - -11.9
+     - 36,212, 0 overflow
+     - 5,523
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
-*First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%* and *Library
-gaps*. The tracker at 56 entries has rows up to its clock tree, from its flow's stage reports.
+*First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew
+closure*, *Tracker at 56 entries*, *Top rebuild* and *Library gaps*. The 56-entry tracker has
+rows up to global route, from its flow's stage reports.

@@ -13,36 +13,35 @@ black box. ASAP7, 943 ps (1.06 GHz) at SS.
 
 The routed top (run Second full pass): west strip, two banks, the sensor in the hub, two mirrored banks, the tracker and the east strip.
 
-The block is **not signed off**. The routed layouts and whole sign-off runs on record are those
-of the second full pass at commit e820a50 (a 32-entry tracker, banks starting at 36%):
-`rdc_tracker` SIGNOFF PASS, `rdc_bank` SIGNOFF OPEN on two listed items, `rdc_top` FAIL, with
-the top's routed ECO timed alone. Since then the tracker holds 56 entries and 13 scan chains,
-and the bank starts at 40% with its clock tree balanced through the clock gates and a new SRAM
-arrangement (record *Bank at 53%*). The bank at 40% is routed, and its whole sign-off run fails only on slew (one pin at SS, one
-clock pin at TT). The 56-entry tracker has not yet been routed to a sign-off run, and the top
-has not been rebuilt on the new partitions, so the figures of the second pass
-below are of the earlier design wherever they are marked so.
+The block is **not signed off**. `rdc_bank` gives SIGNOFF PASS in both modes on its layout at
+a 40% start (record *Bank slew closure*, recorded in `runs/signoff.csv`). The tracker now holds
+56 entries and starts at 45%, because its detailed route at 53% did not converge; at 45% its
+global route is clean, but its detailed route had not ended when these records were written, so
+it has no routed layout, views or sign-off run at 56 entries. The top has been rebuilt through
+its flow on the bank's final views and the tracker's provisional views (record *Top rebuild*).
+Figures of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked
+so below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +17.8 ps, tracker +6.6 ps (second full pass); top +48.6 ps (timing group after the routed ECO) | second full pass, routed ECO of the top |
-| Hold at FF | >= 0 | sign-off: bank +6.0 ps, tracker +1.5 ps (second full pass); top +1.0 ps (timing group after the routed ECO) | second full pass, routed ECO of the top |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker +6.6 ps at 32 entries (second full pass); top +48.6 ps (timing group after the routed ECO, second pass) | Bank slew closure, second full pass, routed ECO of the top |
+| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +1.5 ps at 32 entries (second full pass); top +1.0 ps (timing group after the routed ECO, second pass) | Bank slew closure, second full pass, routed ECO of the top |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
 | SLVT share | at most 35% | 11.26% of all placed cells, banks counted four times (`scripts/slvt_share.tcl`) | second full pass |
-| Start utilization of partitions | 53% | tracker 52.8% at 56 entries; bank 40% (two attempts at 53% overflowed M3, in `signoff/pending`) | Bank at 53%, tracker flow at 56 entries |
+| Start utilization of partitions | 53% | bank 40% and tracker 45% (attempts at 53% overflowed M3 or did not finish detailed routing, in `signoff/pending`) | Bank at 53%, Tracker at 56 entries |
 | Idle standard-cell power | at most 15% of full load | 7.99% (3.84 of 48.13 mW, final netlists of every level, `scripts/idle_power.tcl`) | second full pass |
 | Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.17%, tracker 0.77%, top 0.83%, sensor 0.11%, core 1.60% (`scripts/ir_split.tcl` on the whole runs) | second full pass |
 | Cells | about 113,000 placed | second full pass, 32 entries: bank 14,610 x 4, tracker 27,081, top own 10,757, 96,278 in all (routed, before fill); at 56 entries the tracker synthesizes to 33,112 cells | second full pass, tracker flow at 56 entries |
-| Die area | at most 82,000 um2 | 82,003 um2 (428.98 x 191.16 um) at 32 entries and banks at 36%; about 85,000 um2 expected with the 56-entry tracker and banks at 40% (in `signoff/pending`) | second full pass |
+| Die area | at most 82,000 um2 | 82,003 um2 (428.98 x 191.16 um) at 32 entries and banks at 36%; 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`) | second full pass, Top rebuild |
 | Testbench | every run passes | 16 of 16 items on the RTL at 56 entries; 12 of 12 runs on the second pass's synthesized netlists | bench at c8f890d; bench |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 19 of 20 (95%) at 56 entries | CI dry run at 81b236d |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 19 of 20 (95%) at 56 entries | mutants run at c3d329a |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains (first full pass); top 49 of 49 chains from the top's scan ports | second full pass |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | with the nets across the partitions' edges joined from both extractions: setup +10.7 ps at SS, hold +1.0 ps at FF; port registers 86.1 ps from their mean at SS, reset synchronizers and scan-chain ends included (`scripts/flat_timing.tcl`) | routed ECO of the top, flat timing rerun |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: FAIL on one slew pin at SS (332.2 ps) and one clock pin at TT (127.1 ps), with drc, lvs, gatesim and ir (0.25%) passing, with the M4 marker and port skew closed (run Bank at 53%); second pass, both modes: tracker PASS at 32 entries; top FAIL on slew (8 pins), hold (-42.2 ps at FF) and port skew (93.2 ps), with setup +48.8 ps, ir 0.83%, drc and lvs passing; after the routed ECO the top's timing group (not a whole run) passes slack and fails 1 slew pin and port skew 82.9 ps; every miss in `signoff/pending` | Bank at 53%, second full pass, routed ECO of the top |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded (IR 0.246%, port registers 21.9 ps from their mean at SS, worst clock-pin slew 44.9 ps at TT); tracker at 56 entries: no run (not routed); second pass, both modes: tracker PASS at 32 entries; top FAIL on slew (8 pins), hold (-42.2 ps at FF) and port skew (93.2 ps); after the routed ECO the top's timing group (not a whole run) passes slack and fails 1 slew pin and port skew 82.9 ps; every miss in `signoff/pending` | Bank slew closure, second full pass, routed ECO of the top |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -74,7 +73,7 @@ for `make model`.
 |---|---|
 | `make ci` | the test command, in four lanes side by side: function checks on every level, coverage, mutants, and the flow of `rdc_bank` through global placement with the floorplan check, its scan shift and `signoff --early` on every level; then the four-state reset check |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
-| `make rdc_bank-route` (any level and stage) | one flow stage and those it needs, at the level's fixed thread count (partitions 4, top 8); `make flow` takes the two partitions side by side to GDS and views, then the top; each stage's time goes to `build/LEVEL/logs/stage_times.txt` |
+| `make rdc_bank-route` (any level and stage) | one flow stage and those it needs, at the level's fixed thread count (bank 4, tracker 8, top 8); `make flow` takes the two partitions side by side to GDS and views, then the top; each stage's time goes to `build/LEVEL/logs/stage_times.txt` |
 | `make model` | the protocol models (outside CI) |
 | `make signoff` | every level to GDS and views, the hand-off views, each level's whole sign-off run, then the project's own checks (outside CI, hours) |
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode, and the sensor's views, into `build/handoff` |
