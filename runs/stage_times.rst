@@ -34,7 +34,42 @@ The bank at its 40% start, from synthesis to its views, at four threads (run *Ba
    * - views, each corner
      - 21 to 24
 
-Detailed routing takes 88 of the bank's 104 minutes. The tracker at 56 entries took 129 to 173 s
-to synthesize, 250 to 264 s in global placement and 210 to 215 s for the clock tree at four
-threads. No level has yet been taken from an empty build through ``make signoff`` in one run,
-so the seven-hour bound for it is not yet measured.
+Detailed routing takes 88 of the bank's 104 minutes. Rebuilt from its clock tree in run *Bank
+slew closure*, the bank took 184 s for the tree, 626 s for global route and 4,375 s (73 minutes)
+for detailed route, 66 s for threshold swaps, 78 s for the final stage and 26 to 30 s a view.
+Its whole sign-off run, both modes at four threads, took about 35 minutes.
+
+The tracker at 56 entries, at four threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stage
+     - 53% start
+     - 45% start
+   * - synthesis
+     - 129 to 173
+     - (same netlist)
+   * - floorplan, power grid, scan
+     - 78 to 120
+     - 91
+   * - global placement
+     - 244 to 264
+     - 237
+   * - placement
+     - 104 to 122
+     - 117
+   * - clock tree
+     - 210 to 215
+     - 265
+   * - global route
+     - 1,816 to 2,423
+     - 1,257
+   * - detailed route
+     - first pass 3,852, stopped at 10,161
+     - stopped at 5,760, first pass not ended
+
+No level has yet been taken from an empty build through ``make signoff`` in one run, so the
+seven-hour bound for it is not yet measured. The tracker's detailed route decides it, and its
+stages now run at eight threads beside the bank's four.
