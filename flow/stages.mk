@@ -101,18 +101,25 @@ $(BUILD)/4_scan.odb: $(BUILD)/.4_scan.sum
 	  || { tail -20 $(BUILD)/logs/4_scan.log; exit 1; }
 
 # placement
+# a level may wrap the common stages in scripts of its own, which may read further files
+# (PLACE_LEVEL_INPUTS, CTS_LEVEL_INPUTS)
+GLOBAL_PLACE_TCL ?= $(FLOW_DIR)/common/global_place.tcl
+PLACE_TCL ?= $(FLOW_DIR)/common/place.tcl
+GLOBAL_PLACE_INPUTS = $(sort $(FLOW_DIR)/common/global_place.tcl $(GLOBAL_PLACE_TCL)) $(PLACE_LEVEL_INPUTS)
+PLACE_INPUTS = $(sort $(FLOW_DIR)/common/place.tcl $(PLACE_TCL))
+
 $(BUILD)/.5_1_global_place.sum: FORCE | $(BUILD)/4_scan.odb
-	$(call digest,$@,$(BUILD)/4_scan.odb $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/global_place.tcl)
+	$(call digest,$@,$(BUILD)/4_scan.odb $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(GLOBAL_PLACE_INPUTS))
 
 $(BUILD)/5_1_global_place.odb: $(BUILD)/.5_1_global_place.sum
-	$(OPENROAD) -log $(BUILD)/logs/5_1_global_place.log $(FLOW_DIR)/common/global_place.tcl > /dev/null \
+	$(OPENROAD) -log $(BUILD)/logs/5_1_global_place.log $(GLOBAL_PLACE_TCL) > /dev/null \
 	  || { tail -20 $(BUILD)/logs/5_1_global_place.log; exit 1; }
 
 $(BUILD)/.5_place.sum: FORCE | $(BUILD)/5_1_global_place.odb
-	$(call digest,$@,$(BUILD)/5_1_global_place.odb $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/place.tcl)
+	$(call digest,$@,$(BUILD)/5_1_global_place.odb $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(PLACE_INPUTS))
 
 $(BUILD)/5_place.odb: $(BUILD)/.5_place.sum
-	$(OPENROAD) -log $(BUILD)/logs/5_place.log $(FLOW_DIR)/common/place.tcl > /dev/null \
+	$(OPENROAD) -log $(BUILD)/logs/5_place.log $(PLACE_TCL) > /dev/null \
 	  || { tail -20 $(BUILD)/logs/5_place.log; exit 1; }
 	cp $@ $(BUILD)/placed.odb
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/5_place_summary.txt
@@ -132,7 +139,7 @@ CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BU
 CTS_TCL ?= $(FLOW_DIR)/common/cts.tcl
 
 $(BUILD)/.6_cts.sum: FORCE | $(BUILD)/5_place.odb
-	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/cts.tcl $(CTS_TCL)),$(CTS_VARIABLES))
+	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/cts.tcl $(CTS_TCL)) $(CTS_LEVEL_INPUTS),$(CTS_VARIABLES))
 
 $(BUILD)/6_cts.odb: $(BUILD)/.6_cts.sum
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(CTS_TCL) > /dev/null \
@@ -146,7 +153,7 @@ export ROUTING_ADJUSTMENT ?= 0.25
 GROUTE_TCL ?= $(FLOW_DIR)/common/global_route.tcl
 
 $(BUILD)/.7_groute.sum: FORCE | $(BUILD)/6_cts.odb
-	$(call digest,$@,$(BUILD)/6_cts.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/global_route.tcl $(GROUTE_TCL)),ROUTING_ADJUSTMENT HOLD_MARGIN HOLD_BUFFER_PERCENT)
+	$(call digest,$@,$(BUILD)/6_cts.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/global_route.tcl $(GROUTE_TCL)),ROUTING_ADJUSTMENT HOLD_MARGIN HOLD_BUFFER_PERCENT $(GROUTE_LEVEL_VARIABLES))
 
 $(BUILD)/7_groute.odb: $(BUILD)/.7_groute.sum
 	$(OPENROAD) -log $(BUILD)/logs/7_groute.log $(GROUTE_TCL) > /dev/null \

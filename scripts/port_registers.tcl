@@ -5,7 +5,13 @@
 # port that meets other logic on the way is not registered at its pin and stops the check.
 # Unread inputs (the slice field of a request) and outputs tied to a constant are passed over,
 # as are a reset's test-mode bypass and the scan ports that lead straight to a partition.
-proc port_register_ports { } {
+# With path_name, the buffers and inverters between each port and its registers are kept in
+# that variable, by port.
+proc port_register_ports { {path_name ""} } {
+  if { $path_name ne "" } {
+    upvar $path_name path
+    set path {}
+  }
   set registers {}
   foreach cell [all_registers -edge_triggered -cells] {
     dict set registers [get_full_name $cell] 1
@@ -48,6 +54,9 @@ proc port_register_ports { } {
               lappend logic [get_full_name $cell]
             }
             continue
+          }
+          if { $path_name ne "" } {
+            dict lappend path $name [get_full_name $cell]
           }
           set other [expr { $direction eq "input" ? "direction == output" : "direction == input" }]
           foreach through [get_pins -of_objects $cell -filter $other] {
