@@ -34,11 +34,16 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_DIR)/rdc_top/pdn.tcl
 export SUPPLY_NETS = VDD VSS VDD_SENS VSS_SENS
 
-# placement: the port registers beside their pins (global_place.tcl), in um
+# placement: the port registers beside their pins, repeaters on the top's nets to the partitions
+# (global_place.tcl, place.tcl), in um
 export PLACE_DENSITY = 0.45
 export GLOBAL_PLACE_TCL = $(FLOW_DIR)/rdc_top/global_place.tcl
+export PLACE_TCL = $(FLOW_DIR)/rdc_top/place.tcl
 export PLACE_LEVEL_INPUTS = $(FLOW_DIR)/rdc_top/port_sides.tcl $(PROJECT_ROOT)/scripts/port_registers.tcl
 export PORT_REGISTER_INSET = 1
+export REPEATER_SPACING = 150
+export REPEATER_PITCH = 0.54
+export REPEATER_BUFFER = BUFx4_ASAP7_75t_L
 
 # scan chains by clock port, counts from the package
 export SCAN_CHAINS = clk:TOP_CLK_SCAN_CHAINS sens_ref_clk:TOP_REF_SCAN_CHAINS
