@@ -48,5 +48,9 @@ export REPEATER_BUFFER = BUFx4_ASAP7_75t_L
 # scan chains by clock port, counts from the package
 export SCAN_CHAINS = clk:TOP_CLK_SCAN_CHAINS sens_ref_clk:TOP_REF_SCAN_CHAINS
 
-# clock tree: the partitions' root gates are clocked by chains of their own (cts.tcl)
+# clock tree: the port registers and the partitions' root gates are clocked by branches of their
+# own (cts.tcl), each edge's port registers under leaves of at most PORT_CLOCK_LEAF
 export CTS_TCL = $(FLOW_DIR)/rdc_top/cts.tcl
+export CTS_LEVEL_INPUTS = $(FLOW_DIR)/rdc_top/clock_branches.tcl $(PLACE_LEVEL_INPUTS)
+export PORT_CLOCK_LEAF = 12
+export PORT_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L

@@ -1,6 +1,11 @@
 # the top's global route repairs slew and capacitance to a margin (global_route.tcl)
 GROUTE_TCL = $(FLOW_DIR)/rdc_top/global_route.tcl
-# the routed top's ECO (eco.tcl) balances the port registers' clocks, repairs slew and hold on
-# the extracted wires and routes the changed nets again; the final layout is its database
-ECO_PORT_BALANCE = 1
+# the top's clock routes on M6 and M7. Estimated at M5's resistance, as in the partitions, its
+# tree read the port registers 52 ps late at SS against the extracted routed top, and the
+# partitions' chains 22 ps; at M7's it read them 5 ps late and the chains within 13 ps.
+export CLOCK_WIRE_LAYER = M7
+# the routed top's ECO (eco.tcl) repairs slew and hold on the extracted wires and routes the
+# changed nets again; the final layout is its database. The port registers stand on branches of
+# their own (cts.tcl), so the ECO moves none between leaves.
+ECO_PORT_BALANCE = 0
 FINAL_SOURCE = 8_1_eco.odb
