@@ -1,4 +1,5 @@
-# the top's global route repairs slew and capacitance to a margin (global_route.tcl)
+# the top's global route repairs slew and capacitance to a margin and reads the SDC again on
+# its estimate (global_route.tcl)
 GROUTE_TCL = $(FLOW_DIR)/rdc_top/global_route.tcl
 # the top's clock routes on M6 and M7. Estimated at M5's resistance, as in the partitions, its
 # tree read the port registers 52 ps late at SS against the extracted routed top, and the
@@ -9,3 +10,6 @@ export CLOCK_WIRE_LAYER = M7
 # their own (cts.tcl), so the ECO moves none between leaves.
 ECO_PORT_BALANCE = 0
 FINAL_SOURCE = 8_1_eco.odb
+# routing capacity kept on M6 and M7, over the partitions (global_route.tcl)
+export CROSSING_ROUTING_ADJUSTMENT = 0.10
+GROUTE_LEVEL_VARIABLES = CROSSING_ROUTING_ADJUSTMENT
