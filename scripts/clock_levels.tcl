@@ -35,7 +35,20 @@ if { [info exists ::env(CLOCK_SESSION)] } {
   read_spef $dir/parasitics/$corner.spef
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
-  read_sdc constraints/$level.sdc
+  if { $level eq "rdc_top" } {
+    read_sdc constraints/$level.sdc
+  } else {
+    # the partition's constraints give every input a driving cell, which the top's own tree
+    # replaces and which set_input_transition does not displace, so it is left out as for the
+    # views
+    set source [open constraints/$level.sdc]
+    set lines [lsearch -all -inline -not [split [read $source] \n] {set_driving_cell *}]
+    close $source
+    set copy [open $reports/${level}_$corner.sdc w]
+    puts $copy [join $lines \n]
+    close $copy
+    read_sdc $reports/${level}_$corner.sdc
+  }
   set_propagated_clock [all_clocks]
 
   if { $level eq "rdc_top" } {
@@ -50,9 +63,35 @@ if { [info exists ::env(CLOCK_SESSION)] } {
     set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
     puts $results "port_mean_arrival_ps [format %.1f $mean]"
   } else {
-    # insertion from the partition's clock pin, which the top drives. The partition's constraints
-    # give every input a driving cell, whose delay the top's own tree replaces.
-    set_input_transition 0 [get_ports clk]
+    # insertion from the partition's clock pin to its port registers, which take a functional
+    # input or drive a functional output, as its views for the top's flow count it
+    set excluded {clk rst_n scan_en test_mode scan_in scan_out}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if { [lsearch -exact $excluded [regsub {\[.*} [get_full_name $port] {}]] < 0 } {
+        lappend inputs $port
+      }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+      if { [lsearch -exact $excluded [regsub {\[.*} [get_full_name $port] {}]] < 0 } {
+        lappend outputs $port
+      }
+    }
+    set port_arrivals {}
+    foreach cell [lsort -unique [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                                   [get_fanin -to $outputs -flat -startpoints_only -only_cells]]] {
+      if { [string match *_ASAP7_75t_* [get_property $cell ref_name]] } {
+        lappend port_arrivals [clock_arrival [get_pins -of_objects $cell -filter "is_clock"]]
+      }
+    }
+    if { [llength $port_arrivals] == 0 } {
+      error "no port register of $level is clocked"
+    }
+    puts $results "insertion_ps [format %.1f [expr { [tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] }]]"
+    puts $results "port_registers [llength $port_arrivals]"
+
+    # every register
     set arrivals {}
     set early {}
     set late {}
@@ -68,7 +107,7 @@ if { [info exists ::env(CLOCK_SESSION)] } {
       error "no register of $level is clocked"
     }
     set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-    puts $results "insertion_ps [format %.1f $mean]"
+    puts $results "insertion_all_ps [format %.1f $mean]"
     puts $results "insertion_early_ps [format %.1f [tcl::mathfunc::min {*}$early]]"
     puts $results "insertion_late_ps [format %.1f [tcl::mathfunc::max {*}$late]]"
     puts $results "registers [llength $arrivals]"
@@ -125,7 +164,7 @@ foreach session $sessions {
   close $source
 }
 
-# each partition's registers against the top's port registers
+# each partition's port registers against the top's
 set lines {}
 foreach corner {SS FF} {
   set complete 1
@@ -139,7 +178,7 @@ foreach corner {SS FF} {
     continue
   }
   foreach partition {rdc_bank rdc_tracker} {
-    foreach key {insertion insertion_early insertion_late} {
+    foreach key {insertion insertion_all insertion_early insertion_late} {
       lappend lines "${partition}_${key}_${corner}_ps [dict get $found $partition $corner ${key}_ps]"
     }
   }

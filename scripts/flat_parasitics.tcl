@@ -24,19 +24,29 @@ proc flat_node { token offset pin_prefix } {
   return *[expr { [string range $token 1 $colon-1] + $offset }][string range $token $colon end]
 }
 
-# the CAP or RES lines of a partition net under its copy, numbered on from count
-proc flat_elements { lines offset pin_prefix count_name } {
+# a file's unit of capacitance or resistance, in farad or ohm
+proc spef_unit { head key } {
+  foreach line $head {
+    if { [regexp "^\\*$key (\\S+) (\\S+)" $line -> value unit] } {
+      return [expr { $value * [dict get {PF 1e-12 FF 1e-15 OHM 1.0 KOHM 1e3} [string toupper $unit]] }]
+    }
+  }
+  error "no $key in the parasitics"
+}
+
+# the CAP or RES lines of a partition net under its copy in the top's unit, numbered on from count
+proc flat_elements { lines offset pin_prefix scale count_name } {
   upvar $count_name count
   set result {}
   foreach line $lines {
     set fields [regexp -all -inline {\S+} $line]
     if { [llength $fields] == 3 } {
       lassign $fields index node value
-      lappend result "[incr count] [flat_node $node $offset $pin_prefix] $value"
+      lappend result "[incr count] [flat_node $node $offset $pin_prefix] [expr { $value * $scale }]"
     } elseif { [llength $fields] == 4 } {
       lassign $fields index first second value
       lappend result "[incr count] [flat_node $first $offset $pin_prefix]\
-        [flat_node $second $offset $pin_prefix] $value"
+        [flat_node $second $offset $pin_prefix] [expr { $value * $scale }]"
     } else {
       error "unparsed parasitic element: $line"
     }
@@ -117,7 +127,9 @@ proc write_flat_spef { top_spef copies output ports_output } {
   lassign [spef_name_map $top_lines] head top_map top_ports
   set top_nets [spef_nets $top_lines]
   unset top_lines
-  set offset [tcl::mathfunc::max {*}[dict keys $top_map]]
+  set offset [tcl::mathfunc::max 0 {*}[dict keys $top_map]]
+  set top_capacitance [spef_unit $head C_UNIT]
+  set top_resistance [spef_unit $head R_UNIT]
   set top_index {}
   dict for {index name} $top_map {
     dict set top_index $name $index
@@ -127,12 +139,11 @@ proc write_flat_spef { top_spef copies output ports_output } {
   set parsed {}
   set copy_data {}
   foreach {instance spef} $copies {
-    if { ![dict exists $top_index $instance] } {
-      error "the top's parasitics name no instance $instance"
-    }
     if { ![dict exists $parsed $spef] } {
       set lines [spef_lines $spef]
-      lassign [spef_name_map $lines] - map ports
+      lassign [spef_name_map $lines] part_head map ports
+      set scales [list [expr { [spef_unit $part_head C_UNIT] / $top_capacitance }] \
+        [expr { [spef_unit $part_head R_UNIT] / $top_resistance }]]
       set nets [spef_nets $lines]
       unset lines
       set port_nets {}
@@ -153,10 +164,11 @@ proc write_flat_spef { top_spef copies output ports_output } {
         }
       }
       set port_names [lmap line $ports { lindex $line 0 }]
-      dict set parsed $spef [list $map $port_nets $inner_nets $port_names]
+      dict set parsed $spef [list $map $port_nets $inner_nets $port_names $scales]
     }
     set map [lindex [dict get $parsed $spef] 0]
-    dict set copy_data $instance [list $offset *[dict get $top_index $instance]: $spef]
+    set top_name [expr { [dict exists $top_index $instance] ? "*[dict get $top_index $instance]" : $instance }]
+    dict set copy_data $instance [list $offset $top_name: $spef]
     set offset [expr { $offset + [tcl::mathfunc::max {*}[dict keys $map]] }]
   }
 
@@ -166,8 +178,11 @@ proc write_flat_spef { top_spef copies output ports_output } {
     puts $channel $line
     puts $ports_channel $line
   }
+  # an empty name map breaks the reader
   puts $channel "*NAME_MAP"
-  puts $ports_channel "*NAME_MAP"
+  if { [dict size $top_map] } {
+    puts $ports_channel "*NAME_MAP"
+  }
   dict for {index name} $top_map {
     puts $channel "*$index $name"
     puts $ports_channel "*$index $name"
@@ -202,15 +217,18 @@ proc write_flat_spef { top_spef copies output ports_output } {
         set on_port 1
         continue
       }
-      if { ![regexp {^\*I \*(\d+):(\S+) } $line -> index pin] } {
+      if { ![regexp {^\*I (\S+):([^:\s]+) } $line -> instance pin] } {
         error "unparsed connection in $top_spef: $line"
       }
-      set instance [dict get $top_map $index]
+      if { [regexp {^\*(\d+)$} $instance -> index] } {
+        set instance [dict get $top_map $index]
+      }
       if { ![dict exists $copy_data $instance] } {
         continue
       }
       lassign [dict get $copy_data $instance] copy_offset pin_prefix spef
-      lassign [dict get $parsed $spef] - port_nets - ports
+      lassign [dict get $parsed $spef] - port_nets - ports scales
+      lassign $scales cap_scale res_scale
       if { ![dict exists $port_nets $pin] } {
         # a port that nothing inside the partition reads has no net there, which the caller
         # checks against the netlist
@@ -222,7 +240,7 @@ proc write_flat_spef { top_spef copies output ports_output } {
       }
       set inner [dict get $port_nets $pin]
       dict set joined $instance $pin 1
-      set total [expr { $total + [dict get $inner total] }]
+      set total [expr { $total + [dict get $inner total] * $cap_scale }]
       foreach line [dict get $inner conn] {
         if { ![string match "\*P *" $line] } {
           set fields [split $line " "]
@@ -230,8 +248,9 @@ proc write_flat_spef { top_spef copies output ports_output } {
           lappend conn [join $fields " "]
         }
       }
-      lappend caps {*}[flat_elements [dict get $inner cap] $copy_offset $pin_prefix cap_count]
-      lappend resistors {*}[flat_elements [dict get $inner res] $copy_offset $pin_prefix res_count]
+      lappend caps {*}[flat_elements [dict get $inner cap] $copy_offset $pin_prefix $cap_scale cap_count]
+      lappend resistors {*}[flat_elements [dict get $inner res] $copy_offset $pin_prefix $res_scale \
+        res_count]
       incr crossing
     }
     set text "\n*D_NET [dict get $net name] $total\n*CONN\n[join $conn \n]\n*CAP\n[join $caps \n]\n*RES\n[join $resistors \n]\n*END"
@@ -245,7 +264,8 @@ proc write_flat_spef { top_spef copies output ports_output } {
   # partition's own
   dict for {instance data} $copy_data {
     lassign $data copy_offset pin_prefix spef
-    lassign [dict get $parsed $spef] map port_nets inner_nets
+    lassign [dict get $parsed $spef] map port_nets inner_nets - scales
+    lassign $scales cap_scale res_scale
     set rest $inner_nets
     dict for {pin net} $port_nets {
       if { ![dict exists $joined $instance $pin] } {
@@ -263,14 +283,14 @@ proc write_flat_spef { top_spef copies output ports_output } {
         lappend conn [join $fields " "]
       }
       set count 0
-      set caps [flat_elements [dict get $net cap] $copy_offset $pin_prefix count]
+      set caps [flat_elements [dict get $net cap] $copy_offset $pin_prefix $cap_scale count]
       set count 0
-      set resistors [flat_elements [dict get $net res] $copy_offset $pin_prefix count]
+      set resistors [flat_elements [dict get $net res] $copy_offset $pin_prefix $res_scale count]
       if { ![string match {\*[0-9]*} [dict get $net name]] } {
         error "$spef: net [dict get $net name] is not in the name map"
       }
       puts $channel "\n*D_NET [flat_node [dict get $net name] $copy_offset $pin_prefix]\
-        [dict get $net total]\n*CONN\n[join $conn \n]\n*CAP\n[join $caps \n]\n*RES\n[join $resistors \n]\n*END"
+        [expr { [dict get $net total] * $cap_scale }]\n*CONN\n[join $conn \n]\n*CAP\n[join $caps \n]\n*RES\n[join $resistors \n]\n*END"
     }
   }
   close $channel
