@@ -6,9 +6,9 @@ The plan was reviewed by working concrete cases through it: the requests and the
 limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Each
 row keeps one fault that was shown, with its failing case, the fix now in the design and the test
 or run that covers it. Rows R1 to R16 come from the first review and C1 to C5 from a second
-review of the plan. Tests are the bench runs named by their plusargs. An entry marked passes
-passed on the trial netlist's RTL in the bench run recorded under *Testbench and mutants* in the
-runs; an entry marked planned has no result yet.
+review of the plan. Tests are the bench runs named by their plusargs, and an entry marked passes
+passed in the bench runs of the record *Testbench and mutants*. Other entries name the run that
+covers them, or say that no case covers them yet.
 
 Review of the plan
 ==================
@@ -97,7 +97,8 @@ Review of the plan
      - serious as reported, partly rejected
      - What stands is kept. Every port register hangs on one ungated branch, and their
        arrivals must meet the skew bound.
-     - port-register skew in the flat timing run at every corner (planned)
+     - port-register skew in flat timing at every corner, which fails at 61.3 ps at SS against
+       30 ps (run Routed ECO of the top, listed as pending)
    * - R11
      - A write leaves, the tracker's gate closes and its credit returns into a stopped counter.
        After 16 such writes no read can be sent.
@@ -130,12 +131,14 @@ Review of the plan
      - A scan hop from ``sens_ref_clk`` to ``clk`` misses hold at FF by about 100 ps.
      - minor
      - Each clock has its own chains.
-     - scan check and shift simulation (planned)
+     - scan shift simulation through all 49 chains of the final top (passes, run Second full
+       pass)
    * - R16
      - Core ground bounce at the hub adds to the sensor's own drop.
      - minor
      - ``VSS_SENS`` on its own bumps, with 2% at the top for both sensor nets.
-     - ``signoff`` ir check on ``VDD_SENS`` and ``VSS_SENS`` (planned)
+     - ``signoff`` ir check (passes) and the IR split, 0.10% on ``VDD_SENS`` and 0.11% on
+       ``VSS_SENS`` (run Second full pass)
    * - C1
      - The controller leaves reset first and returns 16 credits in cycles 3 to 18, while the
        block's counter leaves reset at cycle 6 and misses three. Sixteen cycles earlier, no
@@ -197,8 +200,8 @@ The changed plan was reviewed in the same way, and rows V1 to V6 keep what was s
      - serious
      - The flow sizes each partition's outline from its synthesized cell area for 53% at the
        start, as derived in the specification, section Area and floorplan.
-     - first-synthesis floorplan, bank at 52.7% and tracker at 52.8%, floorplan check at 53%
-       (planned)
+     - floorplan check, tracker at 53.41% (passes). The bank starts at 36.19%, widened after
+       its M3 overflowed at 53%, and is listed as pending (run First full pass).
    * - V2
      - The queue-depth derivation counted a run of *n* requests to one bank as 4 + *n*/8 entries.
        Each UPDATE's set write takes a B0 cycle, so the run takes about 4 + *n*/2, and 16
@@ -212,18 +215,16 @@ The changed plan was reviewed in the same way, and rows V1 to V6 keep what was s
        decode as a corrected single error with a wrong record.
      - minor
      - The injector does nothing to a way that is poisoned at the read of the set it writes.
-       A third natural upset in a poisoned word is beyond SEC-DED and stays unguarded; the
+       A third natural upset in a poisoned word is beyond SEC-DED and stays unguarded. The
        suggested mask of poisoned ways in the spare row bits is not built.
-     - test=ecc, one more bit flip injected into a poisoned way, which must still answer
-       poisoned (planned)
+     - no bench case injects into a way that is already poisoned
    * - V4
      - The interface's table for one line gave the UPDATE's record to a later LOOKUP wherever it
        is held, against the rule that a set with a poisoned way answers poisoned.
      - minor
      - The one-line table holds only for sets with no poisoned way, and the poisoned cases have
        their own table.
-     - test=ecc, a LOOKUP of a line in the victim buffer while its set holds a poisoned way
-       (planned)
+     - no bench case looks up a line in the victim buffer while its set holds a poisoned way
    * - V5
      - The ports are not quiet for 5 to 6 cycles after ``rst_n`` falls, and the controller's
        rules did not say what happens to a command it receives in reset.
@@ -231,10 +232,81 @@ The changed plan was reviewed in the same way, and rows V1 to V6 keep what was s
      - The controller ignores, and never credits, a command received while ``rst_n`` is low.
        The interface states that ``ha_req_ready``, ``ha_rsp_valid`` and ``mc_cmd_valid`` can
        stay high for up to 6 cycles after ``rst_n`` falls.
-     - test=resets, requests and commands in the 6 cycles after ``rst_n`` falls (planned)
+     - test=resets, core reset in a stream of hits (passes)
    * - V6
      - The specification required ``TRACKER_DEPTH`` of at least 40, while 32 to 56 are accepted.
      - minor
      - The depth statements give the all-miss limit, min(``TRACKER_DEPTH``/68, 0.67) misses a
        cycle, with no minimum of their own. ``TRACKER_DEPTH`` is 32.
-     - test=full, tracker full with slow memory, and test=workload (planned)
+     - test=full, tracker full with slow memory, and test=workload (passes, 1000)
+
+Review of the tracker depth
+===========================
+
+The tracker's depth was then raised from 32 to 56 in-flight entries, with the writeback queue
+kept at 32, because the block measured 96,278 placed cells at 32 against the planned 113,000.
+The change was reviewed in the same way, and rows T1 to T6 keep what was shown. Cases worked
+without a fault: entry numbers (every index is encoded from a one-hot of 56 bits), a response
+naming entries 56 to 63 (dropped and counted in ``RSP_DROP``), the payload register file's rows
+56 to 63 (never used), index and counter widths, the memory credits (returned per command),
+full tables with ``ha_rsp_ready`` low (no cycle in the back-pressure), and the tracker's IR drop
+and idle share (flop density per unit width unchanged).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 10 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At 56 entries the tracker's cells take about 4,630 um2, so at 53% its outline is about
+       54.0 um wide, 13 um wider than at 32, and the die grows by twice that. With the banks at
+       their 36% start (57.89 um) the die is about 454.9 by 191.16 um, 86,960 um2, against the
+       goal of at most 82,000 um2.
+     - serious
+     - The banks start at 53% (49.68 um), which gives a die of about 422 um, 80,700 um2. The
+       bank's start is the subject of run Bank at 53%.
+     - top sign-off, figure ``die_area_um2``
+   * - T2
+     - At 56 entries the tracker holds about 6,190 flops, so its 12 chains hold 516 flops each,
+       above the limit of about 500 a chain.
+     - serious
+     - ``TRACKER_SCAN_CHAINS`` is 13 (477 flops a chain). The top has 50 scan ports: the
+       tracker takes chains 32 to 44, the top 45 to 48 and the ``sens_ref_clk`` chain 49.
+     - floorplan check of chain length, scan shift through every chain of the final layouts
+   * - T3
+     - The east port took the entry field's width from the package constant and both levels'
+       lists of constant outputs called command bit 53 constant, which would hide a bit stuck
+       at zero once entries 32 to 55 are used.
+     - minor
+     - One package constant sets the depth of the tracker and the east port, and bit 53 is
+       taken out of both lists of constant outputs.
+     - test=full with entries 32 to 55 in use, sign-off's structure check at both levels
+   * - T4
+     - The specification budgeted the address match at about 650 ps. At 56 entries the counted
+       path is clock to Q, the probe-line select, four buffer levels to 88 comparators a bit,
+       then the XNOR and a two-level reduction of 35 bits: about 850 ps of arrival and +18.9 ps
+       at placement. At 32 entries the ``trk_valid`` input path lost 27 ps from placement to the
+       routed layout.
+     - minor
+     - The budget is the counted path, and placed setup at SS must be within 5% of the period
+       before routing. Long paths are mended in the RTL where the routed slack needs it.
+     - tracker sign-off slack at 56 entries, run Tracker at 56 entries
+   * - T5
+     - An all-miss stream with a 60-cycle memory runs at min(``TRACKER_DEPTH``/68, 0.67) misses a
+       cycle, 0.67 at both 48 and 56 entries, so the depth's function past 46 entries was not
+       stated.
+     - minor
+     - The specification states it: 56 entries keep 0.67 misses a cycle up to an entry life of
+       84 cycles, a memory latency of about 76 cycles, where 48 entries hold only to about 64.
+     - no bench case runs a 76-cycle memory
+   * - T6
+     - The bench kept its own depth of 32. The case of writebacks behind unsent reads with both
+       tables full allocated 32 misses, which leaves 24 entries free at 56, and no case sent a
+       response naming an entry from 32 to 63.
+     - minor
+     - The bench's depth is the design's 56 and the case's counts follow from it.
+     - test=full, run Tracker at 56 entries

@@ -158,12 +158,6 @@ SRAM 0 holds row bits [127:0], SRAM 1 bits [255:128] and SRAM 2 bits [383:256]. 
 row is eight invalid entries with the tree at zero, and it is what the reset sweep
 writes.
 
-The error injector never flips bits of a way that is poisoned at the read of the set it
-writes. A further flip in an uncorrectable codeword can leave three flipped bits, which the
-decoder can take for a single error and correct to a wrong record with a clean status. A third
-natural upset in a poisoned word has the same effect. That case is beyond what a SEC-DED code
-detects and is not guarded.
-
 Replacement
 -----------
 
@@ -230,7 +224,7 @@ rules:
    them, so the tracker's matches see every earlier event of the line.
 #. The writeback queue holds one entry a line. A victim that matches an entry replaces its
    record.
-#. A victim never matches the entry selected for sending in the same cycle. It takes a new
+#. A victim never matches the entry being sent in the same cycle. It takes a new
    entry, whose write leaves after the one being sent.
 #. A missed LOOKUP is answered from the writeback queue when its line is there, and otherwise
    sends its own read. It never waits on the read of another request.
@@ -289,10 +283,10 @@ waits, with every request behind it. ``ha_req_ready`` is registered and is high 
 four banks have finished their sweep, the skid buffer is empty and no reset stage is active. The
 two skid entries hold the requests that can already be on their way when it falls.
 
-Each bank response and each tracker completion passes a flight register, then its own 4-entry
-FIFO. A round-robin arbiter takes one word a cycle from the five sources into the response pin
-register, straight from the flight register when the FIFO is empty. Taking a bank word pulses
-that bank's ``rsp_credit``, and taking a completion pulses ``cpl_credit``.
+Each bank response and each tracker completion passes a flight register, then the 4-entry
+FIFO of its source. A round-robin arbiter takes one word a cycle from the five sources into the
+response pin register, straight from the flight register when the FIFO is empty. Taking a bank
+word pulses that bank's ``rsp_credit``, and taking a completion pulses ``cpl_credit``.
 
 ``ha_rsp_ready`` is registered at its pin like every other input, so the block learns one cycle
 late whether the word on the pins was taken. The word moves to a confirm register, and if it was
@@ -401,7 +395,7 @@ tracker. An UPDATE reserves a victim-buffer slot, released at B4 when unused.
    * - UPDATE remote, miss, all ways poisoned
      - none
      - none
-     - the UPDATE's own line and record as victim
+     - the UPDATE's line and record as victim
    * - UPDATE invalid, readable match
      - none
      - way written as the all-zero codeword
@@ -439,12 +433,13 @@ against every valid writeback entry. On a match the entry is filled from the wri
 in the next cycle and marked ready with source writeback, and no read is sent. Without a match
 the entry waits to send its read.
 
-A victim is applied when it matches a writeback entry or one is free. On a match that is not
-being sent its record replaces the entry's payload, and otherwise it allocates a new entry. With
-no match and no free entry it waits in its stage, and its bank's later messages wait behind it.
+A victim is applied when it matches a writeback entry that is not being sent in that cycle, or
+when an entry is free. On such a match its record replaces the entry's payload, and otherwise
+it allocates a new entry. With neither it waits in its stage, and its bank's later messages wait
+behind it.
 The victim's line is also matched against every in-flight entry that has not sent its read. Each
 such entry records the writeback index, and that writeback is not sent until all such reads
-have been. A read sent in the victim's own cycle has already gone and blocks nothing.
+have been. A read sent in the victim's cycle has already gone and blocks nothing.
 
 .. list-table:: In-flight entry
    :header-rows: 1
@@ -486,12 +481,7 @@ select cycle.
 stage, entry, command or response register is busy, while any completion credit is out, and in
 the cycle after any ``trk_valid`` or ``mc_rsp_valid``. The top opens the tracker's gate in the
 cycle of each transfer, and an enable that follows ``stat_busy`` of the previous cycle covers
-the rest.
-
-Three limits of the tracker are known. No writeback is sent in a cycle in which a miss is
-answered from the writeback queue, which costs at most the miss rate. A bank that alternates miss
-reports and victims loses about one cycle at each switch. A victim that waits for a free
-writeback entry holds back its bank's next message, a miss report included.
+the rest. The tracker's known limits are listed in section Limits.
 
 East port
 ---------
@@ -525,8 +515,9 @@ Clock control
 Each partition has a root clock gate (``rdc_icg``, an ICGx1 with SE on ``scan_en``) and an
 enable flop on the ungated branch. The gate is open while its enable flop is set or any of the
 partition's events is present in the current cycle, and the enable flop registers the same terms.
-A transfer to the partition therefore opens the gate in its own cycle, and the flop holds the
-gate one cycle longer, so a partition never misses the edge that clears its last output pulse.
+A transfer to the partition therefore opens the gate in the cycle of the transfer, and the flop
+holds the gate one cycle longer, so a partition never misses the edge that clears its last output
+pulse.
 Every enable flop is forced to 1 while the reset pipeline is active, from the first distribution
 stage on.
 
@@ -545,7 +536,7 @@ stage on.
        ``mc_ready``
      - the same, and ``stat_busy`` of any bank
 
-The top's own wide registers (response FIFO entries, flight data, skid entries and dispatch
+The top's wide registers (response FIFO entries, flight data, skid entries and dispatch
 copies, about 1,244 of its 2,039 flops) hang on 31 local clock gates. The port registers, the
 credit counter, the enable flops and the reset pipeline are on the ungated branch.
 
@@ -613,18 +604,33 @@ Clock trees
 
 Each partition's tree is built from LVT buffers (BUFx4, BUFx8, BUFx12) with a BUFx12 root.
 The tree builder puts macros on a tree of their own, balanced only coarsely against the
-registers, so the memories' clock pins are taken off the clock net while the tree is built
-and then hung two levels above the leaf of the register tree nearest to them. In the bank this
-clocks the SRAMs about 200 ps before the latest register at SS, which covers the SRAMs' 50 ps
-input hold time, while the SRAM inputs keep enough setup margin and the read data gains it.
+registers, so the memories' clock pins are taken off the clock net while the tree is built.
+In the tracker they are then hung two levels above the leaf of the register tree nearest to
+them. The flow repairs hold with ``scan_en`` and ``test_mode`` free, so that shift and the
+reset bypasses are repaired as well, and setup in the ``func`` mode.
 
-The synthesis clock gates inside the partitions add about 70 ps at FF to their branches. The
-scan inputs between gated and free branches then need hold buffers, about 2,800 in a bank.
-The flow repairs hold with ``scan_en`` and ``test_mode`` free, so that shift and the reset
-bypasses are repaired as well, and setup in the ``func`` mode.
+The tree builder also puts the synthesis clock gates on a tree of their own, and in the bank
+it left the gated registers 46 ps before the free ones at SS, with the free registers spread
+over 75 ps. Every shift path between the two kinds then needed hold buffers, 2,815 of them (run
+*First full pass*). The bank's clock stage therefore balances the tree after the builder. Each
+clock gate, and each buffer two levels above its registers, is brought to the mean arrival of
+the free registers at SS by delay buffers in front of it, or moved one level up when it comes
+late, within about 15 ps after six rounds. Its scan chains take the flops of one clock branch
+one after another, so that a shift path joins two branches only where a chain passes from one
+to the next. Each SRAM is clocked by a trunk of its own from the clock port, 80 ps at SS before
+the registers, which covers its 50 ps input hold time; the trunk to the far SRAM, 160 um long,
+can come no earlier. The bank then needs about 750 hold buffers, most of them on its input
+ports, whose minimum delay of zero takes no credit for the sender (run *Bank at 53%*).
 
 Each partition's ``clk`` pin hangs behind its root gate, and the registers that face the top
-are its port registers. Each partition writes, beside its timing views, a copy for the top's
+are its port registers. In the bank they stand beside their pins on the north and south edges,
+and they are kept out of the tree builder and clocked by a branch of their own on each edge: a
+trunk from the clock port, a driver, and leaf buffers of 14 registers, with the clock gates that
+gate port registers only moved among their registers. The balancing above brings each branch to
+the same arrival. On the routed layout the port registers lie within 27.7 ps of their mean at SS,
+19.9 ps at TT and 17.1 ps at FF (run *Bank at 53%*).
+
+Each partition writes, beside its timing views, a copy for the top's
 flow whose clock-tree arcs give the mean clock arrival of those port registers (at SS, 273 ps in
 the bank and 247 ps in the tracker, run Second full pass) in place of the earliest and latest
 register. The top's tree builder clocks the top's own registers alone: the five root gates are
@@ -676,7 +682,7 @@ synchronized and used as a synchronous reset.
    * - E4
      - partition reset (``partition_rst_n``) low
    * - E5
-     - top reset (``top_rst_n``) low, and each partition's own reset register low
+     - top reset (``top_rst_n``) low, and each partition's reset register low
    * - E6
      - every flop of the domain at its reset value
 
@@ -708,7 +714,7 @@ reset rises. A reset therefore must stay low for at least 40 + 2.8 - 1.9 = 40.9 
 
 Both minimum lengths are set to 50 ns, five reference periods, which leaves about one reference
 period of margin. At 943 ps, 50 ns is 53.02 periods of ``clk``, so a testbench that counts
-``clk`` periods holds a reset for 54. The core's own pipeline is six ``clk`` stages (5.7 ns),
+``clk`` periods holds a reset for 54. The core's reset pipeline is six ``clk`` stages (5.7 ns),
 and the reference domain's is four periods, so a 50 ns pulse clears both with room to spare.
 
 After ``rst_n`` rises the banks leave reset within six ``clk`` cycles and sweep their 256 sets,
@@ -734,7 +740,7 @@ Modes
      - 1
      - both 5.0 ns
 
-The design is full scan. The project's own scripts swap in ASAP7's SDFH scan flops, because
+The design is full scan. The project's scripts swap in ASAP7's SDFH scan flops, because
 ``scan_replace`` fails on this kit, and stitch each partition's chains by location inside it.
 Clock gates take SE from ``scan_en``. Each chain holds flops of one clock only, holds at most
 about 500 flops, and does not end on the first stage of a synchronizer. The scan ports are
@@ -753,9 +759,9 @@ declared in the RTL of every level, where the chains are tied off until scan ins
      - ``clk``
      - 390
    * - tracker
-     - 12
+     - 13
      - ``clk``
-     - 365
+     - 477
    * - top
      - 4
      - ``clk``
@@ -810,19 +816,26 @@ because the west strip is wider than the east strip by the tracker's width and o
 widened by the sensor and its keep-out (8.64 + 19.44 + 2 x 5 = 38.08 um), rounded up to whole
 placement sites. The channels of 8.64 um stay within the 10 um limit, and the top's repeaters
 and flight registers stand in them. A change of the tracker's width changes the die's width by
-twice as much, so the 32-entry tracker, about 8.2 um narrower (estimate), gives a die about
-397 um wide.
+twice as much. The 56-entry tracker's outline is 54.00 um wide (run Tracker at 56 entries), 4.32
+um wider than the 48-entry one, so with the banks of this table (53%) the die would be about
+422 um wide, 80,700 um2. With the banks at their 40% start (55.30 um outlines, section Area and
+floorplan) it is about 444.5 um wide, 85,000 um2, over the goal of 82,000 um2.
 
 B0 and B1 are placed R0. B2 and B3 are B0 and B1 mirrored about the y axis (MY), so the same pin
 edge of every bank faces the hub. No partition is rotated, because ASAP7 pins on M4 and M5 must
-keep their direction. Inside a bank two SRAMs are stacked against the outer edge, mirrored so
-that their pins face inward, and the third stands against the other edge with its pins facing
-the same logic column. The capture registers, ECC and compare logic sit in that column next to
-the pins. The core of a bank is 173.88 um tall (two SRAMs of 84 um and their halos) and its
+keep their direction. Inside a bank SRAMs 0 and 1 are stacked against the outer edge, mirrored
+so that their pins face inward, and SRAM 2 stands against the hub edge beside SRAM 0 with its
+pins facing them. South of SRAM 1 the logic is a column between two pin edges, and north of
+SRAM 2 it is one block as wide as the core less one SRAM, where the queue, compare and port
+registers sit. Each capture register stands in the row beside its read-data pin, so that each
+way's check and correction is placed at its own SRAM. The stacked SRAMs stand one row apart,
+because the lowest pin of an SRAM lies 48 nm above its edge and the abutting SRAM's M4
+blockage is wide metal, which needs 72 nm. The core of a bank is 173.88 um tall (two SRAMs of 84 um and their halos) and its
 outline 174.96 um. The top adds 7.56 um above and below, so the die is 191.16 um tall.
 
 The register port pins stand on the north edge above the west strip, and ``droop_alarm`` on the
-north edge above the hub. The sensor's signal pins are on M5 on its south edge.
+north edge above the hub. The sensor's inputs are on M5 on its south edge and its outputs on
+M5 on its north edge.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -843,16 +856,16 @@ north edge above the hub. The sensor's signal pins are on M5 on its south edge.
    * - north
      - ``reg_*``, ``droop_alarm``
      - 80
-     - 397 to 413 um
+     - about 444.5 um
    * - south
      - ``clk``, ``rst_n``, ``sens_ref_clk``, ``sens_rst_n``, ``test_mode``, ``scan_en``,
-       ``scan_in[48:0]``, ``scan_out[48:0]``
-     - 104
-     - 397 to 413 um
+       ``scan_in[49:0]``, ``scan_out[49:0]``
+     - 106
+     - about 444.5 um
 
 The partitions route on M1 to M5, with their supply pins on M5. The top routes signals up to M7
 and crosses the partitions on M6 and M7. M8 and M9 carry power only. Nothing is routed on M1 to
-M4 over the sensor.
+M4 over the sensor and its keep-out.
 
 Power
 =====
@@ -896,7 +909,7 @@ held to 2% at the top, the only level that carries them.
      - 0.4 mW
 
 Idle standard-cell power must be at most 15% of full load. Each partition's root gate closes
-when it holds no work, and the top's wide registers sit behind their own local gates (section
+when it holds no work, and the top's wide registers sit behind local gates (section
 Clock control). What stays on is about 340 flops on the ungated branch (pin registers,
 credit counter, enable flops, reset pipeline), 1.7% of the roughly 20,000 flops, plus the clock
 trunk to the gates and the leakage of every cell. Leakage therefore takes most of the idle
@@ -995,17 +1008,24 @@ register, response pin register, capture, completion), so about 68 cycles.
      - 1
      - 68
 
-``TRACKER_DEPTH`` is 32. A stream of LOOKUPs that all miss is limited to min(``TRACKER_DEPTH``/68,
-0.67) misses a cycle, where 0.67 is the ceiling of the completion credits. With 32 entries that is
-about 0.47 misses a cycle. The workload's 1/4 miss a cycle needs about 17 entries and runs at full
-rate. Its mix with every LOOKUP missing offers 1/2 miss a cycle and is held to 0.47, about 6% below
-full rate. The accepted range of 32 to 56 sustains 0.47 to 0.67 misses a cycle. The entry index
-field of a memory command is 6 bits, enough for 56. The plan's rule of half the memory latency plus
+``TRACKER_DEPTH`` is 56, so up to 56 missed LOOKUPs are in flight. A stream of LOOKUPs that all
+miss is limited to min(``TRACKER_DEPTH``/68, 0.67) misses a cycle, where 0.67 is the ceiling of the
+completion credits. With 56 entries the credits bind, at 0.67 misses a cycle. The workload's 1/4
+miss a cycle needs about 17 entries, and its mix with every LOOKUP missing offers 1/2 miss a cycle
+and needs about 34, so both run at full rate. The accepted range of 32 to 56 sustains 0.47 to 0.67
+misses a cycle.
+
+The depth also sets the longest memory latency at which the credits, and not the table, bind. At
+56 entries an entry may live 56 / 0.67 = 84 cycles, a memory latency of about 76 cycles, where 48
+entries keep 0.67 misses a cycle only to about 64. The entry index field of a memory command is 6
+bits, and every bit of it is used at 56 entries. The plan's rule of half the memory latency plus
 10 gave 40 entries, but no requirement sets a minimum inside the accepted range.
 
-The depth was chosen at the first synthesis as the one nearest the tracker's estimate of 23,000
-cells. The counts below come from yosys with abc at 943 ps, which maps to fewer cells than the
-flow's synthesis (30,160 cells at 48 entries, section Cell counts).
+The depth was first set to 32, the one nearest the tracker's estimate of 23,000 cells. The second
+full pass then placed 96,278 cells in the block against the planned 113,000, so the depth was
+raised to 56, the top of the accepted range and the depth nearest the plan. The counts below come
+from yosys with abc at 943 ps, which maps to fewer cells than the flow's synthesis (30,160 cells
+at 48 entries, section Cell counts).
 
 .. list-table::
    :header-rows: 1
@@ -1071,8 +1091,8 @@ Flop counts
    * - **bank**
      - **3,105**
      -
-   * - tracker in-flight table (32 entries)
-     - 1,920
+   * - tracker in-flight table (56 entries)
+     - 3,360
      - 60 each
    * - tracker writeback queue
      - 1,152
@@ -1084,7 +1104,7 @@ Flop counts
      - 250
      -
    * - **tracker**
-     - **4,362**
+     - **5,802**
      -
    * - top, ``clk`` domain
      - 1,714
@@ -1093,13 +1113,13 @@ Flop counts
      - 55
      - capture, snapshot, configuration
    * - **block**
-     - **about 18,550**
+     - **about 19,990**
      -
 
-The tracker's flop-held line addresses are (32 + 32) x 35 = 2,240 bits. At 56 entries the tracker
-holds about 5,800 flops. The first synthesis, made with 48 tracker
-entries, counted 3,353 flops in a bank, 5,671 in the tracker and 2,039 in the top, against
-3,089, 5,322 and 1,769 estimated for that configuration.
+The tracker's flop-held line addresses are (56 + 32) x 35 = 3,080 bits. The first synthesis, made
+with 48 tracker entries, counted 3,353 flops in a bank, 5,671 in the tracker and 2,039 in the top,
+against 3,089, 5,322 and 1,769 estimated for that configuration. At 56 entries the flow's synthesis
+counts 6,191 flops in the tracker (run Tracker at 56 entries).
 
 Cell counts
 -----------
@@ -1120,7 +1140,8 @@ Cell counts
    * - ``rdc_tracker``
      - 23,000
      - 30,160
-     - with 48 entries, before the depth was set to 32
+     - with 48 entries. The flow's synthesis of the 56-entry tracker gives 33,112 (run Tracker at
+       56 entries).
    * - ``rdc_top``, own logic
      - 10,000
      - 6,633
@@ -1180,11 +1201,12 @@ the macros and their halos take from the rows, measured on a trial outline. The 
      - 52.8%
      - 52.9%
 
-The bank is the exception. Its logic column, between the two stacked SRAMs and the third,
-carries the 768 data pins of the three SRAMs vertically. At 53% the column was 13 um wide, and
-after the clock tree and hold repair its M3 overflowed by 16,770 at global route (run *First full
-pass*). The bank's outline therefore uses 36% in the formula above, which gives a 57.02 um core and
-a 19 um column. Its width is set by routing, not by its cells, and its start utilization misses
+The bank is the exception. Every wire between the halves of the bank passes through the north
+end of its logic column, between the pin edges of SRAMs 0 and 2. At 53% the column is 10 um wide,
+and after the clock tree and hold repair global routing overflowed there by 8,424, mostly on
+M3, where a row of gcells carried 625 vertical wires on 461 tracks (run *Bank at 53%*). The
+bank's outline therefore uses 40% in the formula above, which gives a 54.43 um core and a
+16.6 um column. Its width is set by routing, not by its cells, and its start utilization misses
 the 53% of the plan.
 
 The 32-entry tracker's cell area is scaled from the 48-entry one by the yosys counts of section
@@ -1289,15 +1311,18 @@ The victim-buffer compare (33 bits against four entries) and the way choice (inv
 priority, tree walk with poison) run beside the tag compare and are shorter. B4 encodes one
 entry (six XOR2 levels) and merges it into the row, about 500 ps. The tracker's
 address match is the block's other known risk. A picked line fans out to 32 writeback
-comparators (victims also to 32 in-flight ones), 35 bits each, through three or four buffer
-levels, and the one-hot match is encoded to the payload read address, about 650 ps in all with
-slack near 290 ps.
+comparators (victims also to 56 in-flight ones), 35 bits each, and the equalities are
+registered. Counted on the placed 56-entry tracker, the path is clock to Q, the probe-line
+select, four buffer levels to the 88 comparators of a bit, the XNOR and a two-level reduction of
+35 bits, about 850 ps of arrival and +18.9 ps of slack at SS (run Tracker at 56 entries). The
+registered match is encoded to the payload read address in the next cycle.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the top's port registers, which stand next to
-their pins. What the block keeps is 943 ps less the outside delay and the uncertainty.
+The budgets count from the mean clock arrival at the top's registers, the partitions' registers
+left out. The port registers stand next to their pins and are balanced to that arrival. What
+the block keeps is 943 ps less the outside delay and the uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -1388,3 +1413,93 @@ Targets
      - at most 10 um
    * - outline
      - about 2:1, sensor center within 1 um of the die's center
+
+Limits
+======
+
+The limits below follow from the design as built. None of them breaks a rule of *eirene-rdc
+interface*, but each can matter to the chip or to software.
+
+Error correction
+----------------
+
+SEC-DED corrects one flipped bit and detects two. Three flipped bits in one codeword can decode
+as a single error and be corrected to a wrong record with a clean status. The error injector
+flips nothing in a way that is poisoned at the read of the set it writes, so it cannot make this
+case itself. A third natural upset in a poisoned word has the same effect and is not guarded.
+
+A poisoned way keeps its raw bits, is not rewritten and is not scrubbed, so it stays poisoned
+until the next ``rst_n``. Until then every LOOKUP of its set that finds no readable match is
+answered poisoned, including LOOKUPs of lines that were never held in that set, and the home
+agent broadcasts for them. A set whose eight ways are poisoned caches nothing, and each UPDATE
+to it goes to memory. ECC_LOG counts the same poisoned way again at every read of its set.
+
+Response port
+-------------
+
+``ha_rsp_ready`` is registered at its pin, so a word that is not taken is shown again two cycles
+later, and ``ha_rsp_valid`` and ``ha_rsp_data`` are not held stable (section West port). A
+waiting word is shown only every second cycle. A home agent whose ``ha_rsp_ready`` is low in
+each of those cycles, for example one that takes a word every other cycle in step with it, does
+not take that word while other words pass. ``ha_rsp_ready`` high in two consecutive cycles takes
+it.
+
+Requests and memory
+-------------------
+
+Requests leave the skid buffer in acceptance order, so a request to a bank whose input queue is
+full holds back every later request, whatever its bank. A stream of hits to one bank is held to
+the ceilings of section Queues and credits.
+
+Missed LOOKUPs are not joined. Two LOOKUPs of one line that both miss send two reads, so a line
+that is looked up often while it misses costs a memory read each time.
+
+A memory response names its in-flight entry and carries no line address. A response for an
+entry that is not waiting is dropped and counted, but a controller fault that answers a waiting
+entry with another line's record reaches the home agent undetected.
+
+The tracker has three known limits:
+
+* No writeback is sent in a cycle in which a miss is answered from the writeback queue, which
+  costs at most the miss rate.
+* A bank that alternates miss reports and victims loses about one cycle at each switch.
+* A victim that waits for a free writeback entry holds back its bank's next message, a miss
+  report included.
+
+Reset
+-----
+
+``rst_n`` discards every record in the cache, the victim buffers, the writeback queue and the
+in-flight table, and writes that have not been sent are not sent. After ``rst_n`` alone, memory
+can therefore hold an older record of a line than the one discarded, and later LOOKUPs return
+it. No register shows that the writeback queue has drained, so software cannot wait for it
+before a reset. A request accepted in the 6 cycles after ``rst_n`` falls is discarded and not
+answered.
+
+Registers and sensor
+--------------------
+
+The register port serves one request at a time, and a SENS_CFG write is acknowledged only while
+``sens_ref_clk`` runs and the sensor is out of reset. A SENS_CFG write while the reference clock
+is stopped therefore holds the register port until the clock runs again.
+
+A new code snapshot is taken only after the core has taken the previous one, about four
+reference periods later, so codes that change faster are skipped. A ``rst_n`` during a
+configuration transfer can show the sensor a mix of bits of the old value and 0 for up to two
+reference periods.
+
+The event counters are 32 bits wide and wrap, RSP_DROP saturates at 0xFFFF, and ECC_LOG keeps
+the first poison event only, so software must read them often enough for its purpose.
+
+The sensor's sheet gives the alarm output no drive strength, so the 250 ps bound on the droop
+alarm is timed from an ideal edge at the sensor pin.
+
+Test
+----
+
+Each ``scan_out`` is driven by the last flop of its chain, and most chains end on a flop that
+holds data and has no reset. In the ``func`` mode those ``scan_out`` bits are therefore unknown
+after reset, and can stay so until traffic loads their flops. They carry no meaning outside
+``shift``, and the four-state reset check counts them apart from the control outputs. Only the
+modes ``func`` and ``shift`` are constrained, so a capture cycle (``test_mode`` high,
+``scan_en`` low) is not timed as a mode of its own.

@@ -6,8 +6,10 @@ set height $::env(CORE_HEIGHT)
 set halo $::env(MACRO_HALO)
 set cell_area [standard_cell_area]
 
-# directory SRAMs in row order: the first two stack on the outer (west) edge, the third
-# stands on the hub edge, all with their pins toward the logic column between them
+# directory SRAMs in row order. SRAMs 0 and 1 stack on the outer (west) edge, SRAM 2 stands
+# on the hub edge beside SRAM 0, all with their pins toward the logic between them. North of
+# SRAM 2 the logic is a block as wide as the core less one SRAM, where the queue, compare and
+# ports sit; only the south half is a column between two pin edges.
 set srams [get_macros fakeram_256x128]
 if { [llength $srams] != 3 } {
   utl::error FLW 20 "expected three directory SRAMs, found [llength $srams]."
@@ -22,13 +24,16 @@ proc place_srams { width } {
   }
   set x0 0.432
   set y0 0.54
-  set stack_y [expr { $y0 + [snap_to_rows [expr { ($height - 2 * $sram_height) / 2 }]] }]
+  # the stacked pair stands one row apart. The lowest pin of a SRAM (rd_out[0]) lies 48 nm above
+  # its lower edge, and an abutting SRAM's M4 blockage is wide metal, which needs 72 nm.
+  set gap 0.27
+  set stack_y [expr { $y0 + [snap_to_rows [expr { ($height - 2 * $sram_height - $gap) / 2 }]] }]
   set east_x [snap_down [expr { $x0 + $width - $sram_width }] 0.048]
-  set east_y [expr { $y0 + [snap_to_rows [expr { ($height - $sram_height) / 2 }]] }]
+  set east_y $stack_y
   place_macro -macro_name [[lindex $srams 0] getName] -location [list $x0 $stack_y] \
     -orientation MY -allow_overlap
   place_macro -macro_name [[lindex $srams 1] getName] \
-    -location [list $x0 [expr { $stack_y + $sram_height }]] -orientation MY -allow_overlap
+    -location [list $x0 [expr { $stack_y + $sram_height + $gap }]] -orientation MY -allow_overlap
   place_macro -macro_name [[lindex $srams 2] getName] -location [list $east_x $east_y] \
     -orientation R0 -allow_overlap
 }
@@ -66,6 +71,151 @@ pin_group $south {trk_valid trk_kind trk_txn trk_set trk_tag trk_record trk_cred
 pin_group $south {clk rst_n test_mode scan_en scan_in scan_out}
 check_pin_groups
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# port registers
+# every register that takes an input port or drives an output port, through buffers and
+# inverters only, stands in the rows beside its pin and stays there (FIRM). The port registers
+# are then one short wire from their pins, and the clock stage gives them a branch of their own.
+proc port_register { bterm } {
+  set net [$bterm getNet]
+  set input [expr { [$bterm getIoType] eq "INPUT" }]
+  set found {}
+  for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { $input != [$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(DFF|SDF)} $master] } {
+        lappend found $inst
+      } elseif { [regexp {^(BUF|INV)} $master] } {
+        set other [expr { $input ? "Y" : "A" }]
+        set next [[$inst findITerm $other] getNet]
+      }
+    }
+    set net $next
+  }
+  return $found
+}
+
+# the scan flop that the scan stage puts in place of a flop, which is wider
+proc scan_twin { master } {
+  if { [regexp {^DFFHQN(x[123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt] } {
+    return [[ord::get_db] findMaster SDFH${drive}_ASAP7_75t_$vt]
+  }
+  return $master
+}
+
+# each instance at the free row site nearest (x, y), placed FIRM. Room is kept for the scan twin
+# that replaces a flop, and for the placement padding of one site at each side of it and of
+# what already stands there.
+proc place_beside { items what } {
+  set block [ord::get_db_block]
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if { [$inst isPlaced] } {
+      set box [$inst getBBox]
+      set right [expr { [$box xMin] + [[scan_twin [$inst getMaster]] getWidth] }]
+      dict lappend occupied [$box yMin] [list [expr { [$box xMin] - $step }] [expr { $right + $step }]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list $row [$box yMin] [$box xMin] [$box xMax] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  foreach item $items {
+    lassign $item inst x y
+    set width [expr { [[scan_twin [$inst getMaster]] getWidth] + 2 * $step }]
+    set candidates {}
+    foreach entry $rows {
+      lappend candidates [list {*}[lrange $entry 0 3] [expr { abs([lindex $entry 4] - $y) }]]
+    }
+    set best {}
+    set best_cost inf
+    foreach entry [lsort -integer -index 4 $candidates] {
+      lassign $entry row row_y left right dy
+      if { $dy >= $best_cost } {
+        break
+      }
+      set right [expr { $right - $width }]
+      set spans [expr { [dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {} }]
+      for { set offset 0 } { $dy + $offset < $best_cost && $offset <= $right - $left } { incr offset $step } {
+        foreach sign {1 -1} {
+          set start [expr { $left + round(double($x - $width / 2 + $sign * $offset - $left) / $step) * $step }]
+          if { $start < $left || $start > $right } {
+            continue
+          }
+          set free 1
+          foreach span $spans {
+            if { $start < [lindex $span 1] && [lindex $span 0] < $start + $width } {
+              set free 0
+              break
+            }
+          }
+          if { $free } {
+            set best [list $row $row_y $start]
+            set best_cost [expr { $dy + $offset }]
+            break
+          }
+        }
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 24 "no free row site for [$inst getName]."
+    }
+    lassign $best row row_y start
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr { $start + $step }] $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend occupied $row_y [list $start [expr { $start + $width }]]
+  }
+  utl::info FLW 25 "[llength $items] $what placed."
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_items {}
+set seen {}
+foreach bterm [$block getBTerms] {
+  if { [regexp {^(clk|rst_n|test_mode|scan_)} [$bterm getName]] } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { [$box yMin] > ([$core yMin] + [$core yMax]) / 2 ? [$core yMax] : [$core yMin] }]
+  foreach inst [port_register $bterm] {
+    if { ![dict exists $seen [$inst getName]] } {
+      dict set seen [$inst getName] 1
+      lappend port_items [list $inst $x $y]
+    }
+  }
+}
+place_beside [lsort -integer -index 1 $port_items] "port registers beside their pins"
+
+# capture registers
+# the register that takes each read data pin stands in the row beside that pin, so that each
+# way's check and correction is placed at its own SRAM's pins
+set capture_items {}
+foreach sram $srams {
+  set outward [expr { [$sram getOrient] eq "MY" ? 1 : -1 }]
+  foreach iterm [$sram getITerms] {
+    if { ![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr { $x + $outward * round(($halo + 1.0) * 1000) }]
+    foreach sink [[$iterm getNet] getITerms] {
+      if { [$sink isInputSignal] && [regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]] } {
+        lappend capture_items [list [$sink getInst] $x $y]
+      }
+    }
+  }
+}
+place_beside $capture_items "capture registers beside their SRAM pins"
 
 repair_tie_fanout -separation 1 [tie_pin TIELO]
 repair_tie_fanout -separation 1 [tie_pin TIEHI]
