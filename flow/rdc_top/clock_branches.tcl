@@ -256,11 +256,12 @@ proc mean_arrival { pins } {
 }
 
 # The trunks: each branch is fed from the clock port along the die's south margin and then up
-# its own column, by a chain of buffers at least as long as the reach allows. Each round
+# its own column, by a chain of buffers that starts as long as the reach allows. Each round
 # measures every branch against the mean arrival of the top's other registers and moves its
 # chain by the count of buffers that leaves the worse of the two corners nearest to zero. Where
-# a partition comes too late even on its shortest chain, the top's own tree is delayed at its
-# root instead, which every port branch then follows.
+# a partition comes late even on a chain of one buffer, by more than half a buffer on the mean
+# of the two corners, the top's own tree is delayed at its root instead, which every port branch
+# then follows.
 proc balance_branches { root branches } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -302,7 +303,7 @@ proc balance_branches { root branches } {
   set previous {}
   set chains {}
   set root_chain {}
-  for { set round 0 } { $round < 8 } { incr round } {
+  for { set round 0 } { $round < 12 } { incr round } {
     foreach chain $chains {
       destroy_chain {*}$chain
     }
@@ -371,7 +372,8 @@ proc balance_branches { root branches } {
       set count [dict get $counts $name]
       set best 0
       set best_error ""
-      for { set add [expr { 1 - $count }] } { $add <= 24 } { incr add } {
+      set least [expr { 1 - $count }]
+      for { set add $least } { $add <= 24 } { incr add } {
         set error 0
         foreach corner {slow fast} {
           set moved [expr { [dict get $offsets $name $corner] + $add * [dict get $steps $name $corner] }]
@@ -382,15 +384,18 @@ proc balance_branches { root branches } {
           set best_error $error
         }
       }
-      if { $best == 1 - $count && [dict get $offsets $name slow] + $best * [dict get $steps $name slow] \
-             > [dict get $steps $name slow] / 2 } {
-        set late [expr { max($late, [dict get $offsets $name slow] + $best * [dict get $steps $name slow]) }]
+      if { $best == $least } {
+        set remaining [expr { ([dict get $offsets $name slow] + $best * [dict get $steps $name slow] \
+          + [dict get $offsets $name fast] + $best * [dict get $steps $name fast]) / 2 }]
+        set late [expr { max($late, $remaining) }]
       }
       dict set next $name [expr { $count + $best }]
     }
-    if { $late > 0 } {
-      set step [dict get $steps [dict get [lindex $branches end] name] slow]
-      incr root_delay [expr { int(ceil($late / $step)) }]
+    # a buffer's worth at the root, where the delay buffers stand together without wire
+    set root_step [tcl::mathfunc::min {*}[lmap name [dict keys $steps] { dict get $steps $name slow }]]
+    if { $late > $root_step / 2 } {
+      incr root_delay [expr { int(ceil($late / $root_step)) }]
+      set counts $next
       continue
     }
     if { $next eq $counts } {

@@ -43,21 +43,45 @@ proc clock_tree_synthesis { args } {
     }
   }
 
-  # a clock gate that clocks port registers alone goes onto their branch, while one that clocks
-  # other registers too keeps its port registers on the tree builder's tree
+  # a clock gate of port registers goes onto their branch with every register it clocks. On the
+  # tree builder's tree, a gate that also clocks other registers was balanced against those,
+  # and left its two response-merge port registers 85 ps after the mean at SS.
   dict for {gate members} $gated {
-    set loads -1
+    set sinks {}
     if { [string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm CLK] getNet] eq $root } {
-      set loads [llength [lsearch -all [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { $iterm isInputSignal }] 1]]
-    }
-    if { $loads == [llength $members] } {
-      [$gate findITerm CLK] disconnect
-      foreach member $members {
-        lassign $member name inst side
-        dict set ::port_register_list $name [list $inst $side $gate]
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend sinks $iterm
+        }
       }
-    } else {
-      utl::info FLW 80 "[llength $members] port registers stay behind [$gate getName], which clocks other registers too."
+    }
+    set others {}
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      if { [$inst getName] ni [lmap member $members { [lindex $member 1] getName }] } {
+        lappend others $inst
+      }
+      if { [[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[$inst getMaster] getName]] } {
+        set sinks {}
+        break
+      }
+    }
+    if { [llength $sinks] == 0 } {
+      utl::info FLW 80 "[llength $members] port registers stay behind [$gate getName], which clocks more than registers."
+      continue
+    }
+    [$gate findITerm CLK] disconnect
+    # one branch a gate, on the edge of its first port register
+    set side [lindex $members 0 2]
+    foreach member $members {
+      lassign $member name inst
+      dict set ::port_register_list $name [list $inst $side $gate]
+    }
+    foreach inst $others {
+      dict set ::port_register_list [$inst getName] [list $inst $side $gate]
+    }
+    if { [llength $others] } {
+      utl::info FLW 81 "[llength $others] other registers follow [$gate getName] onto the $side branch."
     }
   }
 
