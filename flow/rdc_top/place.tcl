@@ -3,8 +3,9 @@
 # partitions and the strips at either end, and repair left the long ones to the routed ECO: the
 # injection bits run 216 um to all four banks from one INVx3 and reached 328 ps of slew at SS
 # once extracted (run Routed ECO of the top). Here a net gets a repeater in a channel whenever
-# the wire to the channel after it would run further than REPEATER_SPACING. Each sink hangs on
-# the last repeater before it, seen from the driver.
+# the wire to the channel after it would run further than REPEATER_SPACING, its climb from the
+# driver's row to the sinks' counted. Each sink hangs on the last repeater before it, seen from
+# the driver.
 rename repair_design repair_design_common
 proc repair_design { args } {
   if { [info exists ::repeaters_planned] } {
@@ -85,6 +86,8 @@ proc repair_design { args } {
       }
       set side [lsort -integer -index 1 [expr { $direction > 0 ? "-increasing" : "-decreasing" }] $side]
       set far [lindex $side end 1]
+      # the wire also climbs from the driver's row to the sinks' mean row, once
+      set climb [expr { abs([tcl::mathop::+ {*}[lmap sink $side { lindex $sink 2 }]] / [llength $side] - $driver_y) }]
       set ahead {}
       foreach channel [lsort -integer [expr { $direction > 0 ? "-increasing" : "-decreasing" }] $channels] {
         if { ($channel - $driver_x) * $direction > 0 && ($far - $channel) * $direction > 0 } {
@@ -94,9 +97,10 @@ proc repair_design { args } {
       set repeaters {}
       set position $driver_x
       foreach channel $ahead next [concat [lrange $ahead 1 end] [list $far]] {
-        if { abs($next - $position) > $spacing } {
+        if { abs($next - $position) + $climb > $spacing } {
           lappend repeaters $channel
           set position $channel
+          set climb 0
         }
       }
       if { [llength $repeaters] == 0 } {
