@@ -630,27 +630,31 @@ gate port registers only moved among their registers. The balancing above brings
 the same arrival. On the routed layout the port registers lie within 27.7 ps of their mean at SS,
 19.9 ps at TT and 17.1 ps at FF (run *Bank at 53%*).
 
-Each partition writes, beside its timing views, a copy for the top's
-flow whose clock-tree arcs give the mean clock arrival of those port registers (at SS, 273 ps in
-the bank and 247 ps in the tracker, run Second full pass) in place of the earliest and latest
-register. The top's tree builder clocks the top's own registers alone: the five root gates are
-taken off the clock while it builds the tree, then each moves beside its partition's clock pin
-and takes the clock from the ``clk`` port through a chain of BUFx12 buffers. The chains are
-lengthened, and the top's own tree delayed at its root where needed, until each partition's
-port registers meet the mean arrival of the top's port registers at SS within half a buffer.
-In the first full pass the tree builder balanced the top against the latest partition register
-instead, and clocked the top's port registers 150 to 200 ps after the partitions' registers.
-The SDC is read again once the tree is built, so that the port budgets count from the mean
-arrival at the top's port registers.
+Each partition writes, beside its timing views, a copy for the top's flow whose clock-tree arcs
+give the mean clock arrival of its port registers in place of the earliest and latest register
+(at SS, 238 ps in the bank at 40% and 273 ps in the 56-entry tracker, provisional views of run
+*Top rebuild*).
 
-The tree stage balances on estimated wires, and the routed wires differ. One repeater that the
-tree builder put on the register tree drives 18 leaves across 81 um; on the estimate the 24 port
-registers behind four of those leaves were 8 to 15 ps after their mean, and extracted they are
-about 70 ps after it at SS, while a few registers hang alone on upper tree nets 50 to 93 ps before it
-(run Routed ECO of the top). The top's routed layout therefore passes an ECO stage that reads the
-extraction, reads the SDC again, moves each port register more than 25 ps from the mean to a
-nearby leaf of its own branch that arrives near the mean (or delays an early one by buffers),
-repairs slew and hold, and routes the changed nets again; the top's final layout is the ECO's.
+The top's tree builder clocks the top's registers that face no port. The port registers and the
+five root gates get branches of their own from the ``clk`` pin at the hub's south edge:
+
+* the port registers of each edge (west, east, north, and on the south edge the resets' first
+  synchronizer stages and the ends of the top's own scan chains) stand beside their pins and hang
+  under a tree of their own, in leaves of at most 12 registers. A clock gate in front of port
+  registers goes to the root of their tree, with every other register that it clocks;
+* each root gate stands beside its partition's clock pin, with a buffer between gate and pin.
+
+Each branch is fed by a trunk of BUFx12 buffers that runs along the die's south margin and up
+its own column, starting at one buffer for every 60 um. The trunks are lengthened or shortened
+until each edge's port registers, and each partition's port registers (pin arrival plus the
+view's latency), meet the mean arrival of the top's other registers at SS and at FF alike. Where
+a partition comes late even on a trunk of one buffer, the top's own tree is delayed at its root
+by stacked buffers. The partitions' latency scales differently from the top's between SS and FF
+(an RVT root gate, their own gated branches), so each trunk is set for the worse of the two
+corners. The tree stage estimates the top's clock wires at M7's resistance, where they route.
+The SDC is read again once the tree is built and again on the global route's estimate, so that
+the port budgets count from the mean arrival of the top's port registers. No register has to
+move between leaves afterwards, so the routed top's ECO repairs slew and hold only.
 
 Resets
 ------
@@ -820,6 +824,15 @@ twice as much. The 56-entry tracker's outline is 54.00 um wide (run Tracker at 5
 um wider than the 48-entry one, so with the banks of this table (53%) the die would be about
 422 um wide, 80,700 um2. With the banks at their 40% start (55.30 um outlines, section Area and
 floorplan) it is about 444.5 um wide, 85,000 um2, over the goal of 82,000 um2.
+
+The top's port registers stand beside their pins, 1 um inside the core's edge, together with the
+buffers and inverters between pin and register, so that each edge's registers can be clocked
+near one arrival and no input path carries a long wire. A net from the top to the partitions can
+be buffered only in the channels and the strips, so repeaters are planned before timing repair:
+the net gets a BUFx4 in a channel wherever the wire to the next channel on its way would run
+further than 150 um, and the bits of a bus that cross one channel are stacked 0.54 um apart
+along it. The injection-control bits, which run from the register block to all four banks, get
+repeaters in the channels beside the hub and between B2 and B3.
 
 B0 and B1 are placed R0. B2 and B3 are B0 and B1 mirrored about the y axis (MY), so the same pin
 edge of every bank faces the hub. No partition is rotated, because ASAP7 pins on M4 and M5 must
