@@ -632,8 +632,8 @@ the same arrival. On the routed layout the port registers lie within 27.7 ps of 
 
 Each partition writes, beside its timing views, a copy for the top's flow whose clock-tree arcs
 give the mean clock arrival of its port registers in place of the earliest and latest register
-(at SS, 238 ps in the bank at 40% and 273 ps in the 56-entry tracker, provisional views of run
-*Top rebuild*).
+(at SS, 234.5 ps in the bank at 40% and 266.8 ps in the 56-entry tracker at 45%, whose view is
+still written from its global-route database, run *Top rebuild*).
 
 The top's tree builder clocks the top's registers that face no port. The port registers and the
 five root gates get branches of their own from the ``clk`` pin at the hub's south edge:
@@ -823,7 +823,9 @@ and flight registers stand in them. A change of the tracker's width changes the 
 twice as much. The 56-entry tracker's outline is 54.00 um wide (run Tracker at 56 entries), 4.32
 um wider than the 48-entry one, so with the banks of this table (53%) the die would be about
 422 um wide, 80,700 um2. With the banks at their 40% start (55.30 um outlines, section Area and
-floorplan) it is about 444.5 um wide, 85,000 um2, over the goal of 82,000 um2.
+floorplan) it is about 444.5 um wide, 85,000 um2. The tracker starts at 45% (62.64 um outline),
+because its detailed route at 53% did not converge, and the top built on these partitions is
+461.81 by 191.16 um, 88,279 um2, over the goal of 82,000 um2 (run *Top rebuild*).
 
 The top's port registers stand beside their pins, 1 um inside the core's edge, together with the
 buffers and inverters between pin and register, so that each edge's registers can be clocked
@@ -869,12 +871,12 @@ M5 on its north edge.
    * - north
      - ``reg_*``, ``droop_alarm``
      - 80
-     - about 444.5 um
+     - 461.8 um
    * - south
      - ``clk``, ``rst_n``, ``sens_ref_clk``, ``sens_rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in[49:0]``, ``scan_out[49:0]``
      - 106
-     - about 444.5 um
+     - 461.8 um
 
 The partitions route on M1 to M5, with their supply pins on M5. The top routes signals up to M7
 and crosses the partitions on M6 and M7. M8 and M9 carry power only. Nothing is routed on M1 to

@@ -2,25 +2,127 @@
 Top rebuild
 ===========
 
-The top was rebuilt on the new partitions: the bank at its 40% start (outline 55.30 by 174.96
-um) and the tracker at 56 entries (54.00 by 174.96 um). The floorplan gives a die of 444.53 by
-191.16 um (84,976 um2). The top's flow had been redesigned on the 32-entry partitions (port
+The top was rebuilt on the new partitions: the bank at its 40% start (outline 55.30 by 174.96 um)
+and the tracker at 56 entries. The top's flow had been redesigned on the 32-entry partitions (port
 registers beside their pins, a repeater plan, port registers and root gates on branches of their
 own, the SDC read again at global route); this record covers its runs on the new partitions.
 
 Views
 =====
 
-Until both partitions were final, the top ran on provisional views: the bank's from its previous
-routed layout at 40%, and the tracker's from its global-route database with estimated wires (LEF
-and Liberty only, no GDS or netlist). Their outlines and pins are final. In the views for the
-top's flow the port registers' mean clock arrival is 238.1 ps at SS and 150.4 ps at FF in the bank
-and 272.9 and 183.6 ps in the tracker, where the 32-entry views gave 273.2 ps (bank) and 247.3 ps
-(tracker) at SS. The tracker's latency falls by a third from SS to FF, the top's tree by two
-fifths, so the tracker comes about 20 ps later at FF than at SS against the top's registers.
+Runs 1 to 3 used provisional views: the bank's from its previous routed layout at 40%, and the
+tracker's at 53% (outline 54.00 um wide) from its global-route database with estimated wires,
+LEF and Liberty only. The die was then 444.53 by 191.16 um. The last run used the bank's final,
+signed-off views and a tracker at 45% (outline 62.64 um wide), whose detailed route at 53% had
+not converged. Its views again come from its global-route database, with no GDS, netlist or
+extraction, so the die is 461.81 by 191.16 um (88,279 um2) and the top's GDS can't be written.
+
+.. list-table:: Port registers' mean clock arrival in the views for the top's flow (ps)
+   :header-rows: 1
+
+   * - View
+     - SS
+     - FF
+   * - bank, 32-entry pass
+     - 273.2
+     - n/a
+   * - tracker, 32 entries
+     - 247.3
+     - 152.6
+   * - bank at 40%, provisional
+     - 238.1
+     - 150.4
+   * - tracker at 53%, provisional
+     - 272.9
+     - 183.6
+   * - bank at 40%, final
+     - 234.5
+     - 147.4
+   * - tracker at 45%, provisional
+     - 266.8
+     - 175.6
+
+The tracker's latency falls by a third from SS to FF and the top's tree by two fifths, so against
+the top's registers the tracker comes about 20 ps later at FF than at SS.
 
 Every run below used seven threads (``make -f flow/stages.mk LEVEL=rdc_top NUM_CORES=7 groute``)
 and the figures come from the stage reports and from a session on the stage's database with
 the global-route estimate. Skew figures are the port registers' largest distance from their
 mean arrival; partition figures are the pin arrival plus the view's latency against the mean
 of the top's port registers.
+
+Run 1: the redesign as it stood
+===============================
+
+Global placement set 770 port registers, buffers and inverters beside their pins, and placement
+planned 120 repeaters. The tree stage stopped after four rounds with the tracker 32.0 ps late at
+SS and 37.4 ps at FF on a trunk of one buffer:
+
+.. code-block:: text
+
+   round 3: the top's registers at 408.7/246.0 ps at SS/FF, root delay 2, trunks 10 10 11 14 10 10 2 3 3 2 1;
+   branches against them: west +0.5/-1.4, ... u_bank3 -1.1/-0.4, u_tracker +32.0/+37.4 ps.
+
+The test for a partition too late for its shortest trunk compared the remaining error with half
+that trunk's own step, and a one-buffer trunk's step holds its whole 180 um wire, so the tree's
+root was not delayed further. Two port registers, ``u_west_port.u_merge.gen_source[4].word[1]``
+and ``word[29]``, stayed behind a clock gate that also clocks 30 other registers:
+
+.. code-block:: text
+
+   [INFO FLW-0080] 2 port registers stay behind u_west_port.u_merge.gen_source\[4\].u_gate.u_cell,
+   which clocks other registers too.
+
+On the global-route estimate they were 84.9 ps after the mean of the 268 port registers at SS
+(92.3 ps at FF), while every other port register lay within 25 ps. Global route ended with no
+overflow but func setup -95.2 ps at SS and hold -82.5 ps at FF.
+
+Run 2: gates with their registers, root delay by the root's step
+================================================================
+
+A clock gate in front of port registers now goes to their branch with every register that it
+clocks (the two registers are scan-chain ends, so the gate and its 30 other registers joined the
+south edge's branch), and a partition late on a one-buffer trunk delays the top's root once it is
+more than half a root buffer late. The tree stage balanced every branch within 6.5 ps at SS and
+13.2 ps at FF, the tracker at +7.7/+19.5 ps, with the root delayed by four buffers. On the
+global-route estimate:
+
+.. code-block:: text
+
+   PORT slow registers 268 mean 467.0 worst +23.7 at u_west_port.u_merge.gen_source[4].word[29]
+   PORT fast registers 268 mean 280.7 worst +16.5 at u_west_port.u_merge.gen_source[4].word[29]
+   PARTITION u_bank0 slow ... against top port mean -19.5     fast -11.0
+   PARTITION u_tracker slow ... against top port mean +14.4   fast +34.8
+
+The global-route estimate reads every clock later than the tree stage's: the top's own registers
+by 51 ps at SS and 40 ps at FF, the port registers at the ends of the long trunks by 32 and 15 ps,
+the partitions' short trunks least. The trunks route on M4 and M5 (guides of
+``branch_clock_west_*``), not on M6 and M7 where the tree stage estimates them. The run that
+routed the 32-entry top found the tree stage's M7 estimate within 5 ps of the extraction for the
+port registers, so the global-route estimate, on which the stage's repairs work, is the outlier.
+Global route ended with no overflow, func setup -6.3 ps at SS and hold -62.2 ps at FF; the hold
+repair stopped with 610 endpoints found and 63 buffers added (RSZ-0064), the worst on scan inputs
+of registers behind the tree builder's gated branches in the west strip, whose leaf nets from
+the hub read up to 124 ps at FF.
+
+The slew check passed over the partitions' input pins, which carry no limit in their views:
+``u_tracker/trk_tag[40]`` and 9 more tracker inputs read 684 to 887 ps at SS. Each is driven by a
+BUFx3 that global placement's repair set in the hub, 148 um west and 66 um south of the pin, over
+wires that global routing took on M2 and M3. The repeater plan had measured 148 um, under its
+150 um spacing.
+
+Run 3: the repeater plan counts the climb
+=========================================
+
+The plan now adds the climb from the driver's row to the sinks' mean row to the first stretch
+of wire: 219 repeaters where there were 120. The tree stage delayed the root by five buffers and
+set the tracker at -14.5/+6.0 ps (the mean of SS and FF now decides), the banks within 7.5 ps and
+every port branch within 13.3 ps, with func setup +4.3 ps at SS and hold +6.6 ps at FF (1,730
+hold buffers).
+
+A first global route of this run was given clock routing from M6 up (``MIN_CLK_ROUTING_LAYER``)
+to keep the trunks where they are estimated. It had not left extra iteration 30 of 50 after 23
+minutes (run 2 needed 11), and was stopped; the setting was dropped. With clocks from M4 up,
+global routing needed 19 extra iterations and ended with no overflow (M2 10.8%, M3 10.6%, M6 9.4%,
+M7 1.7%, 301,918 um of wire). The stage was stopped in its slew repair when the final views
+arrived, so its timing and the tracker inputs' slew after the change were not measured.
