@@ -833,8 +833,8 @@ near one arrival and no input path carries a long wire. A net from the top to th
 be buffered only in the channels and the strips, so repeaters are planned before timing repair:
 the net gets a BUFx4 in a channel wherever the wire to the next channel on its way would run
 further than 150 um, and the bits of a bus that cross one channel are stacked 0.54 um apart
-along it. The injection-control bits, which run from the register block to all four banks, get
-repeaters in the channels beside the hub and between B2 and B3.
+along it. The stretch from the driver counts its climb from the driver's row to the mean row of
+the sinks as well.
 
 B0 and B1 are placed R0. B2 and B3 are B0 and B1 mirrored about the y axis (MY), so the same pin
 edge of every bank faces the hub. No partition is rotated, because ASAP7 pins on M4 and M5 must

@@ -126,3 +126,42 @@ minutes (run 2 needed 11), and was stopped; the setting was dropped. With clocks
 global routing needed 19 extra iterations and ended with no overflow (M2 10.8%, M3 10.6%, M6 9.4%,
 M7 1.7%, 301,918 um of wire). The stage was stopped in its slew repair when the final views
 arrived, so its timing and the tracker inputs' slew after the change were not measured.
+
+Run 4: the bank's final views, the tracker at 45%
+=================================================
+
+The whole flow ran from the floorplan at the level's eight threads
+(``make -f flow/stages.mk LEVEL=rdc_top NUM_CORES=8 final``). Global placement moved 767 port
+registers, buffers and inverters, and placement planned 191 repeaters. The tree stage took three
+gates with 31, 31 and 66 other registers onto south branches (``u_west_port.u_merge.gen_source[4]``,
+its FIFO's entry 3, and ``u_west_port.u_skid``'s entry 1, the last two being the gated branches
+that had carried run 2's hold misses), delayed the root by five buffers, and ended with every
+branch within 10.8 ps of the top's registers at SS and 13.9 ps at FF:
+
+.. code-block:: text
+
+   round 6: the top's registers at 442.7/267.2 ps at SS/FF, root delay 5, trunks 11 11 12 16 11 11 10 10 10 4 4 4 4 1;
+   branches against them: west -2.9/-4.9, east +0.1/-3.4, north -3.2/-5.1, south -0.5/-5.2,
+   west_gated1 -1.3/-7.1, north_gated2 +1.5/-5.2, south_gated3 -8.6/-13.5, south_gated4 -6.0/-11.8,
+   south_gated5 +9.6/-0.6, u_bank0 +9.5/+3.9, u_bank1 -1.9/-4.0, u_bank2 -2.6/-4.4, u_bank3 +10.0/+3.8,
+   u_tracker +1.5/+13.9 ps.
+
+The stage closed with func setup +12.1 ps at SS and hold +6.2 ps at FF (1,404 hold buffers).
+Global route needed 27 extra iterations and ended with no overflow (M2 11.0%, M3 11.1%, M6 8.1%,
+M7 1.6%, 314,158 um). Its repairs found 232 slew violations (331 buffers), 42 setup endpoints and
+501 hold endpoints (343 buffers, the repair ending at +8.0 ps), but the stage's closing estimate
+after the incremental route reads func setup -440.9 ps at SS and hold -25.2 ps at FF:
+
+.. code-block:: text
+
+   u_west_port.u_merge.flight_valid[2] -> u_west_port.u_merge.present_word[7]/D
+     _07709_/Y (OA21x2)        64.08 fF  slew  271.9 ps
+     wire3461/Y (BUFx24)       77.50 fF  delay 337.7 ps
+     present_word[7]/D                   slew 1163.3 ps, delay 386.4 ps       slack -440.89
+   u_west_port.u_merge.gen_source[3].u_fifo.nonempty -> present_word[12]/D
+     wire5986/Y (BUFx16f)      53.17 fF  delay 352.0 ps                       slack -386.85
+
+Both end at response registers that global placement's wrapper set beside the west pins after
+the placer had put them near the merge logic, so each input now crosses the die on a long net
+that repair buffers for slew only. Where global routing takes such a net on M2 and M3, a 50 fF
+stretch costs 350 ps.
