@@ -542,21 +542,24 @@ the mean arrival of that level's registers.
    :widths: 20 40 40
 
    * - Partition
-     - Mean insertion delay of its port registers, from its ``clk`` pin (run Second full pass)
-     - Offset from the top's port registers, flat (run Routed ECO of the top)
+     - Mean insertion delay of its port registers, from its ``clk`` pin, in its view for the
+       top's flow (run Top rebuild)
+     - Offset from the top's registers at the top's tree stage (run Top rebuild)
    * - ``rdc_bank``
-     - 273.2 ps at SS, 177.1 ps at FF
-     - +2.6 to +29.0 ps at SS, -15.5 to -7.2 ps at FF
+     - 234.5 ps at SS, 147.4 ps at FF (final views)
+     - -2.6 to +10.0 ps at SS, -4.4 to +3.9 ps at FF
    * - ``rdc_tracker``
-     - 247.3 ps at SS, 152.6 ps at FF
-     - +10.1 ps at SS, -13.9 ps at FF
+     - 266.8 ps at SS, 175.6 ps at FF (views of its global-route database)
+     - +1.5 ps at SS, +13.9 ps at FF
 
-A partition implemented again must keep its port registers' mean insertion delay at these
-values, because the top's buffer chain to its ``clk`` pin was sized for them. The worst bank
-leaves 1.0 ps of the 30 ps at SS. A larger change needs the top's clock-tree stage to be run
-again, which sizes the chains from the partition's timing view. The top's stages hold the
-partitions' LEF views in their digests but not their Liberty views, so a partition timed again
-with an unchanged abstract does not by itself rebuild the top's clock tree.
+The offsets at the tree stage rest on estimated wires. Flat timing over the routed levels, which
+gives the offsets that the specification's 30 ps bounds, has not been run on these partitions.
+
+The top's tree stage sizes each partition's trunk, and delays the top's own tree where a
+partition comes late, from the latency in the partition's view. The partitions' Liberty views
+count in the digests of the top's stages, so a partition implemented again with another latency
+rebuilds the top from its floorplan. The tracker's latency falls from SS to FF by a third and
+the top's by two fifths, so the tracker is set about 12 ps later at FF than at SS.
 
 IR drop
 -------

@@ -43,7 +43,7 @@ extraction, so the die is 461.81 by 191.16 um (88,279 um2) and the top's GDS can
      - 175.6
 
 The tracker's latency falls by a third from SS to FF and the top's tree by two fifths, so against
-the top's registers the tracker comes about 20 ps later at FF than at SS.
+the top's registers the tracker comes 12 to 20 ps later at FF than at SS in the runs below.
 
 Every run below used seven threads (``make -f flow/stages.mk LEVEL=rdc_top NUM_CORES=7 groute``)
 and the figures come from the stage reports and from a session on the stage's database with
