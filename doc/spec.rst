@@ -651,8 +651,10 @@ view's latency), meet the mean arrival of the top's other registers at SS and at
 a partition comes late even on a trunk of one buffer, the top's own tree is delayed at its root
 by stacked buffers. The partitions' latency scales differently from the top's between SS and FF
 (an RVT root gate, their own gated branches), so each trunk is set for the worse of the two
-corners. The tree stage estimates the top's clock wires at M7's resistance, where they route.
-The SDC is read again once the tree is built and again on the global route's estimate, so that
+corners. The tree stage estimates the top's clock wires at M7's resistance. Global routing takes
+the trunks on M4 and M5, and its estimate reads the top's registers up to 51 ps later at SS than
+the tree stage does, the port registers on the long trunks 32 ps and the partitions least (run
+*Top rebuild*). The SDC is read again once the tree is built and again on the global route's estimate, so that
 the port budgets count from the mean arrival of the top's port registers. No register has to
 move between leaves afterwards, so the routed top's ECO repairs slew and hold only.
 
