@@ -165,3 +165,79 @@ Both end at response registers that global placement's wrapper set beside the we
 the placer had put them near the merge logic, so each input now crosses the die on a long net
 that repair buffers for slew only. Where global routing takes such a net on M2 and M3, a 50 fF
 stretch costs 350 ps.
+
+Detailed routing of run 4 started at eight threads. Its iteration 0 ended after 40 minutes with
+5,071 markers, iteration 1 after 43 more with 454, and the stage was stopped in iteration 2 when
+the session's time ran out, so no routed layout, extraction, ECO or final database of this run
+exists.
+
+.. code-block:: text
+
+   iteration 0:
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing        8     94      0    195      0    121      0     57      0     42      0     18
+   Short                0    346     19     90      7    126     25     74     20    180      5     37
+   [INFO DRT-0199]   Number of violations = 5071.
+   iteration 1:
+   [INFO DRT-0199]   Number of violations = 454.
+
+.. image:: top_rebuild_groute.png
+
+Run 4's global-route database: the west strip, B0, B1, the sensor in the hub, B2, B3, the
+tracker at 45% and the east strip, 461.81 by 191.16 um.
+
+Figures
+=======
+
+.. list-table:: Global route of each run (func mode, setup at SS, hold at FF, global-route estimate)
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Port skew SS / FF (ps)
+     - Partitions against the top's port registers, SS / FF (ps)
+     - Cells
+   * - 32-entry partitions (before)
+     - +0.3
+     - +5.5
+     - not measured
+     - not measured
+     - 11,216
+   * - 1, provisional views
+     - -95.2
+     - -82.5
+     - 84.9 / 92.3
+     - not measured
+     - 12,816
+   * - 2, provisional views
+     - -6.3
+     - -62.2
+     - 23.7 / 16.5
+     - banks -19.8 to -17.5 / -12.3 to -10.8, tracker +14.4 / +34.8
+     - 11,864
+   * - 4, final bank, tracker at 45%
+     - -440.9
+     - -25.2
+     - not measured
+     - not measured
+     - 11,800
+
+The routed top of the previous pass (32-entry partitions, run *Routed ECO of the top*) had port
+skew 82.9 ps at SS in sign-off and its partitions' registers 59 to 85 ps after the top's port
+registers in flat timing.
+
+Not run or not met
+==================
+
+* No run reached a routed layout on the new partitions, so sign-off's timing, clocks and
+  electrical groups, flat timing and clock levels were not run. Flat timing and clock levels
+  need the tracker's netlist and extraction as well, which its provisional views do not have,
+  and the top's GDS needs the tracker's.
+* Run 3's global route was stopped in its repairs, and run 4's skew and slew on its global-route
+  estimate were not measured (every thread was taken by the run itself).
+* Run 4's global route misses setup by 440.9 ps on the response registers that were moved to the
+  west edge after global placement. The placer should see them there: set them beside their pins
+  and fixed before the timing-driven placement settles the logic, rather than after it.
+* The partitions' views carry no slew limit on their input pins, so neither the flow's repair nor
+  the slew check sees a slow edge at a partition's input (run 2's 887 ps at ``u_tracker``).
