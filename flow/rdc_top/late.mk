@@ -1,9 +1,9 @@
 # the top's global route repairs slew and capacitance to a margin and reads the SDC again on
 # its estimate (global_route.tcl)
 GROUTE_TCL = $(FLOW_DIR)/rdc_top/global_route.tcl
-# the top's clock routes on M6 and M7. Estimated at M5's resistance, as in the partitions, its
-# tree read the port registers 52 ps late at SS against the extracted routed top, and the
-# partitions' chains 22 ps; at M7's it read them 5 ps late and the chains within 13 ps.
+# the tree stage estimates the top's clock wires at M7's resistance. Against the extracted routed
+# 32-entry top that read the port registers 5 ps late at SS and the partitions' chains within
+# 13 ps, where M5's read them 52 and 22 ps late. Global routing takes the trunks on M4 and M5.
 export CLOCK_WIRE_LAYER = M7
 # the routed top's ECO (eco.tcl) repairs slew and hold on the extracted wires and routes the
 # changed nets again; the final layout is its database. The port registers stand on branches of
