@@ -1,6 +1,15 @@
-# the top's global route repairs slew and capacitance to a margin (global_route.tcl)
+# the top's global route repairs slew and capacitance to a margin and reads the SDC again on
+# its estimate (global_route.tcl)
 GROUTE_TCL = $(FLOW_DIR)/rdc_top/global_route.tcl
-# the routed top's ECO (eco.tcl) balances the port registers' clocks, repairs slew and hold on
-# the extracted wires and routes the changed nets again; the final layout is its database
-ECO_PORT_BALANCE = 1
+# the tree stage estimates the top's clock wires at M7's resistance. Against the extracted routed
+# 32-entry top that read the port registers 5 ps late at SS and the partitions' chains within
+# 13 ps, where M5's read them 52 and 22 ps late. Global routing takes the trunks on M4 and M5.
+export CLOCK_WIRE_LAYER = M7
+# the routed top's ECO (eco.tcl) repairs slew and hold on the extracted wires and routes the
+# changed nets again; the final layout is its database. The port registers stand on branches of
+# their own (cts.tcl), so the ECO moves none between leaves.
+ECO_PORT_BALANCE = 0
 FINAL_SOURCE = 8_1_eco.odb
+# routing capacity kept on M6 and M7, over the partitions (global_route.tcl)
+export CROSSING_ROUTING_ADJUSTMENT = 0.10
+GROUTE_LEVEL_VARIABLES = CROSSING_ROUTING_ADJUSTMENT
