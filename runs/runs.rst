@@ -237,6 +237,54 @@ router's markers left at the end of detailed routing.
      - -11.9
      - 36,212, 0 overflow
      - 5,523
+   * - top rebuild 1 (provisional views)
+     - rdc_top
+     - global route
+     - -95.2
+     - -117.9
+     - -82.5
+     - 12,816, 0 overflow
+     - 1,801.7
+   * - top rebuild 2 (provisional views)
+     - rdc_top
+     - global route
+     - -6.3
+     - -6.3
+     - -62.2
+     - 11,864, 0 overflow
+     - 1,729.0
+   * - top rebuild 3 (provisional views)
+     - rdc_top
+     - clock tree
+     - +4.3
+     - 0
+     - +6.6
+     - 10,472
+     - 1,596.9
+   * - top rebuild 4 (final bank, tracker at 45%)
+     - rdc_top
+     - clock tree
+     - +12.1
+     - 0
+     - +6.2
+     - 10,629
+     - 1,606.5
+   * - top rebuild 4
+     - rdc_top
+     - global route
+     - -440.9
+     - -2,163.4
+     - -25.2
+     - 11,800, 0 overflow
+     - 1,755.3
+   * - top rebuild 4
+     - rdc_top
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 454 markers after round 1
+     - n/a
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew

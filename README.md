@@ -91,15 +91,17 @@ placed setup at SS).
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The next work is the rebuild of every
-level on the current RTL: the 56-entry tracker and the bank at 40% through detailed routing,
-their views and whole sign-off runs, then the top on them. The top's flow still has to take the
-lessons of the record *Routed ECO of the top*: the SDC read again on the routing estimate, port
-registers (reset synchronizers' first stages and scan-chain ends included) clocked from balanced
-branches, and a repeater plan for the long nets to the partitions. Flat timing now joins the
-nets across the partitions' edges from both extractions and fails on a net that it cannot
-annotate. On the second pass's layouts the top failed slew, hold and port skew; its routed ECO
-passed slack in sign-off's timing group and left 1 slew pin and port skew of 82.9 ps. Its drc,
-lvs, routing, ir, power and gate-level checks, scan shift, idle power and the IR split were not
-rerun on the ECO's layout. The die-area goal is missed by about 3,000 um2 while the bank starts
-at 40%.
+Every miss stands in `signoff/pending` with its figure. The bank is signed off. The 56-entry
+tracker has to be routed at its 45% start, given views and a sign-off run; its detailed route is
+the longest stage of the flow and had not ended a first pass after 96 minutes at four threads.
+The top has been rebuilt through its redesigned flow (port registers beside their pins, a
+repeater plan, balanced clock branches, the SDC read again at global route) on the bank's final
+views and the tracker's provisional ones (record *Top rebuild*). Its tree put every branch within
+10.8 ps of the top's registers at SS and 13.9 ps at FF, with port registers 23.7 ps from their
+mean at SS on an earlier run's estimate. Global route then read ``func`` setup -440.9 ps at SS,
+because the response registers are set beside their pins after timing-driven placement has
+settled their logic, which leaves long input nets; they must be placed before it. Its detailed
+route was stopped with 454 markers after a round, so the top's routed layout, ECO, flat timing,
+clock levels and sign-off run on the new partitions are still to come. The die on the new partitions is
+88,279 um2 against the goal of 82,000 um2. No `make signoff` has yet run from an empty build, so
+its seven-hour bound and release 1.0 are open.
