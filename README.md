@@ -98,7 +98,7 @@ The top has been rebuilt through its redesigned flow (port registers beside thei
 repeater plan, balanced clock branches, the SDC read again at global route) on the bank's final
 views and the tracker's provisional ones (record *Top rebuild*). Its tree put every branch within
 10.8 ps of the top's registers at SS and 13.9 ps at FF, with port registers 23.7 ps from their
-mean at SS on an earlier run's estimate. Global route then read ``func`` setup -440.9 ps at SS,
+mean at SS on an earlier run's estimate. Global route then read `func` setup -440.9 ps at SS,
 because the response registers are set beside their pins after timing-driven placement has
 settled their logic, which leaves long input nets; they must be placed before it. Its detailed
 route was stopped with 454 markers after a round, so the top's routed layout, ECO, flat timing,
