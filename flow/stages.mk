@@ -188,7 +188,7 @@ ECO_VARIABLES = ECO_SOURCE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_PORT_BALANCE ECO_
 
 $(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/$(ECO_SOURCE)
 	$(call digest,$@,$(BUILD)/$(ECO_SOURCE) $(BUILD)/8_route.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
-	  $(FLOW_DIR)/common/eco.tcl $(PROJECT_ROOT)/scripts/port_registers.tcl,$(ECO_VARIABLES))
+	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/partition_ports.tcl $(PROJECT_ROOT)/scripts/port_registers.tcl,$(ECO_VARIABLES))
 
 $(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef &: $(BUILD)/.8_1_eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
@@ -254,7 +254,7 @@ export ABSTRACT_SPEF ?= $(BUILD)/final.spef
 export ABSTRACT_SDC = $(BUILD)/abstract.sdc
 
 $(BUILD)/.abstract.sum: FORCE | $(ABSTRACT_SOURCE)
-	$(call digest,$@,$(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/abstract.tcl)
+	$(call digest,$@,$(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/partition_ports.tcl)
 
 $(VIEW_FILES) &: $(BUILD)/.abstract.sum
 	grep -v set_driving_cell $(SDC_FILE) > $(ABSTRACT_SDC)

@@ -44,39 +44,12 @@ close $output
 # top's flow therefore reads a copy whose clock-tree path is the port registers' mean arrival,
 # and sign-off reads the view itself.
 
-# port registers, on functional ports only
-set excluded {clk rst_n scan_en test_mode scan_in* scan_out*}
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  set name [get_full_name $port]
-  if { [lsearch -glob $excluded [regsub {\[.*} $name {}]] < 0 } {
-    lappend inputs $port
-  }
-}
-set outputs {}
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  if { [lsearch -glob $excluded [regsub {\[.*} $name {}]] < 0 } {
-    lappend outputs $port
-  }
-}
-set registers {}
-foreach cell [all_registers -edge_triggered -cells] {
-  if { ![string match fake* [get_property $cell ref_name]] } {
-    dict set registers [get_full_name $cell] 1
-  }
-}
-set port_registers {}
-foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
-                [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
-  if { [dict exists $registers [get_full_name $cell]] } {
-    dict set port_registers [get_full_name $cell] 1
-  }
-}
+source $::env(FLOW_DIR)/common/partition_ports.tcl
+set port_registers [partition_port_registers]
 
 # mean clock arrival
 set arrivals {}
-foreach name [dict keys $port_registers] {
+foreach name $port_registers {
   foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock"] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]

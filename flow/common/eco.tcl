@@ -43,7 +43,13 @@ global_route -start_incremental
 # leaf of its own root, so under the same clock gate, that arrives near the mean. an early one
 # with no such leaf takes delay buffers ahead of its clock pin.
 if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
-  source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
+  if { $::env(LEVEL) eq "rdc_top" } {
+    source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
+    set port_pins [port_registers]
+  } else {
+    source $::env(FLOW_DIR)/common/partition_ports.tcl
+    set port_pins [get_pins -of_objects [get_cells [partition_port_registers]] -filter "is_clock"]
+  }
   set tolerance $::env(ECO_PORT_TOLERANCE)
   set reach [expr { round($::env(ECO_PORT_REACH) * 1000) }]
   set ::delay_master [[ord::get_db] findMaster $::env(ECO_DELAY_BUFFER)]
@@ -116,7 +122,7 @@ if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
   set moved 0
   set delayed 0
   set left {}
-  foreach pin [port_registers] {
+  foreach pin $port_pins {
     set arrival [slow_clock_arrival $pin]
     if { $arrival eq "" } {
       utl::error FLW 90 "no slow arrival of clk at the port register [get_full_name $pin]."

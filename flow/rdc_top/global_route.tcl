@@ -115,10 +115,14 @@ proc hold_clock_cells { } {
   utl::info FLW 114 "$held registers and clock-tree cells held in place."
 }
 
+# the outliers move after the first repair. an estimate watches the database, and an edit
+# made after it stops the next repair (EST-0104) until a repair has run to its end.
 rename repair_design repair_design_common
 proc repair_design { args } {
   read_constraints $::env(SDC_FILE)
   estimate_parasitics -global_routing
+  # margins in percent of the limits
+  repair_design_common -slew_margin 20 -cap_margin 10 {*}$args
   if { ![info exists ::clock_outliers_moved] } {
     set ::clock_outliers_moved 1
     global_route -start_incremental
@@ -127,8 +131,6 @@ proc repair_design { args } {
     estimate_parasitics -global_routing
     hold_clock_cells
   }
-  # margins in percent of the limits
-  repair_design_common -slew_margin 20 -cap_margin 10 {*}$args
 }
 # over the partitions only M6 and M7 are free, and the buses to and from the port registers
 # cross there in wide bands, so those layers keep more of their tracks
