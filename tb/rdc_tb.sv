@@ -1553,6 +1553,55 @@ module rdc_tb;
     check_memory(line, record);
   endtask
 
+  // in-flight entries 6, 19, 24, 40 and 44 hold unsent reads whose lines' victims take writeback
+  // entries 0 to 4. those five writebacks are the only ones queued, so any of them that is not
+  // held would leave ahead of its read.
+  task automatic case_blocked_spread();
+    int targets [5] = '{6, 19, 24, 40, 44};
+    int lines [5];
+    logic [12:0] records [5];
+    int entry;
+    case_name = "writebacks behind unsent reads in entries 6, 19, 24, 40 and 44";
+    use_all_credits();
+    entry = 0;
+    for (int target = 0; target < 5; target++) begin
+      while (entry < targets[target]) begin
+        lookup_from(fresh_line(), SOURCE_MEMORY);
+        entry = entry + 1;
+      end
+      wait_sent();
+      wait_cycles(40);
+      lines[target] = fresh_line();
+      lookup_from(lines[target], SOURCE_MEMORY);
+      entry = entry + 1;
+      wait_sent();
+      wait_cycles(20);
+    end
+    while (entry < TRACKER_ENTRIES) begin
+      lookup_from(fresh_line(), SOURCE_MEMORY);
+      entry = entry + 1;
+    end
+    wait_sent();
+    wait_cycles(40);
+    for (int target = 0; target < 5; target++) begin
+      records[target] = {INVALID, 3'(target + 4), 8'(target * 53 + 9)};
+      update(lines[target], records[target]);
+    end
+    wait_sent();
+    wait_cycles(60);
+    release_credits();
+    drain();
+    for (int target = 0; target < 5; target++) begin
+      if (u_memory.entry_line[targets[target]] != lines[target]) begin
+        fail($sformatf("entry %0d read line %0d, expected line %0d", targets[target],
+                       u_memory.entry_line[targets[target]], lines[target]));
+      end
+      check_memory(lines[target], records[target]);
+      lookup_from(lines[target], SOURCE_MEMORY);
+    end
+    drain();
+  endtask
+
   // the picker holds the read of in-flight entry 25 while no credit is free, and the victim of its
   // line arrives then. the read must still leave first, though a read was the last command.
   task automatic case_held_read();
@@ -1671,6 +1720,7 @@ module rdc_tb;
     case_blocked_writebacks();
     case_victim_waits_behind_read();
     case_held_read();
+    case_blocked_spread();
     case_read_rotation();
     case_command_rate(8);
     case_command_rate(10);

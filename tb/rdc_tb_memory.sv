@@ -30,6 +30,7 @@ module rdc_tb_memory (
 
   int reads = 0;
   int entry_reads [64];
+  int entry_line [64];
   int writes = 0;
   int injected = 0;
   longint last_command = 0;
@@ -57,6 +58,7 @@ module rdc_tb_memory (
     clear();
     for (int entry = 0; entry < 64; entry++) begin
       entry_reads[entry] = 0;
+      entry_line[entry] = -1;
     end
     for (int index = 0; index < LINES; index++) begin
       writes_of[index] = 0;
@@ -148,6 +150,7 @@ module rdc_tb_memory (
     if (data[63] == 1'b0) begin
       reads = reads + 1;
       entry_reads[entry] = entry_reads[entry] + 1;
+      entry_line[entry] = index;
       if (logging) begin
         read_entry_log.push_back(entry);
       end
