@@ -974,6 +974,53 @@ module rdc_tb;
     end
   endtask
 
+  // a second victim of the line in writeback entry 16 arrives while no write can leave. entries 0
+  // and 1 are sent before it, so a victim that missed entry 16 would take entry 0.
+  task automatic case_victim_replaces_entry_16();
+    int line;
+    int first_writes;
+    int first_line_writes;
+    logic [12:0] first_record;
+    logic [12:0] second_record;
+    case_name = "victim replaces the record queued in writeback entry 16";
+    use_all_credits();
+    for (int count = 0; count < 16; count++) begin
+      update(fresh_line(), {INVALID, 3'(count), 8'(count * 19 + 2)});
+    end
+    wait_sent();
+    wait_cycles(40);
+    line = fresh_line();
+    first_record = {INVALID, 3'd1, 8'h16};
+    second_record = {INVALID, 3'd2, 8'h61};
+    first_line_writes = u_memory.writes_of[line];
+    update(line, first_record);
+    wait_sent();
+    wait_cycles(40);
+
+    first_writes = u_memory.writes;
+    u_memory.credits_let_through = 2;
+    wait_cycles(60);
+    if (u_memory.writes - first_writes != 2 || u_memory.writes_of[line] != first_line_writes) begin
+      fail($sformatf("%0d writes left for two credits, %0d of them of the line in entry 16, expected 2 and 0",
+                     u_memory.writes - first_writes, u_memory.writes_of[line] - first_line_writes));
+    end
+
+    update(line, second_record);
+    wait_sent();
+    wait_cycles(40);
+    lookup_from(line, SOURCE_WRITEBACK);
+    wait_answered();
+    release_credits();
+    drain();
+    if (u_memory.writes_of[line] - first_line_writes != 1) begin
+      fail($sformatf("%0d writes of the line reached memory, expected one with the newest record",
+                     u_memory.writes_of[line] - first_line_writes));
+    end
+    check_memory(line, second_record);
+    lookup_from(line, SOURCE_MEMORY);
+    drain();
+  endtask
+
   // a writeback waits for the read of its line that was accepted before it
   task automatic case_read_before_writeback();
     int line;
@@ -1127,6 +1174,7 @@ module rdc_tb;
     case_r2();
     case_c2();
     case_c3();
+    case_victim_replaces_entry_16();
     case_read_before_writeback();
     case_model_r2();
     case_model_c2();
