@@ -1299,11 +1299,41 @@ module rdc_tb;
     drain();
   endtask
 
+  // entry 36 has sent its read and been answered, so a second response naming it is dropped
+  task automatic case_stale_response();
+    int first_reads;
+    logic [31:0] first_drops;
+    logic [31:0] data;
+    case_name = "second response to entry 36";
+    drain();
+    first_reads = u_memory.entry_reads[36];
+    u_memory.read_latency = 300;
+    for (int count = 0; count < 40; count++) begin
+      lookup_from(fresh_line(), SOURCE_MEMORY);
+    end
+    drain();
+    u_memory.read_latency = MEMORY_LATENCY;
+    if (u_memory.entry_reads[36] == first_reads) begin
+      fail("entry 36 sent no read while 40 misses were in flight");
+    end
+    reg_read(REG_RSP_DROP, first_drops);
+    u_memory.inject(6'd36, 13'h0b6d);
+    drops_expected = drops_expected + 1;
+    wait_cycles(30);
+    reg_read(REG_RSP_DROP, data);
+    if (data != first_drops + 1) begin
+      fail($sformatf("RSP_DROP went from %0d to %0d for one response to an entry that was answered",
+                     first_drops, data));
+    end
+    drain();
+  endtask
+
   task automatic run_credits();
     case_r3();
     case_credit_trickle();
     case_credit_count("C1 credits after power-up");
     case_r11();
+    case_stale_response();
     case_r7();
   endtask
 
