@@ -25,6 +25,12 @@ lef = "views/pm_sensor.lef"
 lib = { slow = "views/pm_sensor_ss.lib", typical = "views/pm_sensor_tt.lib", fast = "views/pm_sensor_ff.lib" }
 model = ["tb/models/pm_sensor.sv"]
 
+# stat_busy is a partition port that the top's bench cannot see
+[[extra_bench]]
+top = "rdc_trk_tb"
+files = ["tb/rdc_trk_tb.sv"]
+plusargs = ["+test=busy"]
+
 # full load is the workload's sustained window
 [power]
 workload = "test=workload"
