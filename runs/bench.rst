@@ -209,3 +209,147 @@ with no exclusions. The four branches left after the first draw were the ``test_
 reset selection. The middle column's coverage comes from the run at 81b236d, before the RTL's
 comments were rewritten (a0ee31d), which is why it counts 910 lines where the run at ee4f3b1
 counts 912 on the same logic.
+
+Tracker draw
+~~~~~~~~~~~~
+
+``signoff run signoff/rdc_tracker.toml --only mutants`` draws its mutants in ``rdc_tracker`` alone
+and runs the top's bench on each, with the tracker at ``dut.u_tracker``. In the recorded sign-off
+run of the 56-entry tracker (run Tracker at 56 entries) it caught 24 of 30 (80%, the bar is 85%)
+and 17 of 20 in control logic. The tables compare every entry in parallel, so most of these
+mutants sit in the comparator or flag of a single entry, and a case reaches one only when that
+entry is in use at the right moment. The entry of each survivor was read from the draw's mutated
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Mutant
+     - Effect
+     - Case
+   * - 17, ``rdc_trk_writeback`` line 77, ``victim_equal[16]`` stuck at 0
+     - a victim of the line queued in writeback entry 16 takes a new entry, so the line is queued
+       twice
+     - victim replaces the record queued in writeback entry 16 (test=collisions)
+   * - 19, ``rdc_trk_inflight`` line 82, ``probe_match[44]`` stuck at 0 in ``block_here``
+     - in-flight entry 44 never holds back a writeback
+     - writebacks behind unsent reads in entries 6, 19, 24, 40 and 44 (test=full)
+   * - 20, ``rdc_trk_inflight`` line 114, the constant of ``waiting[i] <= 1'b0`` inverted, entry 36
+     - entry 36 stays waiting after its response and takes a second one
+     - second response to entry 36 (test=credits)
+   * - 24, ``rdc_trk_inflight`` line 203, ``query_index[3]`` inverted in entry 40's compare
+     - entry 40 holds back writeback *k* XOR 8 instead of writeback *k*
+     - writebacks behind unsent reads (test=full)
+   * - 25, ``rdc_tracker`` line 610, ``stat_busy`` stuck at 1
+     - the tracker's root clock gate never closes
+     - tracker bench of its own ports (``rdc_trk_tb``)
+   * - 28, ``blocked_by[24]`` written with bit 4 of ``block_index`` inverted
+     - entry 24 holds back writeback *k* XOR 16 instead of writeback *k*
+     - writebacks behind unsent reads (test=full)
+   * - control 93, ``probe_valid`` inverted in ``probe_here[19]``
+     - entry 19 keeps a stale writeback index when a victim meets it
+     - writebacks behind unsent reads (test=full)
+   * - control 95, ``blocked[6]`` stuck at 0 in ``query_blocked``
+     - entry 6 never holds back a writeback
+     - writebacks behind unsent reads (test=full)
+   * - control 108, ``victim_stage_valid`` inverted in ``state_busy``
+     - ``stat_busy`` is high while the tracker is idle
+     - tracker bench of its own ports (``rdc_trk_tb``)
+
+The new cases rest on these rules of *eirene-rdc interface*:
+
+* Writebacks behind unsent reads in entries 6, 19, 24, 40 and 44. Every memory credit is held
+  and the in-flight table fills with 56 misses, the five named entries taking misses of lines
+  whose victims then take writeback entries 0 to 4. These five are the only writebacks queued,
+  so once the credits return each would leave among the first commands unless its entry holds
+  it back. Section One line states that the write of a victim whose line has an unsent read
+  waits until that read has been sent, so every one of the five LOOKUPs must return the record
+  from before its UPDATE. The memory model now keeps the line of each entry's read, and the case
+  fails unless each named entry read its own line. Mutants 24 and 28 change the index that one
+  entry holds rather than the index of one writeback, so any writeback entry reaches them.
+* Victim replaces the record queued in writeback entry 16. With the credits held, 16 victims fill
+  writeback entries 0 to 15 and a victim of the test line takes entry 16. Two credits then let
+  entries 0 and 1 leave, because the writeback picker of an empty queue starts at entry 0, and
+  the case fails if the line's write is among them. A second victim of the line follows. By
+  section One line its record replaces the queued one and one write carries it, so a LOOKUP of
+  the line must be answered from the writeback queue with the second record, and memory must
+  receive exactly one write of the line. A victim that missed entry 16 would take entry 0, and
+  the LOOKUP would then match both entries and read entry 16's older record.
+* Second response to entry 36. A memory latency of 300 cycles keeps 40 misses in flight, so
+  entry 36 sends a read and is answered. A response naming entry 36 is then injected. Section One
+  resource drops and counts a response that names an entry not waiting for memory, so RSP_DROP
+  must rise by one and no completion may follow.
+* Tracker bench of its own ports. The tracker's ``stat_busy`` drives only the top's root clock
+  gate of the tracker. A gate held open changes power and nothing at the block's ports, so no
+  run of the top's bench can see mutants 25 and 108. Section rdc_tracker lists when the partition
+  port is high, and it is low in every other cycle. ``tb/rdc_trk_tb.sv``
+  drives ``rdc_tracker`` alone. It checks that ``stat_busy`` is high during a 50 ns reset, low
+  through 100 idle cycles after it, high from a message until its command has left and its
+  completion credit is back, and low through 100 idle cycles after a miss and after a victim.
+  It is named in ``signoff/rdc_tracker.toml`` as an extra bench, which counts for the mutant
+  and coverage checks but not for the release bars, so at a release mutant 25 still counts as a
+  survivor.
+
+Each mutant was applied by hand to a copy of the RTL in the build folder, every one behind a
+run-time selection, and the run named above then failed. The first failing line of each::
+
+    17  ERROR cycle 21120 (19936.808 ns) case victim replaces the record queued in writeback entry 16:
+        transaction 007ed line 2570 answered  invalid owner 1 presence 16 (source 2), expected
+        invalid owner 2 presence 61
+    19  ERROR cycle 5268 (4972.520 ns) case writebacks behind unsent reads in entries 6, 19, 24, 40
+        and 44: transaction 0019e line 1697 answered  invalid owner 0 presence dd (source 3),
+        expected    owned owner 7 presence cd
+    20  ERROR cycle 8288 (7823.400 ns) case second response to entry 36: RSP_DROP went from 0 to 0
+        for one response to an entry that was answered
+    24  ERROR cycle 5262 (4966.856 ns) case writebacks behind unsent reads in entries 6, 19, 24, 40
+        and 44: transaction 0019a line 1693 answered  invalid owner 7 presence a8 (source 3),
+        expected   shared owner 1 presence 23
+    25  ERROR cycle 59 case idle after reset: stat_busy is 1 in idle cycle 0, with no message,
+        response or completion credit out
+    28  ERROR cycle 5238 (4944.200 ns) case writebacks behind unsent reads in entries 6, 19, 24, 40
+        and 44: transaction 0018a line 1673 answered  invalid owner 6 presence 73 (source 3),
+        expected    owned owner 7 presence 7e
+    93  ERROR cycle 5229 (4935.704 ns) case writebacks behind unsent reads in entries 6, 19, 24, 40
+        and 44: transaction 00185 line 1662 answered  invalid owner 5 presence 3e (source 3),
+        expected   shared owner 4 presence 47
+    95  ERROR cycle 5210 (4917.768 ns) case writebacks behind unsent reads in entries 6, 19, 24, 40
+        and 44: transaction 00178 line 1646 answered  invalid owner 4 presence 09 (source 3),
+        expected   shared owner 3 presence 3e
+    108 ERROR cycle 59 case idle after reset: stat_busy is 1 in idle cycle 0, with no message,
+        response or completion credit out
+
+With mutant 17 the same case also counted two writes of the line, and with mutant 20 the stale
+completion reached the home agent as a response for a transaction with no LOOKUP outstanding.
+Mutants 25 and 108 passed all twelve runs of the top's bench. With no mutant selected every run
+passed.
+
+The tracker's draw at 369ec8f (``signoff run signoff/rdc_tracker.toml --only mutants``), with
+these cases and the tracker bench, caught every mutant::
+
+    pass all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    note: all: 96.7% by the design's own bench alone, which is what binds at a release
+    note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+Its one failed item is the row ``rdc_tracker:mutants:all`` in ``signoff/pending``, under which
+nothing fails any more. The tool's runs of each former survivor ended on the same lines as the
+runs by hand. With the same commit ``signoff run signoff/rdc_tracker.toml --only
+lock,design,bench`` passed 15 of 15 items, and the three changed runs took 0.23 s (test=full),
+0.39 s (test=collisions) and 0.17 s (test=credits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tracker draw
+     - Recorded sign-off run
+     - 369ec8f
+   * - mutants caught, all modules
+     - 24 of 30
+     - 30 of 30 (29 by the top's bench alone)
+   * - mutants caught, control logic
+     - 17 of 20
+     - 20 of 20 (19 by the top's bench alone)
+
+The top's draw and the coverage check were not run again for these cases.
