@@ -352,4 +352,7 @@ lock,design,bench`` passed 15 of 15 items, and the three changed runs took 0.23 
      - 17 of 20
      - 20 of 20 (19 by the top's bench alone)
 
-The top's draw and the coverage check were not run again for these cases.
+``signoff run signoff/rdc_tracker.toml --only gatesim`` at the same commit, on the synthesized and
+final netlists of the 56-entry tracker (run Tracker at 56 entries), passed 24 of 24 items with
+the changed runs. The gate-level check runs the twelve runs of the top's bench and not the
+tracker bench. The top's draw and the coverage check were not run again for these cases.
