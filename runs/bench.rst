@@ -355,4 +355,5 @@ lock,design,bench`` passed 15 of 15 items, and the three changed runs took 0.23 
 ``signoff run signoff/rdc_tracker.toml --only gatesim`` at the same commit, on the synthesized and
 final netlists of the 56-entry tracker (run Tracker at 56 entries), passed 24 of 24 items with
 the changed runs. The gate-level check runs the twelve runs of the top's bench and not the
-tracker bench. The top's draw and the coverage check were not run again for these cases.
+tracker bench. ``--only coverage`` at the same commit reached 100% of the tracker's 323 lines
+and 150 branches. The top's draw was not run again for these cases.
