@@ -974,6 +974,53 @@ module rdc_tb;
     end
   endtask
 
+  // a second victim of the line in writeback entry 16 arrives while no write can leave. entries 0
+  // and 1 are sent before it, so a victim that missed entry 16 would take entry 0.
+  task automatic case_victim_replaces_entry_16();
+    int line;
+    int first_writes;
+    int first_line_writes;
+    logic [12:0] first_record;
+    logic [12:0] second_record;
+    case_name = "victim replaces the record queued in writeback entry 16";
+    use_all_credits();
+    for (int count = 0; count < 16; count++) begin
+      update(fresh_line(), {INVALID, 3'(count), 8'(count * 19 + 2)});
+    end
+    wait_sent();
+    wait_cycles(40);
+    line = fresh_line();
+    first_record = {INVALID, 3'd1, 8'h16};
+    second_record = {INVALID, 3'd2, 8'h61};
+    first_line_writes = u_memory.writes_of[line];
+    update(line, first_record);
+    wait_sent();
+    wait_cycles(40);
+
+    first_writes = u_memory.writes;
+    u_memory.credits_let_through = 2;
+    wait_cycles(60);
+    if (u_memory.writes - first_writes != 2 || u_memory.writes_of[line] != first_line_writes) begin
+      fail($sformatf("%0d writes left for two credits, %0d of them of the line in entry 16, expected 2 and 0",
+                     u_memory.writes - first_writes, u_memory.writes_of[line] - first_line_writes));
+    end
+
+    update(line, second_record);
+    wait_sent();
+    wait_cycles(40);
+    lookup_from(line, SOURCE_WRITEBACK);
+    wait_answered();
+    release_credits();
+    drain();
+    if (u_memory.writes_of[line] - first_line_writes != 1) begin
+      fail($sformatf("%0d writes of the line reached memory, expected one with the newest record",
+                     u_memory.writes_of[line] - first_line_writes));
+    end
+    check_memory(line, second_record);
+    lookup_from(line, SOURCE_MEMORY);
+    drain();
+  endtask
+
   // a writeback waits for the read of its line that was accepted before it
   task automatic case_read_before_writeback();
     int line;
@@ -1127,6 +1174,7 @@ module rdc_tb;
     case_r2();
     case_c2();
     case_c3();
+    case_victim_replaces_entry_16();
     case_read_before_writeback();
     case_model_r2();
     case_model_c2();
@@ -1251,11 +1299,41 @@ module rdc_tb;
     drain();
   endtask
 
+  // entry 36 has sent its read and been answered, so a second response naming it is dropped
+  task automatic case_stale_response();
+    int first_reads;
+    logic [31:0] first_drops;
+    logic [31:0] data;
+    case_name = "second response to entry 36";
+    drain();
+    first_reads = u_memory.entry_reads[36];
+    u_memory.read_latency = 300;
+    for (int count = 0; count < 40; count++) begin
+      lookup_from(fresh_line(), SOURCE_MEMORY);
+    end
+    drain();
+    u_memory.read_latency = MEMORY_LATENCY;
+    if (u_memory.entry_reads[36] == first_reads) begin
+      fail("entry 36 sent no read while 40 misses were in flight");
+    end
+    reg_read(REG_RSP_DROP, first_drops);
+    u_memory.inject(6'd36, 13'h0b6d);
+    drops_expected = drops_expected + 1;
+    wait_cycles(30);
+    reg_read(REG_RSP_DROP, data);
+    if (data != first_drops + 1) begin
+      fail($sformatf("RSP_DROP went from %0d to %0d for one response to an entry that was answered",
+                     first_drops, data));
+    end
+    drain();
+  endtask
+
   task automatic run_credits();
     case_r3();
     case_credit_trickle();
     case_credit_count("C1 credits after power-up");
     case_r11();
+    case_stale_response();
     case_r7();
   endtask
 
@@ -1553,6 +1631,55 @@ module rdc_tb;
     check_memory(line, record);
   endtask
 
+  // in-flight entries 6, 19, 24, 40 and 44 hold unsent reads whose lines' victims take writeback
+  // entries 0 to 4. those five writebacks are the only ones queued, so any of them that is not
+  // held would leave ahead of its read.
+  task automatic case_blocked_spread();
+    int targets [5] = '{6, 19, 24, 40, 44};
+    int lines [5];
+    logic [12:0] records [5];
+    int entry;
+    case_name = "writebacks behind unsent reads in entries 6, 19, 24, 40 and 44";
+    use_all_credits();
+    entry = 0;
+    for (int target = 0; target < 5; target++) begin
+      while (entry < targets[target]) begin
+        lookup_from(fresh_line(), SOURCE_MEMORY);
+        entry = entry + 1;
+      end
+      wait_sent();
+      wait_cycles(40);
+      lines[target] = fresh_line();
+      lookup_from(lines[target], SOURCE_MEMORY);
+      entry = entry + 1;
+      wait_sent();
+      wait_cycles(20);
+    end
+    while (entry < TRACKER_ENTRIES) begin
+      lookup_from(fresh_line(), SOURCE_MEMORY);
+      entry = entry + 1;
+    end
+    wait_sent();
+    wait_cycles(40);
+    for (int target = 0; target < 5; target++) begin
+      records[target] = {INVALID, 3'(target + 4), 8'(target * 53 + 9)};
+      update(lines[target], records[target]);
+    end
+    wait_sent();
+    wait_cycles(60);
+    release_credits();
+    drain();
+    for (int target = 0; target < 5; target++) begin
+      if (u_memory.entry_line[targets[target]] != lines[target]) begin
+        fail($sformatf("entry %0d read line %0d, expected line %0d", targets[target],
+                       u_memory.entry_line[targets[target]], lines[target]));
+      end
+      check_memory(lines[target], records[target]);
+      lookup_from(lines[target], SOURCE_MEMORY);
+    end
+    drain();
+  endtask
+
   // the picker holds the read of in-flight entry 25 while no credit is free, and the victim of its
   // line arrives then. the read must still leave first, though a read was the last command.
   task automatic case_held_read();
@@ -1671,6 +1798,7 @@ module rdc_tb;
     case_blocked_writebacks();
     case_victim_waits_behind_read();
     case_held_read();
+    case_blocked_spread();
     case_read_rotation();
     case_command_rate(8);
     case_command_rate(10);
