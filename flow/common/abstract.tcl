@@ -70,10 +70,21 @@ set source [open $view]
 set text [read $source]
 close $source
 set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
-set count [regsub -all $pattern $text "\\1$mean\\2$mean\\3" text]
-if { $count != 2 } {
-  utl::error FLW 63 "$view holds $count clock-tree paths, not 2."
+# only clk's paths: the top also carries sens_ref_clk's
+set start [string first {pin("clk")} $text]
+set end [string first {pin(} $text [expr { $start + 1 }]]
+if { $start < 0 } {
+  utl::error FLW 66 "$view has no clk pin group."
 }
+if { $end < 0 } {
+  set end [string length $text]
+}
+set group [string range $text $start [expr { $end - 1 }]]
+set count [regsub -all $pattern $group "\\1$mean\\2$mean\\3" group]
+if { $count != 2 } {
+  utl::error FLW 63 "$view holds $count clock-tree paths on clk, not 2."
+}
+set text [string replace $text $start [expr { $end - 1 }] $group]
 set output [open $::env(BUILD)/$::env(LEVEL)_${corner}_cts.lib w]
 puts -nonewline $output $text
 close $output

@@ -60,9 +60,13 @@ proc path_records { side } {
 proc swap_on_path { record step side other } {
   lassign $record endpoint insts
   set floor [expr { min(0.0, [worst $other]) }]
-  set pin [get_pins [string map {[ \\[ ] \\]} $endpoint]]
+  set name [string map {[ \\[ ] \\]} $endpoint]
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 } {
+    set pin [get_ports -quiet $endpoint]
+  }
   if { [llength $pin] != 1 } {
-    utl::error FLW 82 "no single pin $endpoint."
+    utl::error FLW 82 "no single pin or port $endpoint."
   }
   set property [expr { $side eq "min" ? "slack_min" : "slack_max" }]
   foreach inst $insts {

@@ -5,11 +5,10 @@ GROUTE_TCL = $(FLOW_DIR)/rdc_top/global_route.tcl
 # 32-entry top that read the port registers 5 ps late at SS and the partitions' chains within
 # 13 ps, where M5's read them 52 and 22 ps late. Global routing takes the trunks on M4 and M5.
 export CLOCK_WIRE_LAYER = M7
-# the routed top's ECO (eco.tcl) repairs slew and hold on the extracted wires and routes the
-# changed nets again; the final layout is its database. The port registers stand on branches of
-# their own (cts.tcl), so the ECO moves none between leaves.
+# the routed top's ECO (eco.tcl) repairs slew and hold on the extracted wires, but its detailed
+# route runs over the whole die again, so the final layout is the threshold stage's. The port
+# registers stand on branches of their own (cts.tcl), so the ECO would move none between leaves.
 ECO_PORT_BALANCE = 0
-FINAL_SOURCE = 8_1_eco.odb
 # routing capacity kept on M6 and M7, over the partitions (global_route.tcl)
 export CROSSING_ROUTING_ADJUSTMENT = 0.10
 GROUTE_LEVEL_VARIABLES = CROSSING_ROUTING_ADJUSTMENT
