@@ -185,6 +185,55 @@ if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
     $delayed delayed, [llength $left] late with no leaf near the mean: [join $left {, }]."
 }
 
+# clock leaf buffers far from their registers
+# a leaf buffer more than ECO_LEAF_REACH um from the centre of its registers, whose slew at them
+# exceeds ECO_LEAF_SLEW ps, moves to that centre, to be legalized with the repairs' cells. the tree builder can leave a leaf beside its parent across
+# a partition from its registers, and the routed leaf then misses the slew limit.
+if { $::env(ECO_LEAF_REACH) > 0 } {
+  set reach [expr { round($::env(ECO_LEAF_REACH) * [$block getDbUnitsPerMicron]) }]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+      } elseif { [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] } {
+        set driver ""
+        break
+      } else {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $xs] == 0 } {
+      continue
+    }
+    set centre_x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+    set centre_y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+    lassign [$driver getLocation] x y
+    set distance [expr { abs($x - $centre_x) + abs($y - $centre_y) }]
+    set slew 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr { max($slew, [get_property $pin slew_max_rise] * 1.0) }]
+      }
+    }
+    if { $distance > $reach && $slew > $::env(ECO_LEAF_SLEW) } {
+      $driver setPlacementStatus PLACED
+      $driver setLocation $centre_x $centre_y
+      utl::info FLW 97 "[$driver getName] moves [expr { $distance / 1000.0 }] um to the centre of its\
+        [llength $xs] sinks ([format %.1f $slew] ps)."
+    }
+  }
+}
+
 # slew, capacitance and hold
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -193,12 +242,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
-# only new and resized cells move while they are legalized
+# only new, resized and moved cells move while they are legalized
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
+       && [lindex [dict get $placed $name] 1] eq [$inst getOrigin] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

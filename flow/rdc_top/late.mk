@@ -9,6 +9,9 @@ export CLOCK_WIRE_LAYER = M7
 # route runs over the whole die again, so the final layout is the threshold stage's. The port
 # registers stand on branches of their own (cts.tcl), so the ECO would move none between leaves.
 ECO_PORT_BALANCE = 0
+# the sensor clock's tree builder left a leaf buffer beside its parent, 95 um and a bank away from
+# its ten registers (367 ps of slew at SS); the ECO moves such leaves to their registers
+ECO_LEAF_REACH = 40
 # routing capacity kept on M6 and M7, over the partitions (global_route.tcl)
 export CROSSING_ROUTING_ADJUSTMENT = 0.10
 GROUTE_LEVEL_VARIABLES = CROSSING_ROUTING_ADJUSTMENT
