@@ -186,3 +186,45 @@ The routed tracker at 45%, 62.64 by 174.96 um. M3 fills the upper half.
    :width: 150
 
    Global-routing congestion of the tracker at 53%, routed again at the common 25% derate.
+
+Routed ECO attempt
+==================
+
+The routed ECO was run on a copy of the recorded layout's build, at eight threads, to repair the
+recorded misses on the extracted wires. The threshold stage first swapped the drivers of slew
+violations as well (18 of its 26 swaps), which left 44 pins over the limit at SS in the flow's
+own report, so swaps alone do not close the tracker's slew.
+
+The ECO's first start stopped at once: its port balance looked for port registers as the top
+does, through buffers only, and the tracker's ``mc_ready`` meets logic before its register. The
+port balance now finds a partition's port registers as its views do (every register that a
+functional input reaches and every register that drives an output). The second start moved six
+port registers and repaired the rest:
+
+.. code-block:: text
+
+   FLW-0092 mc_ready_q$_SDFF_PN0_/CLK at +48.7 ps moves from clknet_leaf_278_clk_regs to
+            clknet_leaf_277_clk_regs (+10.4 ps, 2.079 um).
+   FLW-0094 port balance against the mean 274.1 ps at SS: 6 registers moved, 0 delayed
+   RSZ-0038 Inserted 38 buffers in 51 nets.
+   RSZ-0051 Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   RSZ-0032 Inserted 12 hold buffers.
+   FLW-0096 117 nets to route again.
+
+The other five moved registers were response records 41 to 42 ps late, each moved to a leaf
+15 ps from the mean. The detailed route that followed did not stay with the 117 nets. Its
+first pass ran over the whole outline in 30 minutes and left 2,810 markers, the second left 940,
+and the third stopped after 76 minutes in all:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_inflight.blocked_by\[0\]\[103\]$_DFFE_PP_/SE does not have access point
+
+That flop was neither moved nor resized. The tracker's final layout therefore stays the
+threshold stage's of the recorded run, whose misses stand in the pending list: 89 slew pins, the
+2.2 ps setup miss and the port skew of ``mc_ready_q``. A routed ECO on the tracker costs about as
+much as its detailed route, so these misses are better met before routing (the global-route
+repairs' slew margin and the port registers' leaves at the tree stage).
+
+The tracker's own mutant draw, with the new bench cases (record *Testbench and mutants*,
+section Tracker draw), now catches 30 of 30 and 20 of 20 in control logic.
