@@ -541,18 +541,18 @@ the mean arrival of that level's registers.
    :widths: 20 40 40
 
    * - Partition
-     - Mean insertion delay of its port registers, from its ``clk`` pin, in its view for the
-       top's flow (run Top rebuild)
-     - Offset from the top's registers at the top's tree stage (run Top rebuild)
+     - Mean insertion delay of its port registers, from its ``clk`` pin, in its final view
+       (run Top rebuild, run 9)
+     - Offset from the top's port registers in flat timing (run Top rebuild, run 9)
    * - ``rdc_bank``
-     - 234.5 ps at SS, 147.4 ps at FF (final views)
-     - -2.6 to +10.0 ps at SS, -4.4 to +3.9 ps at FF
+     - 235.0 ps at SS, 147.4 ps at FF
+     - -22.3 to -11.1 ps at SS, -19.4 to -5.9 ps at FF
    * - ``rdc_tracker``
-     - 266.8 ps at SS, 175.6 ps at FF (views of its global-route database)
-     - +1.5 ps at SS, +13.9 ps at FF
+     - 226.3 ps at SS, 139.2 ps at FF
+     - +13.0 ps at SS, +14.3 ps at FF
 
-The offsets at the tree stage rest on estimated wires. Flat timing over the routed levels, which
-gives the offsets that the specification's 30 ps bounds, has not been run on these partitions.
+The offsets come from flat timing over the routed levels, each partition's extraction joined at
+its pins, and meet the specification's 30 ps at both corners.
 
 The top's tree stage sizes each partition's trunk, and delays the top's own tree where a
 partition comes late, from the latency in the partition's view. The partitions' Liberty views
