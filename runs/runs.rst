@@ -325,6 +325,54 @@ router's markers left at the end of detailed routing.
      - +1.9
      - 12,185, 0 overflow
      - 1,686.3
+   * - tracker routed ECO (port balance, slew, setup, hold)
+     - rdc_tracker
+     - routed ECO, stopped
+     - -3.6 before
+     - -14.4 before
+     - +1.4 before
+     - 2,810, 940 markers after rounds 1 and 2; DRT-1231 at 76 min
+     - n/a
+   * - tracker mutant draw with the new cases
+     - rdc_tracker
+     - mutants (RTL)
+     - n/a
+     - n/a
+     - n/a
+     - 30 of 30, control 20 of 20
+     - n/a
+   * - top rebuild 9 (final partition views)
+     - rdc_top
+     - global route
+     - +0.9
+     - 0
+     - +6.5
+     - 11,994, 0 overflow
+     - 1,685.3
+   * - top rebuild 9
+     - rdc_top
+     - detailed route and threshold swaps
+     - +35.8
+     - 0
+     - +2.2
+     - 131,494 with fill, 0 markers after 85 min
+     - 34,230.8
+   * - bank at 40%, sign-off again
+     - rdc_bank
+     - sign-off, both modes
+     - +86.5
+     - 0
+     - +4.5
+     - SIGNOFF PASS
+     - 2,257
+   * - top rebuild 9, sign-off
+     - rdc_top
+     - sign-off, both modes
+     - +35.8
+     - 0
+     - +2.3
+     - FAIL: clock-pin slew at TT (55 pins), levels, die area; slew open
+     - n/a
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew

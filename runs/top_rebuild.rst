@@ -248,6 +248,110 @@ provisional views, so it is not the one to sign off.
 
 Run 8's routed layout, 461.81 by 191.16 um.
 
+Run 9: the partitions' final views
+==================================
+
+Run 9 built the top from synthesis on the bank's final views and the routed 56-entry tracker's
+views (threshold stage of its recorded run), at eight threads. The tree stage balanced every
+branch within 15 ps of the top's registers (406.1 ps at SS, 244.4 ps at FF on its estimate).
+
+Global route first stopped in its repairs with ``EST-0104 inconsistent parasitics state``. Three
+tree outliers had been moved to other leaves between an estimate and the first slew repair, and
+the estimator refuses a repair while it holds edits that it has not re-estimated. The outliers
+now move after that repair. The stage then closed with no overflow (M2 10.0%, M3 8.6%), func
+setup +0.9 ps at SS and hold +6.5 ps at FF, with 223 slew and 274 hold buffers, in 22 minutes.
+On the routing estimate the top's registers arrived at 486.8 ps at SS, 80 ps later than the tree
+stage had estimated, the lengthening that design review row K4 describes.
+
+Detailed routing left no marker after five passes in 85 minutes (4,404, 577, 262, 18, then 0;
+peak 25.2 GB). On the extraction the threshold stage found hold -4.0 ps at FF (TNS -24.1 ps) on
+paths that include one ending at the output ``reg_rdata[6]``, which its first start could not
+name as a pin; it now takes ports as well. After its swaps the flow's report reads func setup
++35.8 ps at SS and hold +2.2 ps at FF. The final layout is the threshold stage's: the routed
+ECO routes the whole die again (record *Tracker at 56 entries*), and the top's hold and port
+registers need none of it.
+
+.. image:: top_run9_final.png
+
+Run 9's final layout, 461.81 by 191.16 um: the west strip, banks 0 and 1, the sensor, banks 2
+and 3, the tracker and the east strip.
+
+A routed ECO of run 9 was tried on a copy of its build, with the new move of clock leaf buffers
+that stand more than 40 um from their registers and miss 55 ps of slew there. It moved four
+leaves (the sensor clock's two worst, 97.5 and 80.5 um, and two gated leaves of the west port),
+added 9 slew and 41 hold buffers, and routed again over the whole die: 286 markers after the
+first pass, then 5, 5 and 0, in 85 minutes (peak 27.2 GB). Sign-off's timing groups on its final
+layout (``--only electrical,clocks,slack``) found the sensor clock's 367 ps gone, but hold
+-8.9 ps at FF on six west-port endpoints, eight slew pins at SS led by the tracker's inputs
+``trk_set[16]`` (503 ps) and ``trk_tag[57]`` (479 ps) on routes that the ECO lengthened, and 18
+clock pins over 60 ps at TT (the sensor clock's unmoved leaf at 204 ps). That layout is
+therefore not used.
+
+Run 9's whole sign-off run, both modes (``signoff run signoff/rdc_top.toml -j 4``, 2 h 56 min,
+its DRC alone 2 h 55 min in 188 windows), on the threshold stage's layout:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 13 pins over; worst u_sens_if.snap_hold[12]$_SDFFE_PN0P_/CLK 0.3673 ns
+   FAIL  clocks       14 of 17 items passed
+         fail slew/func/TT: 362.33 ps (at most 60), u_sens_if.snap_hold[12]$_SDFFE_PN0P_/CLK;
+              55 of 1999 pins over
+         fail pending/port_skew/*: nothing fails under the pending row rdc_top:clocks:port_skew/*
+   FAIL  levels       0 of 2 items passed
+         fail rdc_bank: no run of its own has judged this GDS
+   FAIL  record       17 of 21 items passed
+   SIGNOFF FAIL rdc_top (not signed off): 25 passed; failed: clocks, levels, goals, record;
+         open: electrical
+
+Setup was +35.8 ps at SS and hold +2.3 ps at FF in both modes. Port skew, DRC, LVS, power
+(141.8 mW), IR, bench, gate-level simulation, coverage and the mutant draw passed. The goals
+group failed on the die area (88,279 um2 against 82,000), whose pending row stands. The port-skew
+row and the clock-level row have been removed, and the clock-pin slew added to pending. The
+figures were recorded afterwards in a run of the groups that give them
+(``--only size,design,slack,exceptions,routing,bench,power --record``).
+
+
+Flat timing over both levels, with each partition's own extraction joined at its pins
+(``make figure-flat_timing figure-clock_levels`` on the sign-off runs of every level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - setup slack (ps)
+     - +5.2
+     - +225.0
+     - +141.7
+     - +225.0
+   * - hold slack (ps)
+     - +4.7
+     - -14.8
+     - +6.0
+     - -1.8
+   * - top's port registers from their mean (ps)
+     - 28.1
+     - 19.1
+     - 28.1
+     - 19.1
+   * - partitions' port registers from the top's (ps)
+     - -22.3 to +13.0
+     - -19.4 to +14.3
+     - -22.3 to +13.0
+     - -19.4 to +14.3
+
+The hold miss is a scan input of the top, ``scan_in[34]``, through two hold buffers in the
+tracker to the scan input of a response FIFO flop, whose clock arrives 281 ps after the root
+at FF against the 227 ps of the top register that the port's budget names. The sign-off run,
+which times the tracker by its view, passes hold there. Clock levels, which add each partition's view latency to the
+top's extraction, pass: every partition's port registers within 18.6 ps of the top's at SS and
+20.2 ps at FF, against 30. Of the
+drivers in the joined netlist, 1,905 carry no extracted parasitics, none of them with a load.
+
 Figures
 =======
 

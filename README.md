@@ -9,29 +9,32 @@ queue, with two two-port register files; the top (`rdc_top`) routes and merges b
 holds the memory channel, the register block and the power-management sensor `pm_sensor` as a
 black box. ASAP7, 943 ps (1.06 GHz) at SS.
 
-![routed top](runs/top_final.png)
+![routed top](runs/top_run9_final.png)
 
-The routed top (run Second full pass): west strip, two banks, the sensor in the hub, two mirrored banks, the tracker and the east strip.
+The routed top (record *Top rebuild*, run 9): west strip, two banks, the sensor in the hub, two mirrored banks, the tracker and the east strip.
 
 The block is **not signed off**. `rdc_bank` gives SIGNOFF PASS in both modes on its layout at
-a 40% start (record *Bank slew closure*, recorded in `runs/signoff.csv`), and a rebuild from an
-empty build folder (commit c7846e9) gave the same layout. The 56-entry tracker is routed at
-its 45% start with no marker left (detailed route 3 h 58 min at eight threads); its whole
-sign-off run, recorded, fails on slew (89 pins at SS, up to 408.4 ps against 320), on setup
-(-2.2 ps on five input paths), on port skew at SS by 1.5 ps and on its own mutant draw (24 of
-30, six survivors in the in-flight table's matching logic), and its final layout now comes from the routed ECO, which repairs
-both on the extracted wires (record *Tracker at 56 entries*). The top's flow now holds its port
-registers at their pins through placement and its clock cells in place through global route's
-repairs; on the tracker's provisional views its global route reads -76.6 ps on one clock-gate
-enable (record *Top rebuild*). Figures of the second full pass (commit e820a50, a 32-entry
-tracker and banks at 36%) are marked so below.
+a 40% start (record *Bank slew closure*, recorded in `runs/signoff.csv`), again in a whole run
+at 73dd80d on the layout that a rebuild from an empty build folder gave at c7846e9. The 56-entry
+tracker is routed at its 45% start with no marker left (detailed route 3 h 58 min at eight
+threads); its whole sign-off run, recorded, fails on slew (89 pins at SS, up to 408.4 ps
+against 320), on setup (-2.2 ps on five input paths) and on port skew at SS by 1.5 ps. A routed
+ECO that repairs all three stopped in its detailed route (record *Tracker at 56 entries*). Its
+own mutant draw now catches 30 of 30. The top, rebuilt on the partitions' final views, routes
+with no marker; its whole sign-off run, both modes, gives SIGNOFF FAIL on clock-pin slew at TT
+(55 of 1,999 pins over 60 ps, most of them the sensor clock's), on levels (the partitions' own
+runs were not matched to their GDS) and on the die area, with slew open and 25 groups passed,
+setup +35.8 ps and hold +2.3 ps among them (record *Top rebuild*, run 9). Flat timing over both levels
+meets setup at every corner and the clock levels' 30 ps, and misses hold by 14.8 ps at FF on one
+scan input. Figures of the second full pass (commit e820a50, a 32-entry tracker and banks at
+36%) are marked so below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker -2.2 ps at 56 entries (five input paths, before its routed ECO); top +48.6 ps (timing group after the routed ECO, second pass) | Bank slew closure, Tracker at 56 entries, routed ECO of the top |
-| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +1.4 ps at 56 entries; top +1.0 ps (timing group after the routed ECO, second pass) | Bank slew closure, Tracker at 56 entries, routed ECO of the top |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker -2.2 ps at 56 entries (five input paths); top +35.8 ps on the partitions' views (run 9) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +1.4 ps at 56 entries; top +2.3 ps (run 9) | Bank slew closure, Tracker at 56 entries, Top rebuild |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
 | SLVT share | at most 35% | 11.26% of all placed cells, banks counted four times (`scripts/slvt_share.tcl`) | second full pass |
@@ -39,13 +42,13 @@ tracker and banks at 36%) are marked so below.
 | Idle standard-cell power | at most 15% of full load | 7.99% (3.84 of 48.13 mW, final netlists of every level, `scripts/idle_power.tcl`) | second full pass |
 | Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.17%, tracker 0.77%, top 0.83%, sensor 0.11%, core 1.60% (`scripts/ir_split.tcl` on the whole runs) | second full pass |
 | Cells | about 113,000 placed | second full pass, 32 entries: bank 14,610 x 4, tracker 27,081, top own 10,757, 96,278 in all (routed, before fill); at 56 entries the tracker synthesizes to 33,112 cells | second full pass, tracker flow at 56 entries |
-| Die area | at most 82,000 um2 | 82,003 um2 (428.98 x 191.16 um) at 32 entries and banks at 36%; 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`) | second full pass, Top rebuild |
+| Die area | at most 82,000 um2 | 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`); 82,003 um2 at 32 entries and banks at 36% | Top rebuild, second full pass |
 | Testbench | every run passes | 16 of 16 items on the RTL at 56 entries; 12 of 12 runs on the second pass's synthesized netlists | bench at c8f890d; bench |
-| Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 24 of 30 (80%, in `signoff/pending`) | mutants run at ee4f3b1, Tracker at 56 entries |
+| Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains (first full pass); top 49 of 49 chains from the top's scan ports | second full pass |
-| Flat timing over both levels | setup and hold >= 0 at SS and FF | with the nets across the partitions' edges joined from both extractions: setup +10.7 ps at SS, hold +1.0 ps at FF; port registers 86.1 ps from their mean at SS, reset synchronizers and scan-chain ends included (`scripts/flat_timing.tcl`) | routed ECO of the top, flat timing rerun |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded (IR 0.246%, port registers 21.9 ps from their mean at SS, worst clock-pin slew 44.9 ps at TT); tracker at 56 entries, both modes, recorded: FAIL on slew (89 pins at SS, worst 408.4 ps), setup (-2.2 ps), port skew (48.7 ps against 47.15 at SS, one register) and mutants (24 of 30), before its routed ECO; top FAIL on slew (8 pins), hold (-42.2 ps at FF) and port skew (93.2 ps); after the routed ECO the top's timing group (not a whole run) passes slack and fails 1 slew pin and port skew 82.9 ps; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, second full pass, routed ECO of the top |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 9 with each partition's extraction joined at its pins: setup +5.2 ps at SS, hold -14.8 ps at FF in func mode and -1.8 ps in shift (one scan input into the tracker, in `signoff/pending`); top's port registers 28.1 ps from their mean at SS; partitions' port registers -22.3 to +13.0 ps from the top's at SS; clock levels within 18.6 ps at SS and 20.2 ps at FF (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, both modes, recorded: FAIL on slew (89 pins at SS, worst 408.4 ps), setup (-2.2 ps) and port skew (48.7 ps against 47.15 at SS, one register); top run 9, both modes: FAIL on clock-pin slew at TT (55 of 1,999 pins over 60 ps), levels and die area, slew open, 25 groups passed (port skew, DRC and LVS among them); every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -96,19 +99,18 @@ placed setup at SS).
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. The bank is signed off. The 56-entry
-tracker is routed at its 45% start; its recorded sign-off run fails on slew and on setup by
-2.2 ps, and its final layout now comes from the routed ECO, which has yet to be signed off. Its
-own mutant draw catches 24 of 30, so the in-flight table's matching logic needs better tests. Its
-detailed route took 3 h 58 min at eight threads, falling from 17,535 markers to 3,715 in three
-passes before it cleared, so it sets the length of a release build.
+tracker is routed at its 45% start; its recorded sign-off run fails on slew, on setup by 2.2 ps
+and on port skew by 1.5 ps. The routed ECO that repairs them re-routes the whole outline (2,810
+markers after its first pass) and stopped on a pin without access after 76 minutes, so these
+misses are to be met before routing. Its detailed route took 3 h 58 min at eight threads, so it
+sets the length of a release build.
 
-The top's flow holds the port registers at their pins through timing-driven placement, which
-took global route from -440.9 ps to -95.5 ps, and holds registers and clock-tree cells in place
-through global route's repairs, which took it to -76.6 ps on one clock-gate enable with hold at
-+1.9 ps (record *Top rebuild*). Those runs used the tracker's provisional views, whose port
-registers read 40 ps later than the routed tracker's, so the top is built again on the final
-views. The trunks are balanced only on the tree stage's estimate (design review row K4). No top
-on the new partitions has been signed off, so flat timing, clock levels and port skew still give
-the old routed ECO's figures. The die on the new partitions is 88,279 um2 against the goal of
-82,000 um2. No `make signoff` has yet run from an empty build, so its seven-hour bound and
-release 1.0 are open.
+The top, built on the partitions' final views (record *Top rebuild*, run 9), fails sign-off on
+clock-pin slew at TT, on levels and on the die area. The
+sensor clock's tree has its four leaf buffers 56 to 98 um from their registers, one of them a
+bank away, so ten register clock pins see 367 ps at SS; the routed ECO now moves such leaves to
+their registers, but its run on this layout lengthened two tracker inputs to 503 ps and missed
+hold by 8.9 ps, so it is not used. Flat timing misses hold by
+14.8 ps at FF on the scan input `scan_in[34]` into the tracker. The die on the new partitions is
+88,279 um2 against the goal of 82,000 um2. No `make signoff` has yet run from an empty build, so
+its seven-hour bound and release 1.0 are open.
