@@ -304,6 +304,12 @@ its DRC alone 2 h 55 min in 188 windows), on the threshold stage's layout:
    SIGNOFF FAIL rdc_top (not signed off): 25 passed; failed: clocks, levels, goals, record;
          open: electrical
 
+The levels item for the bank failed because the bank's own whole run was under way at the same
+time and had emptied its folder (``build/signoff/rdc_bank``) when the top's run read it: a later
+``signoff run signoff/rdc_top.toml --only levels`` on the same build, with the bank's finished
+run in place, passed the bank (the tracker's item fails on its own run's FAIL). A level's run
+and the top's must not overlap.
+
 Setup was +35.8 ps at SS and hold +2.3 ps at FF in both modes. Port skew, DRC, LVS, power
 (141.8 mW), IR, bench, gate-level simulation, coverage and the mutant draw passed. The goals
 group failed on the die area (88,279 um2 against 82,000), whose pending row stands. The port-skew
