@@ -4,6 +4,7 @@
 # of their own that are balanced to the mean arrival of the top's registers afterwards.
 source $::env(FLOW_DIR)/common/clock_util.tcl
 source $::env(FLOW_DIR)/rdc_top/clock_branches.tcl
+source $::env(FLOW_DIR)/common/clock_leaves.tcl
 
 # the partitions' gates and the port registers leave the clock while the tree is built
 rename clock_tree_synthesis clock_tree_synthesis_common
@@ -107,6 +108,12 @@ proc clock_tree_synthesis { args } {
   }
 
   clock_tree_synthesis_common {*}$args
+
+  # the tree builder can leave a leaf beside its parent, far from its registers (the sensor
+  # clock's, up to 98 um and a bank away); such leaves move to their registers
+  if { [move_far_leaves $::env(CTS_LEAF_REACH)] > 0 } {
+    repair_clock_nets
+  }
 
   set branches [concat [port_trees $::port_register_list] [partition_branches $::partition_gate_list]]
   balance_branches $root $branches

@@ -20,3 +20,8 @@ GROUTE_LEVEL_VARIABLES = CROSSING_ROUTING_ADJUSTMENT
 export CLOCK_OUTLIER_TOLERANCE = 50
 export CLOCK_OUTLIER_REACH = 50
 GROUTE_LEVEL_VARIABLES += CLOCK_OUTLIER_TOLERANCE CLOCK_OUTLIER_REACH
+# clock leaves further than this from the centre of their registers after the tree is built
+# move to it (cts.tcl)
+export CTS_LEAF_REACH = 25
+CTS_LEVEL_VARIABLES = CTS_LEAF_REACH
+CTS_LEVEL_INPUTS += $(FLOW_DIR)/common/clock_leaves.tcl
