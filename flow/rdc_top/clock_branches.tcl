@@ -141,7 +141,8 @@ proc join_leaves { prefix leaves } {
 }
 
 # each edge's port registers in leaves of at most PORT_CLOCK_LEAF registers, neighbours along
-# the edge and no further apart than twice the trunk's reach, under a tree of their own. Those
+# the edge, each no further than twice the trunk's reach from the one before it in both
+# directions, under a tree of their own. Those
 # behind a clock gate get a tree of their own below the gate, which moves to the tree's root.
 proc port_trees { registers } {
   set limit [expr { 2 * $::trunk_reach * [[ord::get_db_block] getDbUnitsPerMicron] }]
@@ -162,7 +163,8 @@ proc port_trees { registers } {
     set groups {}
     set group {}
     foreach member $members {
-      if { [llength $group] && [lindex $member 1] - [lindex $group end 1] > $limit } {
+      if { [llength $group] && abs([lindex $member 2] - [lindex $group end 2])
+           + abs([lindex $member 3] - [lindex $group end 3]) > $limit } {
         lappend groups $group
         set group {}
       }
