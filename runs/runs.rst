@@ -373,6 +373,30 @@ router's markers left at the end of detailed routing.
      - +2.3
      - FAIL: clock-pin slew at TT (55 pins), levels, die area; slew open
      - n/a
+   * - top run 10 trial (leaves at the tree stage)
+     - rdc_top
+     - global route
+     - +5.0
+     - 0
+     - -1.9
+     - 12,371, 0 overflow
+     - 1,710.4
+   * - top run 10 trial
+     - rdc_top
+     - detailed route and threshold swaps
+     - +56.1
+     - 0
+     - +1.5
+     - 131,836 with fill, 0 markers after 90 min
+     - 34,230.8
+   * - top run 10 trial, sign-off timing groups
+     - rdc_top
+     - sign-off electrical, clocks, slack, both modes
+     - +20.6
+     - 0
+     - +2.1
+     - clock-pin slew at TT 3 pins (97.8 ps), slew at SS 2 pins (337 ps); port skew passes
+     - n/a
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew

@@ -358,6 +358,72 @@ top's extraction, pass: every partition's port registers within 18.6 ps of the t
 20.2 ps at FF, against 30. Of the
 drivers in the joined netlist, 1,905 carry no extracted parasitics, none of them with a load.
 
+Run 10 trial: clock leaves at the tree stage
+============================================
+
+Run 10 started from run 9's placed database (the same final partition views) with two changes at
+the tree stage, at eight threads, in a build of its own:
+
+* A clock leaf that the tree builder leaves more than 25 um from the centre of its registers
+  moves there, with its dummy loads (``clock_leaves.tcl``, ``CTS_LEAF_REACH``). A first start moved
+  leaves without their dummy loads, which left two of the sensor clock's leaves tied to a dummy
+  load at the old place; it was stopped in global routing.
+* A port register more than twice the trunk's reach from the one before it along its edge, in x
+  and y together, starts a leaf of its own. Three west-port registers at the south edge had hung
+  66 um and more from the leaves of their gated branches.
+
+.. code-block:: text
+
+   FLW-0097 clkbuf_2_3__f__05734_ moves 89.408 um to the centre of its 8 sinks.
+   FLW-0097 clkbuf_2_1__f__05734_ moves 30.556 um to the centre of its 12 sinks.
+   FLW-0097 clkbuf_2_1_0_u_west_port.u_merge.gen_source\[1\].flight_clk moves 68.632 um ...
+   FLW-0097 clkbuf_3_3__f_sens_ref_clk_regs moves 96.466 um to the centre of its 10 sinks.
+   FLW-0097 clkbuf_3_2__f_sens_ref_clk_regs moves 75.069 um to the centre of its 8 sinks.
+   FLW-0097 clkbuf_3_1__f_sens_ref_clk_regs moves 79.211 um to the centre of its 7 sinks.
+   FLW-0097 clkbuf_3_0__f_sens_ref_clk_regs moves 64.147 um to the centre of its 6 sinks.
+   FLW-0078 32 port registers on the south_gated3 edge under 4 leaves.
+   FLW-0078 32 port registers on the south_gated4 edge under 4 leaves.
+   FLW-0078 67 port registers on the south_gated5 edge under 8 leaves.
+
+Run 9 had 3, 3 and 6 leaves on those three branches. The tree stage ended at func setup +1.1 ps
+at SS and hold +6.8 ps at FF, as run 9 did. Global route closed with no overflow, setup +5.0 ps
+and hold -1.9 ps on one endpoint after 911 hold buffers (274 in run 9). The worst hold path
+before that repair (-96.8 ps, against -60.7 ps in run 9) ended at the scan input of
+``u_west_port.u_merge.confirm_word[26]``; on the tree stage's estimate its launch register, on a
+new south-gated port leaf, is clocked at 214 ps at FF and the capture register, on the moved
+gated leaf of ``_05734_``, at 270 ps: a scan path across branches that the tree builder balances
+apart. Clock pins over 60 ps at TT, counted on the placement estimate with the typical libraries
+(a probe of this run, not sign-off's count): 53 in run 9's global route, 5 here.
+
+Detailed routing left no marker after eight passes in 90 minutes (2,935, 366, 217, 5, 5, 3, 3,
+0), beside the tracker's ECO route. After the threshold swaps the flow's report reads func setup
++56.1 ps at SS and hold +1.5 ps at FF. Sign-off's timing groups on that layout
+(``--only electrical,clocks,slack``, both modes):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed            setup +20.6 ps, hold +2.1 ps
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst u_tracker/trk_set[21] 0.337 ns,
+              wire6829/A 0.3367 ns (at most 0.32)
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 97.81 ps (at most 60), u_sens_if.u_snap_sync.stage1$_DFF_P_/CLK;
+              3 of 1999 pins over
+
+Port skew passed. Clock-pin slew at TT fell from 55 pins (362 ps) to 3, and slew at SS from 13
+pins to 2. The three clock pins left: the first stage of the sensor's snapshot synchronizer, on
+a clock leaf whose other six registers stand 64 um away (global route's outlier move found no
+leaf in reach), and two ``confirm_word`` registers on a gated leaf whose seven registers are
+spread 110 um along the west strip. Both are leaves whose registers lie apart, which a move of
+the leaf cannot mend; splitting such a leaf at the tree stage would. The two slew pins are a
+tracker input net and its repeater. Run 10 stands on the tracker's recorded views, so it is a
+trial of the tree stage and not the top's layout to sign off; its whole sign-off run was not
+made.
+
+.. image:: top_run10_final.png
+
+Run 10's final layout, 461.81 by 191.16 um.
+
 Figures
 =======
 
