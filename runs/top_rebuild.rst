@@ -424,6 +424,15 @@ made.
 
 Run 10's final layout, 461.81 by 191.16 um.
 
+A further trial on the same placement also gave registers that stand more than 25 um from their
+leaf, after the moves, a copy of that leaf's buffer beside them on the same parent net (eleven
+such leaves, among them the snapshot synchronizer's and the spread ``confirm_word`` leaf), and
+counted inverters as dummy loads too. Its global route read hold -133.9 ps at FF before repair,
+at ``confirm_word[26]``'s scan input again, and the repair stopped at -41.3 ps (RSZ-0064) after
+79 buffers, setup +3.1 ps: the copies clock their registers earlier than the leaves they left,
+across branches that nothing balances. It was stopped there and is not in the flow; such
+registers need a leaf balanced to the branch they join.
+
 Figures
 =======
 
