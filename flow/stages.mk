@@ -189,11 +189,14 @@ ECO_VARIABLES = ECO_SOURCE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_PORT_BALANCE ECO_
 
 $(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/$(ECO_SOURCE)
 	$(call digest,$@,$(BUILD)/$(ECO_SOURCE) $(BUILD)/8_route.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
-	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/partition_ports.tcl $(PROJECT_ROOT)/scripts/port_registers.tcl,$(ECO_VARIABLES))
+	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_route.tcl $(FLOW_DIR)/common/eco_route.sh \
+	  $(wildcard $(LEVEL_DIR)/eco_reroute_pins.txt) $(FLOW_DIR)/common/partition_ports.tcl \
+	  $(PROJECT_ROOT)/scripts/port_registers.tcl,$(ECO_VARIABLES))
 
 $(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef &: $(BUILD)/.8_1_eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_1_eco.log; exit 1; }
+	cd $(PROJECT_ROOT) && $(STAGE_TIME) bash $(FLOW_DIR)/common/eco_route.sh
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_1_eco_summary.txt
 
 # threshold swaps on the routed layout, which need no routing

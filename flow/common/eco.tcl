@@ -274,17 +274,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 96 "$changed nets to route again."
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/8_1_eco_congestion.rpt
-detailed_route -output_drc $::env(BUILD)/reports/8_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if { ![design_is_routed] } {
-  utl::error FLW 45 "nets are left unrouted after the ECO."
-}
 
-global_connect
-write_db $::env(BUILD)/8_1_eco.odb
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/8_1_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD)/8_1_eco.spef
-}
-report_metrics_summary 8_1_eco
+# the detailed route runs in sessions of its own (eco_route.sh), so that one that stops on a pin
+# without access point can be run again
+write_db $::env(BUILD)/8_1_eco_placed.odb
