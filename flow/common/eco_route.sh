@@ -14,7 +14,7 @@ for session in 1 2 3; do
       "$FLOW_DIR/common/eco_route.tcl" > /dev/null; then
     exit 0
   fi
-  pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log" | tr -d '\\')
+  pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log")
   if [ -z "$pin" ]; then
     tail -20 "$log"
     exit 1

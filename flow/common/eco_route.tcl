@@ -13,7 +13,11 @@ foreach line [split [read $source] "\n"] {
   if { $name eq "" || [string match "#*" $name] } {
     continue
   }
+  # names in the database keep the netlist's escaped brackets
   set iterm [$block findITerm $name]
+  if { $iterm eq "NULL" } {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
   if { $iterm eq "NULL" } {
     utl::error FLW 98 "no pin $name to route again."
   }
