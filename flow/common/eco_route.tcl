@@ -13,6 +13,27 @@ foreach line [split [read $source] "\n"] {
   if { $name eq "" || [string match "#*" $name] } {
     continue
   }
+  # a pattern names the pins of every instance that it matches, brackets unescaped
+  if { [string first "*" $name] >= 0 } {
+    lassign [split $name /] inst_pattern pin_pattern
+    set matched 0
+    foreach inst [$block getInsts] {
+      if { ![string match $inst_pattern [string map {\\ {}} [$inst getName]]] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { [string match $pin_pattern [[$iterm getMTerm] getName]] && $net ne "NULL"
+             && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+          incr matched
+        }
+      }
+    }
+    utl::info FLW 101 "$matched nets on pins $name are routed again."
+    continue
+  }
   # names in the database keep the netlist's escaped brackets
   set iterm [$block findITerm $name]
   if { $iterm eq "NULL" } {
