@@ -373,6 +373,22 @@ router's markers left at the end of detailed routing.
      - +2.3
      - FAIL: clock-pin slew at TT (55 pins), levels, die area; slew open
      - n/a
+   * - tracker routed ECO, second attempt
+     - rdc_tracker
+     - routed ECO (44 slew, 12 hold buffers, 6 port registers moved, 416 nets routed again)
+     - +4.5
+     - 0
+     - +4.0
+     - 36,268, 0 markers after 1 h 57 min
+     - 5,528.4
+   * - tracker routed ECO, sign-off timing groups
+     - rdc_tracker
+     - sign-off electrical, clocks, slack, both modes
+     - +1.5
+     - 0
+     - +4.1
+     - slew at SS 64 pins (604.8 ps); port skew passes
+     - n/a
    * - top run 10 trial (leaves at the tree stage)
      - rdc_top
      - global route

@@ -226,5 +226,70 @@ threshold stage's of the recorded run, whose misses stand in the pending list: 8
 much as its detailed route, so these misses are better met before routing (the global-route
 repairs' slew margin and the port registers' leaves at the tree stage).
 
+Routed ECO, second attempt
+==========================
+
+The routed ECO was run again on a copy of the recorded build, at eight threads, with its
+detailed route now in sessions of its own (``eco_route.sh``): a session that stops on a pin
+without access point is run again with that pin's net routed anew. The threshold stage ran again
+first, because its script had changed since the recorded run (endpoints at output ports); it
+read func setup +4.3 ps and hold +1.4 ps, as before. The ECO then moved the same six port
+registers and repaired the rest:
+
+.. code-block:: text
+
+   FLW-0094 port balance against the mean 274.1 ps at SS: 6 registers moved, 0 delayed
+   RSZ-0038 Inserted 44 buffers in 54 nets.
+   RSZ-0051 Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   RSZ-0032 Inserted 12 hold buffers.
+   FLW-0096 128 nets to route again.
+
+Its route sessions stopped three times in the third pass, each after about 70 minutes, each on a
+scan pin of the in-flight table's ``blocked_by`` flops: ``blocked_by[0][103]`` SE (the first
+attempt's pin), then ``[0][132]`` SI, then ``[0][142]`` SI, the last two neighbours in one
+column. The router raises this error when a pin's net reaches into a routing window by a kept
+wire while none of the pin's access points lies in that window. Running the pin access alone on
+the ECO's placed database changed the preferred access point of 112 of 129,450 pins, none of
+these three, and the nearest cell that the ECO added stands 1.5 um from the first flop and 21 um
+from the second; so the cause was not found in the placement. The level's pin list therefore
+names the scan pins of all 280 ``blocked_by`` flops by pattern, and their 288 nets are routed
+anew with the ECO's 128.
+
+.. code-block:: text
+
+   FLW-0101 285 nets on pins u_inflight.blocked_by\[*/S[IE] are routed again.
+   FLW-0100 288 further nets to route again.
+
+That session ran through: 3,090 markers after the first pass, then 938, 838, 36, 11, 11 and 0,
+in 1 h 57 min (the stage's seven passes, with the top's trials beside it for the first hour).
+The flow's report on the ECO's extraction reads func setup +4.5 ps at SS and hold +4.0 ps at FF
+(36,268 cells before fill, 53.9%). The tracker's final layout is now the routed ECO's.
+
+Sign-off's timing groups on that layout (``signoff run signoff/rdc_tracker.toml --only
+electrical,clocks,slack``, both modes, 9 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed     setup +1.5 ps at SS, hold +4.1 ps at FF
+         fail pending/setup/func/SS: nothing fails under the pending row: remove the row
+   FAIL  clocks       10 of 11 items passed
+         fail pending/port_skew/*: nothing fails under the pending row: remove the row
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 64 pins over; worst _29760_/A2 0.6048 ns, hold8320/A 0.5282 ns
+         fail slew/func/TT: 48 pins over; worst _29760_/A2 0.445 ns
+         fail slew/func/FF: 43 pins over; worst _54232_/A 0.3752 ns
+
+Setup and port skew now pass, and their pending rows are gone. Slew does not: 64 pins at SS
+against the recorded layout's 89, but the worst at 604.8 ps against 408.4. The ECO repaired slew
+on the recorded layout's extraction and then its detailed route rerouted the whole outline, so
+nets that it did not repair came out longer, among them the new hold buffer ``hold8320``'s
+input. A slew repair on this layout's own extraction, or the misses met before routing, is what
+is left. Its whole sign-off run was not made in this session.
+
+.. image:: tracker_eco_final.png
+   :width: 150
+
+The tracker's routed ECO layout, 62.64 by 174.96 um.
+
 The tracker's own mutant draw, with the new bench cases (record *Testbench and mutants*,
 section Tracker draw), now catches 30 of 30 and 20 of 20 in control logic.

@@ -18,23 +18,29 @@ a 40% start (record *Bank slew closure*, recorded in `runs/signoff.csv`), again 
 at 73dd80d on the layout that a rebuild from an empty build folder gave at c7846e9. The 56-entry
 tracker is routed at its 45% start with no marker left (detailed route 3 h 58 min at eight
 threads); its whole sign-off run, recorded, fails on slew (89 pins at SS, up to 408.4 ps
-against 320), on setup (-2.2 ps on five input paths) and on port skew at SS by 1.5 ps. A routed
-ECO that repairs all three stopped in its detailed route (record *Tracker at 56 entries*). Its
-own mutant draw now catches 30 of 30. The top, rebuilt on the partitions' final views, routes
-with no marker; its whole sign-off run, both modes, gives SIGNOFF FAIL on clock-pin slew at TT
-(55 of 1,999 pins over 60 ps, most of them the sensor clock's), on levels (the partitions' own
-runs were not matched to their GDS) and on the die area, with slew open and 25 groups passed,
-setup +35.8 ps and hold +2.3 ps among them (record *Top rebuild*, run 9). Flat timing over both levels
-meets setup at every corner and the clock levels' 30 ps, and misses hold by 14.8 ps at FF on one
-scan input. Figures of the second full pass (commit e820a50, a 32-entry tracker and banks at
+against 320), on setup (-2.2 ps on five input paths) and on port skew at SS by 1.5 ps.
+A second routed ECO, its detailed route run again past pins without access point, now gives the
+tracker's final layout: in sign-off's timing groups setup (+1.5 ps), hold (+4.1 ps) and port
+skew pass, and slew fails on 64 pins at SS, up to 604.8 ps (record *Tracker at 56 entries*); its
+whole run was not made. Its own mutant draw catches 30 of 30. The top, rebuilt on the partitions'
+final views, routes with no marker; its whole sign-off run, both modes, gives SIGNOFF FAIL on
+clock-pin slew at TT (55 of 1,999 pins over 60 ps, most of them the sensor clock's), on the
+tracker's level and on the die area, with slew open and 25 groups passed, setup +35.8 ps and
+hold +2.3 ps among them (record *Top rebuild*, run 9); its bank item of the levels check
+failed only because the bank's own run was under way at the same time, and passes on that build.
+A trial that moves far clock leaves to their registers at the tree stage (run 10, on run 9's
+placement) leaves 3 clock pins over 60 ps at TT and 2 slew pins at SS, with setup +20.6 ps, hold
++2.1 ps and port skew passing in sign-off's timing groups. Flat timing over both levels meets
+setup at every corner and the clock levels' 30 ps, and misses hold by 14.8 ps at FF on one scan
+input (run 9). Figures of the second full pass (commit e820a50, a 32-entry tracker and banks at
 36%) are marked so below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker -2.2 ps at 56 entries (five input paths); top +35.8 ps on the partitions' views (run 9) | Bank slew closure, Tracker at 56 entries, Top rebuild |
-| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +1.4 ps at 56 entries; top +2.3 ps (run 9) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker -2.2 ps at 56 entries (five input paths), +1.5 ps on its routed ECO's layout (timing groups only); top +35.8 ps on the partitions' views (run 9), +20.6 ps in the run 10 trial (timing groups only) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +1.4 ps at 56 entries, +4.1 ps on its routed ECO's layout; top +2.3 ps (run 9), +2.1 ps (run 10 trial) | Bank slew closure, Tracker at 56 entries, Top rebuild |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
 | SLVT share | at most 35% | 11.26% of all placed cells, banks counted four times (`scripts/slvt_share.tcl`) | second full pass |
@@ -48,7 +54,7 @@ scan input. Figures of the second full pass (commit e820a50, a 32-entry tracker 
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains (first full pass); top 49 of 49 chains from the top's scan ports | second full pass |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | run 9 with each partition's extraction joined at its pins: setup +5.2 ps at SS, hold -14.8 ps at FF in func mode and -1.8 ps in shift (one scan input into the tracker, in `signoff/pending`); top's port registers 28.1 ps from their mean at SS; partitions' port registers -22.3 to +13.0 ps from the top's at SS; clock levels within 18.6 ps at SS and 20.2 ps at FF (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, both modes, recorded: FAIL on slew (89 pins at SS, worst 408.4 ps), setup (-2.2 ps) and port skew (48.7 ps against 47.15 at SS, one register); top run 9, both modes: FAIL on clock-pin slew at TT (55 of 1,999 pins over 60 ps), levels and die area, slew open, 25 groups passed (port skew, DRC and LVS among them); every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, both modes, recorded: FAIL on slew (89 pins at SS, worst 408.4 ps), setup (-2.2 ps) and port skew (48.7 ps against 47.15 at SS, one register); tracker's routed ECO layout, timing groups only: setup, hold and port skew pass, slew 64 pins at SS (worst 604.8 ps); top run 9, both modes: FAIL on clock-pin slew at TT (55 of 1,999 pins over 60 ps), the tracker's level and die area, slew open, 25 groups passed (port skew, DRC and LVS among them); top run 10 trial, timing groups only: 3 clock pins at TT, 2 slew pins at SS, setup, hold and port skew pass; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -98,19 +104,20 @@ placed setup at SS).
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The bank is signed off. The 56-entry
-tracker is routed at its 45% start; its recorded sign-off run fails on slew, on setup by 2.2 ps
-and on port skew by 1.5 ps. The routed ECO that repairs them re-routes the whole outline (2,810
-markers after its first pass) and stopped on a pin without access after 76 minutes, so these
-misses are to be met before routing. Its detailed route took 3 h 58 min at eight threads, so it
-sets the length of a release build.
+Every miss stands in `signoff/pending` with its figure. The bank is signed off. The tracker's final layout is its second routed ECO's, whose setup, hold
+and port skew pass in sign-off's timing groups; slew fails on 64 pins at SS, up to 604.8 ps,
+because the ECO repaired slew on the previous extraction and its detailed route then rerouted
+the whole outline (1 h 57 min at eight threads). Its whole sign-off run is still to be made, and
+its own detailed route (3 h 58 min) still sets the length of a release build.
 
 The top, built on the partitions' final views (record *Top rebuild*, run 9), fails sign-off on
-clock-pin slew at TT, on levels and on the die area. The
-sensor clock's tree has its four leaf buffers 56 to 98 um from their registers, one of them a
-bank away, so ten register clock pins see 367 ps at SS; the routed ECO now moves such leaves to
-their registers, but its run on this layout lengthened two tracker inputs to 503 ps and missed
-hold by 8.9 ps, so it is not used. Flat timing misses hold by
-14.8 ps at FF on the scan input `scan_in[34]` into the tracker. The die on the new partitions is
-88,279 um2 against the goal of 82,000 um2. No `make signoff` has yet run from an empty build, so
-its seven-hour bound and release 1.0 are open.
+clock-pin slew at TT, on the tracker's level and on the die area. The tree builder had left the
+sensor clock's leaf buffers 56 to 98 um from their registers; the tree stage now moves such
+leaves to their registers, and in the run 10 trial 3 clock pins stay over 60 ps at TT, on a
+synchronizer's first stage 64 um from its leaf's other registers and on a gated leaf whose
+registers lie 110 um apart, with 2 slew pins on a tracker input net. The top has to be built
+again on the tracker's final views. Flat timing misses hold by 14.8 ps at FF on the scan input
+`scan_in[34]` into the tracker, where the tracker's view asks for about 11 ps less hold than the
+flat path; the cause is not found. The die on the new partitions is 88,279 um2 against the goal
+of 82,000 um2. No `make signoff` has yet run from an empty build, so its seven-hour bound and
+release 1.0 are open. CI took 884 s in its last dry run.
