@@ -213,6 +213,30 @@ $(BUILD)/8_2_vt.odb: $(BUILD)/.8_2_vt.sum
 	  || { tail -20 $(BUILD)/logs/8_2_vt.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_2_vt_summary.txt
 
+# a second routed round on the routed ECO's own extraction (slew_eco.tcl): nets whose slew there
+# comes within SLEW_ECO_MARGIN percent of the limit are buffered so that no wire of theirs is longer
+# than SLEW_ECO_WIRE_LENGTH um. its detailed route is the first round's (eco_route.sh), run in a
+# folder of its own under the first round's file names.
+export SLEW_ECO_LIMIT ?= 320
+export SLEW_ECO_MARGIN ?= 10
+export SLEW_ECO_WIRE_LENGTH ?= 25
+export SLEW_ECO_DIR = $(BUILD)/8_3_slew
+SLEW_ECO_VARIABLES = SLEW_ECO_LIMIT SLEW_ECO_MARGIN SLEW_ECO_WIRE_LENGTH ECO_HOLD_MARGIN \
+  HOLD_BUFFER_PERCENT
+
+$(BUILD)/.8_3_slew.sum: FORCE | $(BUILD)/8_1_eco.odb
+	$(call digest,$@,$(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
+	  $(FLOW_DIR)/common/slew_eco.tcl $(FLOW_DIR)/common/eco_route.tcl $(FLOW_DIR)/common/eco_route.sh \
+	  $(wildcard $(LEVEL_DIR)/eco_reroute_pins.txt),$(SLEW_ECO_VARIABLES))
+
+$(BUILD)/8_3_slew.odb $(BUILD)/8_3_slew.spef &: $(BUILD)/.8_3_slew.sum
+	$(OPENROAD) -log $(BUILD)/logs/8_3_slew.log $(FLOW_DIR)/common/slew_eco.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/8_3_slew.log; exit 1; }
+	cd $(PROJECT_ROOT) && BUILD=$(SLEW_ECO_DIR) $(STAGE_TIME) bash $(FLOW_DIR)/common/eco_route.sh
+	cp $(SLEW_ECO_DIR)/8_1_eco.odb $(BUILD)/8_3_slew.odb
+	cp $(SLEW_ECO_DIR)/8_1_eco.spef $(BUILD)/8_3_slew.spef
+	@sed -n '/^setup/,$$p' $(SLEW_ECO_DIR)/reports/8_1_eco_summary.txt
+
 # fill, database, netlist and parasitics for sign-off and the views
 # the final layout is the routed one with threshold swaps only, unless a level's FINAL_SOURCE
 # names the ECO's database
@@ -244,11 +268,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(GDS_INPUTS)
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/10_gds.log; rm -f $@; exit 1; }
 
-.PHONY: cts groute route eco vt final gds
+.PHONY: cts groute route eco slew vt final gds
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_1_eco.odb
+slew: $(BUILD)/8_3_slew.odb
 vt: $(BUILD)/8_2_vt.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
