@@ -284,7 +284,8 @@ export ABSTRACT_SPEF ?= $(BUILD)/final.spef
 export ABSTRACT_SDC = $(BUILD)/abstract.sdc
 
 $(BUILD)/.abstract.sum: FORCE | $(ABSTRACT_SOURCE)
-	$(call digest,$@,$(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/partition_ports.tcl)
+	$(call digest,$@,$(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/view_derate.tcl \
+	  $(FLOW_DIR)/common/partition_ports.tcl)
 
 $(VIEW_FILES) &: $(BUILD)/.abstract.sum
 	grep -v set_driving_cell $(SDC_FILE) > $(ABSTRACT_SDC)

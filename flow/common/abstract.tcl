@@ -65,6 +65,17 @@ if { [llength $arrivals] == 0 } {
 set mean [format %.3f [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]]
 utl::info FLW 62 "[llength $arrivals] port registers, mean clock arrival $mean at $corner."
 
+# write_timing_model leaves the timing derates out, and the top derates the view's delays but not
+# its checks, so each input's setup and hold checks take what the derates cost its worst slack
+source $::env(FLOW_DIR)/common/view_derate.tcl
+set source [open $view]
+set text [read $source]
+close $source
+set text [derate_view_checks $text]
+set output [open $view w]
+puts -nonewline $output $text
+close $output
+
 # copy for the top's flow
 set source [open $view]
 set text [read $source]

@@ -1,0 +1,123 @@
+# setup and hold checks of a timing view, shifted by what the session's timing derates cost each
+# input's worst slack
+
+# each pin's text in the view, from its "pin(" to the next
+proc view_pin_groups { text } {
+  set groups {}
+  set pos 0
+  while { [regexp -indices -start $pos {pin\("([^"]+)"\) \{} $text found name_range] } {
+    set start [lindex $found 0]
+    set next [string first {pin("} $text [expr { [lindex $found 1] + 1 }]]
+    if { $next < 0 } {
+      set next [string length $text]
+    }
+    lappend groups [string range $text {*}$name_range] $start [expr { $next - 1 }]
+    set pos $next
+  }
+  return $groups
+}
+
+# pins of the view whose setup or hold checks relate to a clock pin
+proc view_check_pins { text } {
+  set pins {}
+  foreach { name start end } [view_pin_groups $text] {
+    set body [string range $text $start $end]
+    foreach { whole related } [regexp -all -inline \
+                                 {related_pin : "([^"]+)";\s*timing_type : (?:setup|hold)_rising;} $body] {
+      dict set pins $name $related
+    }
+  }
+  return $pins
+}
+
+# every constraint value of each timing group of this type in one pin's text takes delta
+proc shift_checks { group type delta } {
+  set result ""
+  set pos 0
+  while { [regexp -indices -start $pos "timing_type : $type;" $group found] } {
+    set start [lindex $found 1]
+    set end [string first "timing()" $group $start]
+    if { $end < 0 } {
+      set end [string length $group]
+    }
+    append result [string range $group $pos $start]
+    set body [string range $group [expr { $start + 1 }] [expr { $end - 1 }]]
+    set cursor 0
+    while { [regexp -indices -start $cursor {"([-0-9., ]+)"} $body quoted inner] } {
+      lassign $inner first last
+      append result [string range $body $cursor [expr { $first - 1 }]]
+      set values [lmap value [split [string range $body $first $last] ,] {
+        format %.5f [expr { [string trim $value] + $delta }]
+      }]
+      append result [join $values ,]
+      set cursor [expr { $last + 1 }]
+    }
+    append result [string range $body $cursor end]
+    set pos $end
+  }
+  append result [string range $group $pos end]
+  return $result
+}
+
+# worst setup and hold slack of each input, with it at the edge of its related clock
+proc input_slacks { pins } {
+  set slacks {}
+  dict for { name related } $pins {
+    set port [get_ports $name]
+    set max [get_property $port slack_max]
+    set min [get_property $port slack_min]
+    if { ![string is double -strict $max] || ![string is double -strict $min] } {
+      utl::error FLW 106 "no slack at input $name."
+    }
+    dict set slacks $name [list $max $min]
+  }
+  return $slacks
+}
+
+proc derate_view_checks { text } {
+  set pins [view_check_pins $text]
+  if { [dict size $pins] == 0 } {
+    utl::error FLW 107 "the view has no setup or hold check."
+  }
+  dict for { name related } $pins {
+    set clocks {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        if { [get_full_name $source] eq $related } {
+          lappend clocks $clock
+        }
+      }
+    }
+    if { [llength $clocks] != 1 } {
+      utl::error FLW 108 "$related, related pin of $name, carries [llength $clocks] clocks."
+    }
+    set_input_delay 0 -clock $clocks [get_ports $name]
+  }
+  set derated [input_slacks $pins]
+  unset_timing_derate
+  set plain [input_slacks $pins]
+
+  set worst_setup 0.0
+  set worst_hold 0.0
+  set shifted ""
+  set pos 0
+  foreach { name start end } [view_pin_groups $text] {
+    set group [string range $text $start $end]
+    if { [dict exists $pins $name] } {
+      lassign [dict get $plain $name] plain_max plain_min
+      lassign [dict get $derated $name] derated_max derated_min
+      set setup [expr { max(0.0, $plain_max - $derated_max) }]
+      set hold [expr { max(0.0, $plain_min - $derated_min) }]
+      set group [shift_checks $group setup_rising $setup]
+      set group [shift_checks $group hold_rising $hold]
+      set worst_setup [expr { max($worst_setup, $setup) }]
+      set worst_hold [expr { max($worst_hold, $hold) }]
+    }
+    append shifted [string range $text $pos [expr { $start - 1 }]] $group
+    set pos [expr { $end + 1 }]
+  }
+  append shifted [string range $text $pos end]
+  utl::info FLW 109 "[dict size $pins] inputs' checks shifted by the derates, setup up to\
+    [format %.1f $worst_setup] ps, hold up to [format %.1f $worst_hold] ps."
+  return $shifted
+}
