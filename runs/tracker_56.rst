@@ -280,16 +280,74 @@ electrical,clocks,slack``, both modes, 9 minutes):
          fail slew/func/FF: 43 pins over; worst _54232_/A 0.3752 ns
 
 Setup and port skew now pass, and their pending rows are gone. Slew does not: 64 pins at SS
-against the recorded layout's 89, but the worst at 604.8 ps against 408.4. The ECO repaired slew
-on the recorded layout's extraction and then its detailed route rerouted the whole outline, so
-nets that it did not repair came out longer, among them the new hold buffer ``hold8320``'s
-input. A slew repair on this layout's own extraction, or the misses met before routing, is what
-is left. Its whole sign-off run was not made in this session.
+against the recorded layout's 89, but the worst at 604.8 ps against 408.4; the next section
+finds the causes and repairs them. This layout had no whole sign-off run.
 
 .. image:: tracker_eco_final.png
    :width: 150
 
 The tracker's routed ECO layout, 62.64 by 174.96 um.
+
+Slew round on the routed ECO's extraction
+=========================================
+
+A probe of the ten nets behind the 64 slew pins, on sign-off's SS extraction of the routed ECO's
+layout and on the flow's extraction of the recorded layout, showed two causes, neither of them
+the route lengthening untouched nets:
+
+* Four nets were already over the limit on the recorded layout's extraction and came through the
+  ECO unchanged (``net4857`` 346.6 ps, ``net5819`` 329.2 ps, ``_22394_`` 325.0 ps, ``net5640``
+  320.2 ps). ``repair_design`` counted them among its 54 slew misses, but buffers by its own wire
+  estimate, on which they are within the limit, and left them.
+* The worst pin, 604.8 ps, is on ``_02766_``, the output of ``u_inflight.line[0][87]``
+  (``SDFHx1``). Its wire capacitance went from 7.7 to 30.3 fF when the ECO's hold repair, which
+  runs after the slew repair, put ``hold8320`` on it and legalization set the buffer apart.
+
+Sizing the drivers alone does not serve: with ``BUFx24`` in SLVT, ``net8282`` (28 pins) still
+reads 345 ps, and the flop's net reads 295 ps only as ``SDFHx4`` in SLVT. The flow therefore
+has a second routed round (stage ``slew``, ``slew_eco.tcl``) on the routed ECO's own extraction:
+nets whose slew there comes within 10% of the limit are the only ones open to ``repair_design``,
+which bounds their wires at 25 um; setup and hold are repaired as in the first round; the nets
+that these repairs and legalization changed are bounded the same way; and the detailed route is
+the first round's script. On the tracker, at eight threads:
+
+.. code-block:: text
+
+   FLW-0104 _02766_ is over 288 ps on the extraction.
+   FLW-0104 net8282 is over 288 ps on the extraction.
+   (17 nets in all)
+   RSZ-0038 Inserted 41 buffers in 17 nets.
+   RSZ-0032 Inserted 2 hold buffers.
+   RSZ-0038 Inserted 2 buffers in 5 nets.
+   FLW-0105 64 nets to route again.
+   FLW-0100 289 further nets to route again.
+
+The detailed route ran through in one session: 2,569 markers after the first pass, then 826,
+757, 122, 55, 15, 4, 3, 3 and 0, in 2 h 2 min, beside the top's run. The flow's report on its
+extraction reads func setup +4.9 ps at SS and hold +5.8 ps at FF, 36,313 cells before fill
+(53.9%), and no pin over the slew limit at SS. The tracker's final layout is now this round's.
+
+Its whole sign-off run, both modes, at four jobs in 38 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       20 of 20 items passed
+   figures: ... setup_slack_ns=0.002042 hold_slack_ns=0.005829 timed_endpoints=25434 ...
+   SIGNOFF PASS rdc_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup is +2.0 ps at SS and hold +5.8 ps at FF. The first start of that run stopped at its
+electrical group on the pending row for slew, which had nothing left to fail, and the row was
+removed. The run was made again with ``--record`` for ``runs/signoff.csv``.
+
+.. image:: tracker_slew_final.png
+   :width: 150
+
+The tracker's final layout, after the slew round, 62.64 by 174.96 um.
 
 The tracker's own mutant draw, with the new bench cases (record *Testbench and mutants*,
 section Tracker draw), now catches 30 of 30 and 20 of 20 in control logic.
