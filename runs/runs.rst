@@ -413,6 +413,46 @@ router's markers left at the end of detailed routing.
      - +2.1
      - clock-pin slew at TT 3 pins (97.8 ps), slew at SS 2 pins (337 ps); port skew passes
      - n/a
+   * - tracker slew round on the routed ECO's extraction
+     - rdc_tracker
+     - detailed route (slew stage)
+     - +4.9
+     - 0
+     - +5.8
+     - 36,313, 0 markers after 2 h 2 min
+     - 5,532.2
+   * - tracker slew round, sign-off (recorded)
+     - rdc_tracker
+     - sign-off, whole run, both modes: SIGNOFF PASS
+     - +2.0
+     - 0
+     - +5.8
+     - 28 groups passed
+     - 5,532.2
+   * - top run 11 (views with the partitions' derates)
+     - rdc_top
+     - global route
+     - +0.5
+     - 0
+     - -26.2
+     - 11,981, 0 overflow
+     - 1,689.8
+   * - top run 11
+     - rdc_top
+     - detailed route and threshold swaps
+     - +30.1
+     - 0
+     - -8.0
+     - 0 markers after 85 min
+     - 1,689.8
+   * - top run 11, sign-off timing groups on the tracker's final views
+     - rdc_top
+     - sign-off electrical, clocks, slack, both modes
+     - +26.7
+     - 0
+     - -7.8
+     - slew at SS 1 pin (323.8 ps), clock-pin slew at TT 1 pin (91.4 ps)
+     - n/a
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew

@@ -73,3 +73,37 @@ The tracker at 56 entries, at four threads:
 No level has yet been taken from an empty build through ``make signoff`` in one run, so the
 seven-hour bound for it is not yet measured. The tracker's detailed route decides it, and its
 stages now run at eight threads beside the bank's four.
+
+The tracker's routed rounds, at eight threads (record *Tracker at 56 entries*): the routed ECO's
+placement about 3 minutes and its detailed route 7,048 s (1 h 57 min); the slew round's placement
+167 s and its route session 7,770 s (2 h 10 min, pin access and extraction included); the final
+stage 175 s; each view 53 to 64 s. Each routed round routes the whole outline again. Its whole sign-
+off run took 38 minutes at four jobs. With the tracker's first detailed route at 3 h 58 min, the
+tracker alone now takes about nine hours from an empty build, beyond the seven-hour bound: meeting
+slew and hold before the first detailed route, so that no routed round is needed, is what brings it
+back.
+
+Run 11 of the top, at eight threads beside the tracker's slew round (record *Top rebuild*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Stage
+     - Seconds
+   * - floorplan, power grid, scan
+     - 154
+   * - global placement
+     - 164
+   * - placement
+     - 316
+   * - clock tree
+     - 434
+   * - global route
+     - 1,291
+   * - detailed route
+     - 5,235
+   * - threshold swaps
+     - 52
+   * - final
+     - 302
