@@ -587,8 +587,11 @@ in ``signoff/pending``.
 * Liberty at SS, TT and FF, ``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``,
   from ``make LEVEL-abstract``. ``write_timing_model`` writes them from the final database and
   its parasitics, with the level's SDC less its driving cells and without a mode file, one
-  session a corner. The ``_cts`` copies beside them in ``build/LEVEL`` serve the top's flow and
-  are not handed off.
+  session a corner. ``write_timing_model`` leaves the SDC's timing derates out, so each input's
+  setup and hold checks are then raised by what the derates cost that input's worst slack in
+  the same session (``flow/common/view_derate.tcl``); a chip timer that derates the view's
+  delays as any cell's then sees the level's own on-chip variation on its inputs as well. The
+  ``_cts`` copies beside them in ``build/LEVEL`` serve the top's flow and are not handed off.
 * Netlist, ``LEVEL.v``, from ``make LEVEL-final``, written from the final database after fill.
 * SPEF, ``LEVEL.spef``, from ``make LEVEL-final``, extracted from the final database with the
   kit's one set of extraction rules, which serves every corner. No target writes a SPEF for
