@@ -142,16 +142,16 @@ Clocks
    * - ``clk``
      - 943 ps
      - 5.0 ns
-     - 423.8 ps at SS, 322.7 ps at TT, 265.7 ps at FF
+     - 418.0 ps at SS, 314.5 ps at TT, 256.7 ps at FF
    * - ``sens_ref_clk``
      - 10.0 ns
      - 5.0 ns
-     - 133.3 ps at SS, 97.4 ps at TT, 78.6 ps at FF
+     - 192.2 ps at SS, 149.5 ps at TT, 125.7 ps at FF
 
 ``clk`` is the slice's core clock, the same as the home agent's and the memory controller's.
 ``sens_ref_clk`` is the sensor reference, asynchronous to ``clk``. Both enter on the south
-edge. The insertion delays are from sign-off's timing group on the final layout (run Routed ECO
-of the top).
+edge. The insertion delays are from sign-off's timing group on the final layout (run Top rebuild,
+run 11).
 
 Every port budget counts from the mean clock arrival at the top's registers, the partitions'
 registers left out, and the port registers are balanced to that arrival. The chip's clock tree
@@ -542,14 +542,14 @@ the mean arrival of that level's registers.
 
    * - Partition
      - Mean insertion delay of its port registers, from its ``clk`` pin, in its final view
-       (run Top rebuild, run 9)
-     - Offset from the top's port registers in flat timing (run Top rebuild, run 9)
+       (run Top rebuild, run 11)
+     - Offset from the top's port registers in flat timing (run Top rebuild, run 11)
    * - ``rdc_bank``
      - 235.0 ps at SS, 147.4 ps at FF
-     - -22.3 to -11.1 ps at SS, -19.4 to -5.9 ps at FF
+     - -25.5 to -3.8 ps at SS, -21.1 to -7.0 ps at FF
    * - ``rdc_tracker``
-     - 226.3 ps at SS, 139.2 ps at FF
-     - +13.0 ps at SS, +14.3 ps at FF
+     - 225.9 ps at SS, 138.9 ps at FF
+     - +13.7 ps at SS, +15.3 ps at FF
 
 The offsets come from flat timing over the routed levels, each partition's extraction joined at
 its pins, and meet the specification's 30 ps at both corners.

@@ -453,6 +453,30 @@ router's markers left at the end of detailed routing.
      - -7.8
      - slew at SS 1 pin (323.8 ps), clock-pin slew at TT 1 pin (91.4 ps)
      - n/a
+   * - top run 11, routed ECO (final layout)
+     - rdc_top
+     - detailed route
+     - +6.1
+     - 0
+     - -8.0 (flow's own budgets, test controls free)
+     - 0 markers after 78 min
+     - 1,692.4
+   * - top run 11, routed ECO, sign-off timing groups and levels
+     - rdc_top
+     - sign-off electrical, clocks, slack, levels, both modes
+     - +6.1
+     - 0
+     - +6.05
+     - slew passes, clock-pin slew at TT 1 pin (91.4 ps), levels pass both partitions
+     - n/a
+   * - top run 11, routed ECO, flat timing
+     - rdc_top
+     - flat timing over both levels
+     - +4.9
+     - 0
+     - -4.4
+     - top's port registers 30.6 ps from their mean at SS; clock levels pass
+     - n/a
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew

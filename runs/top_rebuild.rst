@@ -433,6 +433,160 @@ at ``confirm_word[26]``'s scan input again, and the repair stopped at -41.3 ps (
 across branches that nothing balances. It was stopped there and is not in the flow; such
 registers need a leaf balanced to the branch they join.
 
+Run 11: partition views with on-chip variation
+==============================================
+
+Flat timing on run 9 missed hold by 14.8 ps at FF on ``scan_in[34]`` into a tracker scan input,
+where the sign-off run, which times the tracker by its view, passed. The tracker's fast view,
+written once with the SDC's timing derates (0.95 early, 1.05 late, on cells and nets; 0.90 and
+1.10 on the register files) and once with none, came out identical to the byte, while the same
+sessions read the port registers' mean clock arrival as 139.211 and 139.050 ps: the derates were
+in force, and ``write_timing_model`` leaves them out. The top's SDC derates the view's delays
+(clock-to-output) like any cell's, but not its setup and hold checks, so every check of a
+partition input read the partition's own clock and data paths without on-chip variation. In the
+tracker's own run the derates cost ``scan_in[3]`` 17.4 ps of hold slack (42.8 against 25.4 ps),
+with its input budget referred to a port register's clock.
+
+Each view's input checks now take what the derates cost that input's worst slack, with the
+input at the edge of its related clock (``view_derate.tcl``, from ``abstract.tcl``). On the final
+layouts of the bank and of the tracker's routed ECO:
+
+.. list-table:: Shift of the views' input checks (ps, median over inputs, scan enable left out)
+   :header-rows: 1
+
+   * - View
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - bank
+     - +17.9
+     - +17.5
+     - +10.6
+     - +10.9
+   * - tracker
+     - +18.2
+     - +16.0
+     - +10.4
+     - +9.5
+
+The largest hold shift is 24.1 ps at SS and 13.4 ps at FF, on the tracker's ``mc_ready``. The
+scan enable's setup check moves by up to 110.2 ps at SS, through its fan-out tree. The tracker's
+scan inputs' hold checks at FF move by 8.8 to 10.7 ps.
+
+Run 11 was built from floorplan to final at eight threads, in a build of its own, on these views
+of the bank's final layout and of the tracker's routed ECO, with the tree stage of run 10.
+
+.. code-block:: text
+
+   tree stage     func setup +2.4 ps at SS, hold +7.0 ps at FF; 7 leaves moved; 1,989 hold buffers
+   global route   241 buffers in 183 nets for slew; setup +0.5 ps; hold -26.2 ps after 108 hold
+                  buffers (RSZ-0064), on u_west_port.u_merge.confirm_word[29]'s scan input
+   detailed route 0 markers after five passes in 85 min (4,222, 479, 260, 9, 0)
+   threshold swaps func setup +30.1 ps at SS, hold -8.0 ps at FF (scan_in[49] into
+                  u_sens_if.sensor_cfg[0]'s scan input); 11,981 cells before fill
+
+Run 10's tree stage put 1,351 hold buffers in and global route 911 more; here the tree stage put
+1,989 in, for the partitions' inputs, and global route's repair stopped after 108 on a scan path
+into ``confirm_word[29]``, whose gate ``_10291_`` hangs 95.7 um from its leaf buffer
+``clkbuf_leaf_7_clk`` (104 ps on the routing estimate). The threshold swaps mended that path
+(+1.7 ps) and left the sensor clock's scan input.
+
+The tracker's slew round then gave its final layout. Its views, written as above, replaced the
+routed ECO's in run 11's build, the top's layout was merged again with the tracker's final GDS,
+and sign-off's timing groups ran on that (``--only electrical,clocks,slack``, both modes):
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed
+         fail hold/func/FF: -0.007755 ns (at least 0), scan_in[42] to u_tracker/scan_in[10];
+              10 of 4719 endpoints miss, by 0.04112 ns in all
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst u_tracker/trk_tag[55] 0.3238 ns (at most 0.32)
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 91.374 ps (at most 60),
+              u_west_port.u_merge.gen_source[1].word[25]$_DFF_P_/CLK; 1 of 1999 pins over
+
+Setup reads +26.7 ps. Flat timing over the same layouts (``scripts/flat_timing.tcl`` on the
+sign-off folders of the three levels) reads hold -11.9 ps at FF in func mode and -4.4 ps in
+shift, on ``scan_in[42]`` into the tracker's writeback table, where sign-off's run on the views
+reads -7.8 ps: the two now differ by 4.1 ps on that path, against 14.8 ps and more before. Flat
+setup is +4.9 ps at SS, on a path inside the tracker that the tracker's own run times, and the
+top's port registers stand up to 30.7 ps from their mean at SS, against the project's 30 ps.
+
+The top's routed ECO (``eco.tcl``, ``eco_route.sh``) then ran on that build, on the threshold
+stage's database and the routed stage's extraction, at eight threads:
+
+.. code-block:: text
+
+   RSZ-0038 Inserted 5 buffers in 6 nets.
+   RSZ-0046 Found 24 endpoints with hold violations.
+   RSZ-0032 Inserted 30 hold buffers.
+   FLW-0096 70 nets to route again.
+
+Its detailed route left no marker after four passes in 78 minutes (438, 247, 247, 0). The flow's
+report reads func setup +6.1 ps at SS and hold -8.0 ps at FF, the latter on ``scan_in[49]`` into
+the sensor clock's chain with the test controls free and the flow's own port budgets; sign-off,
+with each mode's budgets, passes hold there.
+The top's final layout is now the routed ECO's (``FINAL_SOURCE``). Sign-off's timing groups and
+the levels check on it (``--only electrical,clocks,slack,levels``, both modes):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row rdc_top:electrical:slew/*: remove the row
+   PASS  slack        30 of 30 items passed
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 91.371 ps (at most 60),
+              u_west_port.u_merge.gen_source[1].word[25]$_DFF_P_/CLK; 1 of 1999 pins over
+   FAIL  levels       2 of 3 items passed
+         fail pending/rdc_tracker: nothing fails under the pending row rdc_top:levels:rdc_tracker: remove the row
+   figures: period_ns=0.943 setup_slack_ns=0.006086 hold_slack_ns=0.00605
+
+Setup is +6.1 ps and hold +6.05 ps, slew passes at every corner, and the levels check passes
+both partitions on their whole runs (the bank's, and the tracker's SIGNOFF PASS of its slew
+round), so the pending rows for slew and for the tracker's level are gone. One clock pin at TT
+stays over 60 ps; its cause was not examined in this session.
+
+Flat timing and clock levels on the same folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - setup slack (ps)
+     - +4.9
+     - +224.2
+     - +113.5
+     - +224.2
+   * - hold slack (ps)
+     - +7.9
+     - -4.4
+     - +7.9
+     - -4.4
+   * - top's port registers from their mean (ps)
+     - 30.6
+     - 14.5
+     - 30.6
+     - 14.5
+
+The scan inputs into the tracker now pass flat. The hold miss left runs out of the bank, from
+``u_bank0/stat_poison_set[5]`` into ``u_reg_block.poison_set[5]``: the bank's fast view gives
+216 to 219 ps from ``clk`` to that output over its load range, where the flat path takes 196.8 ps
+from the bank's clock pin, since a view carries one clock-to-output delay for both checks. The
+top's port registers stand 30.6 ps from their mean at SS, against the project's 30 ps. Clock
+levels pass: every partition's port registers lie within 19.0 ps of the top's at SS and 21.1 ps
+at FF. The top's whole sign-off run on this layout was not made in this session: its last one
+took about three hours (DRC 2 h 56 min, mutants 1 h 44 min).
+
+.. image:: top_run11_final.png
+
+Run 11's final layout, the routed ECO's, 461.81 by 191.16 um.
+
 Figures
 =======
 

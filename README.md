@@ -9,38 +9,33 @@ queue, with two two-port register files; the top (`rdc_top`) routes and merges b
 holds the memory channel, the register block and the power-management sensor `pm_sensor` as a
 black box. ASAP7, 943 ps (1.06 GHz) at SS.
 
-![routed top](runs/top_run9_final.png)
+![routed top](runs/top_run11_final.png)
 
-The routed top (record *Top rebuild*, run 9): west strip, two banks, the sensor in the hub, two mirrored banks, the tracker and the east strip.
+The routed top (record *Top rebuild*, run 11): west strip, two banks, the sensor in the hub, two
+mirrored banks, the tracker and the east strip.
 
-The block is **not signed off**. `rdc_bank` gives SIGNOFF PASS in both modes on its layout at
-a 40% start (record *Bank slew closure*, recorded in `runs/signoff.csv`), again in a whole run
-at 73dd80d on the layout that a rebuild from an empty build folder gave at c7846e9. The 56-entry
-tracker is routed at its 45% start with no marker left (detailed route 3 h 58 min at eight
-threads); its whole sign-off run, recorded, fails on slew (89 pins at SS, up to 408.4 ps
-against 320), on setup (-2.2 ps on five input paths) and on port skew at SS by 1.5 ps.
-A second routed ECO, its detailed route run again past pins without access point, now gives the
-tracker's final layout: in sign-off's timing groups setup (+1.5 ps), hold (+4.1 ps) and port
-skew pass, and slew fails on 64 pins at SS, up to 604.8 ps (record *Tracker at 56 entries*); its
-whole run was not made. Its own mutant draw catches 30 of 30. The top, rebuilt on the partitions'
-final views, routes with no marker; its whole sign-off run, both modes, gives SIGNOFF FAIL on
-clock-pin slew at TT (55 of 1,999 pins over 60 ps, most of them the sensor clock's), on the
-tracker's level and on the die area, with slew open and 25 groups passed, setup +35.8 ps and
-hold +2.3 ps among them (record *Top rebuild*, run 9); its bank item of the levels check
-failed only because the bank's own run was under way at the same time, and passes on that build.
-A trial that moves far clock leaves to their registers at the tree stage (run 10, on run 9's
-placement) leaves 3 clock pins over 60 ps at TT and 2 slew pins at SS, with setup +20.6 ps, hold
-+2.1 ps and port skew passing in sign-off's timing groups. Flat timing over both levels meets
-setup at every corner and the clock levels' 30 ps, and misses hold by 14.8 ps at FF on one scan
-input (run 9). Figures of the second full pass (commit e820a50, a 32-entry tracker and banks at
-36%) are marked so below.
+The block is **not signed off**. Two of its three levels are. `rdc_bank` gives SIGNOFF PASS in
+both modes on its layout at a 40% start (record *Bank slew closure*, recorded in
+`runs/signoff.csv`), again in a whole run at 73dd80d on the layout that a rebuild from an empty
+build folder gave at c7846e9. `rdc_tracker` at 56 entries gives SIGNOFF PASS in both modes on
+the layout of its slew round, a second routed round on its routed ECO's own extraction (setup
++2.0 ps, hold +5.8 ps; record *Tracker at 56 entries*, recorded in `runs/signoff.csv`). The top
+was rebuilt as run 11 on views whose input checks now carry the partitions' on-chip variation,
+which `write_timing_model` leaves out and which had hidden run 9's flat hold miss, and its final
+layout is its routed ECO's. Sign-off's timing groups and levels check on it (not a whole run)
+pass setup (+6.1 ps), hold (+6.05 ps), slew and both partitions' levels, and leave one clock pin
+over 60 ps at TT (91.4 ps); the die area goal is missed (record *Top rebuild*, run 11). Flat
+timing over both levels meets setup (+4.9 ps) and the clock levels, and misses hold by 4.4 ps at
+FF on one bank output, where a view carries one clock-to-output delay for both checks. Figures
+of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so
+below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker -2.2 ps at 56 entries (five input paths), +1.5 ps on its routed ECO's layout (timing groups only); top +35.8 ps on the partitions' views (run 9), +20.6 ps in the run 10 trial (timing groups only) | Bank slew closure, Tracker at 56 entries, Top rebuild |
-| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +1.4 ps at 56 entries, +4.1 ps on its routed ECO's layout; top +2.3 ps (run 9), +2.1 ps (run 10 trial) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker +2.0 ps at 56 entries (slew round, whole run); top +6.1 ps on the partitions' final views with their derates (run 11's routed ECO, timing groups) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +5.8 ps (slew round, whole run); top +6.05 ps (run 11's routed ECO, timing groups) | Bank slew closure, Tracker at 56 entries, Top rebuild |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
 | SLVT share | at most 35% | 11.26% of all placed cells, banks counted four times (`scripts/slvt_share.tcl`) | second full pass |
@@ -53,8 +48,8 @@ input (run 9). Figures of the second full pass (commit e820a50, a 32-entry track
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains (first full pass); top 49 of 49 chains from the top's scan ports | second full pass |
-| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 9 with each partition's extraction joined at its pins: setup +5.2 ps at SS, hold -14.8 ps at FF in func mode and -1.8 ps in shift (one scan input into the tracker, in `signoff/pending`); top's port registers 28.1 ps from their mean at SS; partitions' port registers -22.3 to +13.0 ps from the top's at SS; clock levels within 18.6 ps at SS and 20.2 ps at FF (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, both modes, recorded: FAIL on slew (89 pins at SS, worst 408.4 ps), setup (-2.2 ps) and port skew (48.7 ps against 47.15 at SS, one register); tracker's routed ECO layout, timing groups only: setup, hold and port skew pass, slew 64 pins at SS (worst 604.8 ps); top run 9, both modes: FAIL on clock-pin slew at TT (55 of 1,999 pins over 60 ps), the tracker's level and die area, slew open, 25 groups passed (port skew, DRC and LVS among them); top run 10 trial, timing groups only: 3 clock pins at TT, 2 slew pins at SS, setup, hold and port skew pass; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 11's routed ECO with each partition's extraction joined at its pins: setup +4.9 ps at SS, hold -4.4 ps at FF in both modes (one bank output into the register block, in `signoff/pending`); top's port registers 30.6 ps from their mean at SS against 30; partitions' port registers -25.5 to +13.7 ps from the top's at SS and -21.1 to +15.3 ps at FF; clock levels within 19.0 ps at SS and 21.1 ps at FF, against 30 (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, timing groups and levels only, both modes: slack, slew and levels pass, 1 clock pin at TT over 60 ps (91.4 ps); the top's last whole run (run 9) failed on clock-pin slew, the tracker's level and die area; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -104,20 +99,13 @@ placed setup at SS).
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The bank is signed off. The tracker's final layout is its second routed ECO's, whose setup, hold
-and port skew pass in sign-off's timing groups; slew fails on 64 pins at SS, up to 604.8 ps,
-because the ECO repaired slew on the previous extraction and its detailed route then rerouted
-the whole outline (1 h 57 min at eight threads). Its whole sign-off run is still to be made, and
-its own detailed route (3 h 58 min) still sets the length of a release build.
-
-The top, built on the partitions' final views (record *Top rebuild*, run 9), fails sign-off on
-clock-pin slew at TT, on the tracker's level and on the die area. The tree builder had left the
-sensor clock's leaf buffers 56 to 98 um from their registers; the tree stage now moves such
-leaves to their registers, and in the run 10 trial 3 clock pins stay over 60 ps at TT, on a
-synchronizer's first stage 64 um from its leaf's other registers and on a gated leaf whose
-registers lie 110 um apart, with 2 slew pins on a tracker input net. The top has to be built
-again on the tracker's final views. Flat timing misses hold by 14.8 ps at FF on the scan input
-`scan_in[34]` into the tracker, where the tracker's view asks for about 11 ps less hold than the
-flat path; the cause is not found. The die on the new partitions is 88,279 um2 against the goal
-of 82,000 um2. No `make signoff` has yet run from an empty build, so its seven-hour bound and
-release 1.0 are open. CI took 884 s in its last dry run.
+Every miss stands in `signoff/pending` with its figure. The bank and the tracker are signed
+off. The top's run 11 layout has had sign-off's timing groups and levels check only; its whole
+run (about three hours, most of it DRC and mutants) is still to be made, and one clock pin at TT
+is over 60 ps there. Flat timing misses hold by 4.4 ps at FF on a bank output, because a
+partition's view gives one clock-to-output delay, slower than the fastest path, to both checks.
+The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
+No `make signoff` has yet run from an empty build, and the tracker alone now takes about nine
+hours from one (its first detailed route 3 h 58 min, then two routed rounds of about two hours
+each, record *Stage times*), beyond the seven-hour bound; release 1.0 is open. CI took 884 s in
+its last dry run before this change.
