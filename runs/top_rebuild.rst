@@ -546,7 +546,8 @@ the levels check on it (``--only electrical,clocks,slack,levels``, both modes):
 Setup is +6.1 ps and hold +6.05 ps, slew passes at every corner, and the levels check passes
 both partitions on their whole runs (the bank's, and the tracker's SIGNOFF PASS of its slew
 round), so the pending rows for slew and for the tracker's level are gone. One clock pin at TT
-stays over 60 ps; its cause was not examined in this session.
+stays over 60 ps: ``gen_source[1].word[25]`` stands 59 um east of its leaf buffer and of the
+leaf's other eleven registers, and no stage moves a register between leaves by distance.
 
 Flat timing and clock levels on the same folders:
 

@@ -62,7 +62,7 @@ Figures name the record under `runs/` that made them; `runs/runs.rst` is the tab
 | `model/` | Murphi models of the messages and of the bank and tracker pipelines (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `views/` | sensor views written from its sheet: LEF and Liberty at SS, TT and FF |
-| `flow/` | ORFS synthesis and the project's own stages: floorplan, power grid, scan, placement, clock tree, routing, ECO, fill, layout and views |
+| `flow/` | ORFS synthesis and the project's own stages: floorplan, power grid, scan, placement, clock tree, routing, routed ECO rounds, fill, layout and views |
 | `signoff/` | sign-off configuration of each level, the locked limits, and `pending` |
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, flat timing, clock levels, utilization, SLVT share, IR split, idle power |
 | `designs/` | design descriptions read by `signoff` |
