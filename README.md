@@ -107,5 +107,5 @@ partition's view gives one clock-to-output delay, slower than the fastest path, 
 The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
 No `make signoff` has yet run from an empty build, and the tracker alone now takes about nine
 hours from one (its first detailed route 3 h 58 min, then two routed rounds of about two hours
-each, record *Stage times*), beyond the seven-hour bound; release 1.0 is open. CI took 884 s in
-its last dry run before this change.
+each, record *Stage times*), beyond the seven-hour bound; release 1.0 is open. CI took 716 s in
+a dry run at 6eebd08.
