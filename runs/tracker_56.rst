@@ -340,9 +340,10 @@ Its whole sign-off run, both modes, at four jobs in 38 minutes:
    figures: ... setup_slack_ns=0.002042 hold_slack_ns=0.005829 timed_endpoints=25434 ...
    SIGNOFF PASS rdc_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Setup is +2.0 ps at SS and hold +5.8 ps at FF. The first start of that run stopped at its
-electrical group on the pending row for slew, which had nothing left to fail, and the row was
-removed. The run was made again with ``--record`` for ``runs/signoff.csv``.
+Setup is +2.0 ps at SS and hold +5.8 ps at FF. A first start was stopped once its electrical
+group had failed on the pending row for slew, which had nothing left to fail, and the row was
+removed before this run. The run was then made once more with ``--record`` for
+``runs/signoff.csv``, again SIGNOFF PASS.
 
 .. image:: tracker_slew_final.png
    :width: 150
