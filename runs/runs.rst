@@ -477,6 +477,14 @@ router's markers left at the end of detailed routing.
      - -4.4
      - top's port registers 30.6 ps from their mean at SS; clock levels pass
      - n/a
+   * - top run 11, routed ECO, every sign-off group but DRC and mutants
+     - rdc_top
+     - sign-off, both modes: 25 passed; clocks and goals open, record failed
+     - +6.1
+     - 0
+     - +6.05
+     - 1 clock pin at TT (91.4 ps); die area 88,279 um2; LVS and levels pass
+     - 1,692.4
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew

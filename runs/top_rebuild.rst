@@ -581,8 +581,32 @@ The scan inputs into the tracker now pass flat. The hold miss left runs out of t
 from the bank's clock pin, since a view carries one clock-to-output delay for both checks. The
 top's port registers stand 30.6 ps from their mean at SS, against the project's 30 ps. Clock
 levels pass: every partition's port registers lie within 19.0 ps of the top's at SS and 21.1 ps
-at FF. The top's whole sign-off run on this layout was not made in this session: its last one
-took about three hours (DRC 2 h 56 min, mutants 1 h 44 min).
+at FF.
+
+Every sign-off group but DRC and mutants then ran on the same layout, both modes, in 34 minutes
+at four jobs (``--only`` with the other 32 groups):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  levels       2 of 2 items passed
+   OPEN  clocks       14 of 16 items passed      (the clock pin above)
+   OPEN  goals        1 of 2 items passed        (die_area_um2 88279, at most 82000)
+   FAIL  record       16 of 20 items passed
+         fail cell_area_um2: 1692.4, recorded as 1531.8 (within 30.6)
+         fail core_area_um2: 87616, recorded as 81376 (within 1.63e+03)
+         fail die_area_um2: 88279, recorded as 82003 (within 1.64e+03)
+         fail setup_slack_ns: 0.006086, recorded as 0.035772 (within 0.0189)
+   SIGNOFF FAIL rdc_top (not signed off): 25 passed; failed: record; open: clocks, goals;
+     not applicable: frozen, antenna, rebuilt, faults; not run: mutants, drc
+
+Size, structure, design, equivalence, placement, grid, crossings, power, IR drop, routing, gate
+simulation and the bench pass as well. The record group compares with the top's row in
+``runs/signoff.csv``, which still holds the second full pass's 32-entry figures; a whole run with
+``--record`` replaces it. DRC and mutants, about three hours of the last whole run (DRC 2 h 56
+min, mutants 1 h 44 min side by side), did not run in this session, so the top has no whole run
+on this layout.
 
 .. image:: top_run11_final.png
 

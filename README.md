@@ -22,9 +22,10 @@ the layout of its slew round, a second routed round on its routed ECO's own extr
 +2.0 ps, hold +5.8 ps; record *Tracker at 56 entries*, recorded in `runs/signoff.csv`). The top
 was rebuilt as run 11 on views whose input checks now carry the partitions' on-chip variation,
 which `write_timing_model` leaves out and which had hidden run 9's flat hold miss, and its final
-layout is its routed ECO's. Sign-off's timing groups and levels check on it (not a whole run)
-pass setup (+6.1 ps), hold (+6.05 ps), slew and both partitions' levels, and leave one clock pin
-over 60 ps at TT (91.4 ps); the die area goal is missed (record *Top rebuild*, run 11). Flat
+layout is its routed ECO's. Every sign-off group but DRC and mutants ran on it, both modes (not
+a whole run): 25 pass, setup (+6.1 ps), hold (+6.05 ps), slew, LVS and both partitions' levels
+among them; one clock pin stays over 60 ps at TT (91.4 ps), the die area goal is missed, and
+the record group still compares with the 32-entry pass's figures (record *Top rebuild*, run 11). Flat
 timing over both levels meets setup (+4.9 ps) and the clock levels, and misses hold by 4.4 ps at
 FF on one bank output, where a view carries one clock-to-output delay for both checks. Figures
 of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so
@@ -49,7 +50,7 @@ below.
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains (first full pass); top 49 of 49 chains from the top's scan ports | second full pass |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | run 11's routed ECO with each partition's extraction joined at its pins: setup +4.9 ps at SS, hold -4.4 ps at FF in both modes (one bank output into the register block, in `signoff/pending`); top's port registers 30.6 ps from their mean at SS against 30; partitions' port registers -25.5 to +13.7 ps from the top's at SS and -21.1 to +15.3 ps at FF; clock levels within 19.0 ps at SS and 21.1 ps at FF, against 30 (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, timing groups and levels only, both modes: slack, slew and levels pass, 1 clock pin at TT over 60 ps (91.4 ps); the top's last whole run (run 9) failed on clock-pin slew, the tracker's level and die area; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, every group but DRC and mutants, both modes: 25 pass (slack, slew, LVS and levels among them), 1 clock pin at TT over 60 ps (91.4 ps), die area open, record against the 32-entry pass's figures; the top's last whole run (run 9) failed on clock-pin slew, the tracker's level and die area; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -100,9 +101,9 @@ placed setup at SS).
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. The bank and the tracker are signed
-off. The top's run 11 layout has had sign-off's timing groups and levels check only; its whole
-run (about three hours, most of it DRC and mutants) is still to be made, and one clock pin at TT
-is over 60 ps there. Flat timing misses hold by 4.4 ps at FF on a bank output, because a
+off. The top's run 11 layout has had every sign-off group but DRC and mutants; its whole run
+(about three hours, most of it DRC and mutants) is still to be made, with `--record`, and one
+clock pin at TT is over 60 ps there. Flat timing misses hold by 4.4 ps at FF on a bank output, because a
 partition's view gives one clock-to-output delay, slower than the fastest path, to both checks.
 The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
 No `make signoff` has yet run from an empty build, and the tracker alone now takes about nine
