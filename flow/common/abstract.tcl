@@ -72,6 +72,9 @@ set source [open $view]
 set text [read $source]
 close $source
 set text [derate_view_checks $text]
+if { $corner eq "fast" } {
+  set text [earliest_output_arcs $text]
+}
 set output [open $view w]
 puts -nonewline $output $text
 close $output

@@ -121,3 +121,60 @@ proc derate_view_checks { text } {
     [format %.1f $worst_setup] ps, hold up to [format %.1f $worst_hold] ps."
   return $shifted
 }
+
+# every value of each table of this kind (cell_rise, cell_fall) in one pin's text takes delta
+proc shift_arc_tables { group kind delta } {
+  set result ""
+  set pos 0
+  set pattern [string map [list KIND $kind] {KIND\([^)]*\) \{[^\}]*values\("([-0-9., ]+)"\)}]
+  while { [regexp -indices -start $pos $pattern $group found inner] } {
+    lassign $inner first last
+    append result [string range $group $pos [expr { $first - 1 }]]
+    append result [join [lmap value [split [string range $group $first $last] ,] {
+      format %.5f [expr { [string trim $value] + $delta }]
+    }] ,]
+    set pos [expr { $last + 1 }]
+  }
+  append result [string range $group $pos end]
+  return $result
+}
+
+# a view has one clock-to-output delay for setup and hold, the latest. for the fast view, which
+# the top times hold with, each output's delays take the gap between its earliest and latest
+# arrival in this session, so that hold at the top starts from the earliest; setup at the fast
+# corner is then read early by that gap.
+proc earliest_output_arcs { text } {
+  set count 0
+  set widest 0.0
+  set shifted ""
+  set pos 0
+  foreach { name start end } [view_pin_groups $text] {
+    set group [string range $text $start $end]
+    if { [string first "timing_type : rising_edge;" $group] >= 0 } {
+      set pin [sta::get_port_pin [get_ports $name]]
+      foreach edge { rise fall } {
+        set late [get_property $pin arrival_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
+        if { ![string is double -strict $late] || ![string is double -strict $early] } {
+          utl::error FLW 115 "no arrival at output $name."
+        }
+        set gap [expr { $late - $early }]
+        if { $gap < 0 } {
+          utl::error FLW 116 "output $name arrives earliest after its latest ($edge)."
+        }
+        set group [shift_arc_tables $group cell_$edge [expr { -$gap }]]
+        set widest [expr { max($widest, $gap) }]
+      }
+      incr count
+    }
+    append shifted [string range $text $pos [expr { $start - 1 }]] $group
+    set pos [expr { $end + 1 }]
+  }
+  append shifted [string range $text $pos end]
+  if { $count == 0 } {
+    utl::error FLW 117 "the view has no clocked output."
+  }
+  utl::info FLW 118 "$count outputs' clock-to-output delays moved to their earliest arrival, by up\
+    to [format %.1f $widest] ps."
+  return $shifted
+}

@@ -110,8 +110,11 @@ proc clock_tree_synthesis { args } {
   clock_tree_synthesis_common {*}$args
 
   # the tree builder can leave a leaf beside its parent, far from its registers (the sensor
-  # clock's, up to 98 um and a bank away); such leaves move to their registers
-  if { [move_far_leaves $::env(CTS_LEAF_REACH)] > 0 } {
+  # clock's, up to 98 um and a bank away); such leaves move to their registers. it can also
+  # cluster a few registers with a group far from them, and those get a leaf of their own.
+  set moved [move_far_leaves $::env(CTS_LEAF_REACH)]
+  set split [split_far_sinks $::env(CTS_SINK_REACH)]
+  if { $moved + $split > 0 } {
     repair_clock_nets
   }
 

@@ -24,5 +24,8 @@ GROUTE_LEVEL_VARIABLES += CLOCK_OUTLIER_TOLERANCE CLOCK_OUTLIER_REACH
 # clock leaves further than this from the centre of their registers after the tree is built
 # move to it (cts.tcl)
 export CTS_LEAF_REACH = 25
-CTS_LEVEL_VARIABLES = CTS_LEAF_REACH
+# registers further than this from their leaf buffer get a leaf of their own (cts.tcl); one 71 um
+# from its leaf took 91.4 ps of clock slew at TT, against 60 (record Top rebuild, run 11)
+export CTS_SINK_REACH = 45
+CTS_LEVEL_VARIABLES = CTS_LEAF_REACH CTS_SINK_REACH
 CTS_LEVEL_INPUTS += $(FLOW_DIR)/common/clock_leaves.tcl
