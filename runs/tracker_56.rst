@@ -352,3 +352,40 @@ The tracker's final layout, after the slew round, 62.64 by 174.96 um.
 
 The tracker's own mutant draw, with the new bench cases (record *Testbench and mutants*,
 section Tracker draw), now catches 30 of 30 and 20 of 20 in control logic.
+
+Slew on the global-route estimate against the routed extraction
+===============================================================
+
+The two routed rounds take about four of the tracker's nine hours from an empty build. Meeting
+slew at global route, as the bank does with margins of 20% on slew and 10% on capacitance, would
+remove the first round's slew work. A probe compared, pin by pin, the slew at SS on the routed
+stage's own extraction (``8_route.spef``) with the slew on the global-route estimate of the
+database that was routed (``7_groute.odb``, ``estimate_parasitics -global_routing`` after
+``global_route`` with the flow's layer adjustment), on the 56-entry layout of this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Estimate read above 256 ps (20% margin)
+     - above 192 ps (40%)
+     - above 160 ps (50%)
+   * - over 320 ps on the extraction
+     - 84
+     - 31
+     - 66
+     - 79
+
+Over all 467 pins above 256 ps on the extraction, the extraction reads a median 1.25 times the
+estimate, and 1.84 times at the 90th percentile. The worst pin, ``place5498/A`` (408.4 ps routed),
+reads 173.3 ps on the estimate: its net's wire capacitance is 26.7 fF there and 39.7 fF
+extracted. The bank's 20% margin would therefore have caught 31 of the 84. The estimate is not
+read on a routed database: ``global_route`` there treats the detailed wires as obstacles, and the
+same pin read 355.3 ps (35.1 fF), so a probe of this kind must start from the global-route stage's
+database.
+
+Not done: the tracker's flow is unchanged. Either a margin near 50% or layer resistance and
+capacitance for the estimate fitted to the extraction is what the numbers above support; either
+needs a rebuild of the tracker from its global route (about 4 h 30 min at eight threads) and
+then of the top, which did not fit beside this session's runs.

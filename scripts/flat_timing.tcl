@@ -217,7 +217,7 @@ if { [info exists ::env(FLAT_SESSION)] } {
 # one child session for each mode and corner, a few at a time
 file delete $figures/flat_timing.txt
 set script [file normalize [info script]]
-set sessions {func SS func FF shift SS shift FF}
+set sessions {func SS func TT func FF shift SS shift TT shift FF}
 set jobs [setting FLAT_JOBS 2]
 set failures {}
 set running {}
