@@ -612,6 +612,59 @@ on this layout.
 
 Run 11's final layout, the routed ECO's, 461.81 by 191.16 um.
 
+Run 11: whole sign-off run and the project's checks
+===================================================
+
+``signoff run signoff/rdc_top.toml -j 4 --record`` on run 11's final layout, both modes, took
+3 h 9 min (DRC 11,307 s, mutants 6,119 s, side by side with the other groups):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11307 s
+         note: the deck ran on 188 of the die's 940 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 6119 s   (27 of 30, and 19 of 20 in control logic)
+   PASS  levels       2 of 2 items passed
+   OPEN  goals        1 of 2 items passed           (die_area_um2 88279, at most 82000)
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... setup_slack_ns=0.006086 hold_slack_ns=0.00605 timed_endpoints=9808 ...
+   SIGNOFF OPEN rdc_top (not signed off): 27 passed; open: clocks, goals;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Both open groups are pending rows: the one clock pin at TT (91.4 ps) and the die area. The four
+surviving mutants are the four of record *Testbench and mutants*. ``runs/signoff.csv`` now holds
+this run's figures for the top in place of the 32-entry pass's.
+
+The project's own checks ran on the same folders (run 11's sign-off run and the partitions'
+recorded runs) and final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, SS, TT and FF, both modes
+     - setup +4.9 ps (SS), +178.6 ps (TT), +224.2 ps (FF); hold +7.9 ps (SS), +7.4 ps (TT),
+       -4.4 ps (FF); port registers 30.6, 19.7 and 14.5 ps from their mean; FAIL on the FF hold
+       and the SS port skew
+   * - clock levels
+     - PASS: partitions' port registers within 19.0 ps (SS) and 21.1 ps (FF) of the top's
+   * - utilization
+     - FAIL: bank 39.84% and tracker 45.21% at the floorplan (53% asked); 49.93% and 53.92% placed
+   * - SLVT share
+     - PASS: 9.71% of 98,437 cells (bank 12.13%, tracker 7.66%, top's own 5.80%)
+   * - IR split
+     - PASS: bank 0.246%, tracker 0.773% (VDD), top 0.653%, sensor 0.106%, core 1.426% (VDD)
+   * - idle power
+     - PASS: 8.34% (4.504 of 54.030 mW), 99.3% of pins annotated
+   * - scan shift at 200 MHz
+     - PASS: bank 8, tracker 13 and top 50 chains
+   * - four-state reset check
+     - PASS on the RTL and on the three final netlists: 5 control outputs known for 400 cycles
+       after a reset of 54 cycles, no scan output unknown in functional mode
+
+The 98,437 cells are the final netlists' standard cells without fill, taps or decaps: the bank's
+12,527 four times, the tracker's 36,313 and the top's own 12,016.
+
 Figures
 =======
 
