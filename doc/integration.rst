@@ -590,8 +590,12 @@ in ``signoff/pending``.
   session a corner. ``write_timing_model`` leaves the SDC's timing derates out, so each input's
   setup and hold checks are then raised by what the derates cost that input's worst slack in
   the same session (``flow/common/view_derate.tcl``); a chip timer that derates the view's
-  delays as any cell's then sees the level's own on-chip variation on its inputs as well. The
-  ``_cts`` copies beside them in ``build/LEVEL`` serve the top's flow and are not handed off.
+  delays as any cell's then sees the level's own on-chip variation on its inputs as well. A
+  view has one clock-to-output delay for both checks, which ``write_timing_model`` takes from
+  the latest arrival; the FF view, which a chip timer reads for hold, gives each output its
+  earliest arrival instead (up to 11.9 ps earlier on the bank's final layout and 10.0 ps on the
+  tracker's), so setup read at FF on the view is early by as much. The ``_cts`` copies beside them in
+  ``build/LEVEL`` serve the top's flow and are not handed off.
 * Netlist, ``LEVEL.v``, from ``make LEVEL-final``, written from the final database after fill.
 * SPEF, ``LEVEL.spef``, from ``make LEVEL-final``, extracted from the final database with the
   kit's one set of extraction rules, which serves every corner. No target writes a SPEF for
@@ -603,8 +607,8 @@ in ``signoff/pending``.
 * Sensor views, ``views/pm_sensor.lef`` and ``views/pm_sensor_ss.lib``, ``_tt.lib`` and
   ``_ff.lib``, committed and written from the sensor's sheet (section Sensor views). ``make
   handoff`` copies them to ``build/handoff/pm_sensor``.
-* Flat timing over both levels with extracted parasitics, from ``make figure-flat_timing``,
-  on the netlist and extraction of each level's sign-off run, so it follows ``make signoff``.
+* Flat timing over both levels with extracted parasitics at SS, TT and FF in both modes, from
+  ``make figure-flat_timing``, on the netlist and extraction of each level's sign-off run, so it follows ``make signoff``.
   A net that crosses a partition's edge has its wires in two extractions, which are joined
   into one network, and the script fails on a driver that it cannot annotate.
 * Partition budgets, section Partition budgets above.
