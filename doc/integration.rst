@@ -594,8 +594,8 @@ in ``signoff/pending``.
   view has one clock-to-output delay for both checks, which ``write_timing_model`` takes from
   the latest arrival; the FF view, which a chip timer reads for hold, gives each output its
   earliest arrival instead (up to 11.9 ps earlier on the bank's final layout and 10.0 ps on the
-  tracker's), so setup read at FF on the view is early by as much. The ``_cts`` copies beside them in
-  ``build/LEVEL`` serve the top's flow and are not handed off.
+  tracker's), so setup read at FF on the view is early by as much. The ``_cts`` copies beside
+  them in ``build/LEVEL`` serve the top's flow and are not handed off.
 * Netlist, ``LEVEL.v``, from ``make LEVEL-final``, written from the final database after fill.
 * SPEF, ``LEVEL.spef``, from ``make LEVEL-final``, extracted from the final database with the
   kit's one set of extraction rules, which serves every corner. No target writes a SPEF for
