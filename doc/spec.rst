@@ -660,6 +660,11 @@ the tree stage does, the port registers on the long trunks 32 ps and the partiti
 *Top rebuild*). The SDC is read again once the tree is built and again on the global route's
 estimate, so that the port budgets count from the mean arrival of the top's port registers.
 
+Once the builder's tree stands, a leaf buffer more than 25 um from the centre of its registers
+moves to that centre, and registers more than 45 um from their leaf buffer get a leaf of their
+own, a copy of that buffer at their centre on the same parent net; registers within 45 um of
+one another share it.
+
 The tree builder estimates every wire as a straight run, but global routing takes some of its
 nets around a partition on M2 to M5, because the partitions block M1 to M5. At global route, a
 register of the builder's tree whose clock the routing estimate puts more than 50 ps from the
