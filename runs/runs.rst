@@ -485,6 +485,30 @@ router's markers left at the end of detailed routing.
      - +6.05
      - 1 clock pin at TT (91.4 ps); die area 88,279 um2; LVS and levels pass
      - 1,692.4
+   * - top run 11, routed ECO, whole sign-off run with ``--record``
+     - rdc_top
+     - sign-off, both modes: SIGNOFF OPEN, 27 passed (DRC and mutants among them)
+     - +6.1
+     - 0
+     - +6.05
+     - clocks (1 pin at TT) and die area open, both pending
+     - 1,692.4
+   * - top run 12 (FF views at the earliest clock-to-output, far registers on leaves of their own)
+     - rdc_top
+     - global route
+     - -65.1
+     - -491.7
+     - -78.0
+     - 13,166, 0 overflow
+     - 1,818.1
+   * - top run 12
+     - rdc_top
+     - detailed route and threshold swaps
+     - +2.7
+     - 0
+     - -46.3
+     - 0 markers after 97 min
+     - 1,818.1
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew

@@ -665,6 +665,73 @@ recorded runs) and final databases:
 The 98,437 cells are the final netlists' standard cells without fill, taps or decaps: the bank's
 12,527 four times, the tracker's 36,313 and the top's own 12,016.
 
+Run 12: the fast views' earliest clock-to-output, and leaves for far registers
+==============================================================================
+
+Two causes that run 11 left were fixed in the flow (commit 1136769), and the top was rebuilt
+from synthesis at eight threads on the partitions' recorded final layouts:
+
+* Flat hold at FF on ``u_bank0/stat_poison_set[5]``. In the bank's own session at FF, that
+  output arrives between 212.8 ps (earliest) and 220.1 ps (latest) without derates, and the view
+  gave 220 ps at that load, the latest, for hold as for setup. The FF view now gives each output
+  its earliest arrival (``earliest_output_arcs`` in ``flow/common/view_derate.tcl``): 124 bank
+  outputs moved by up to 11.9 ps, 113 tracker outputs by up to 10.0 ps. With the top's early
+  derate of 0.95 the bank's output reads 202.1 ps, the bank's own derated earliest; flat timing
+  read 196.8 ps on run 11.
+* The clock pin at TT. The tree builder had hung ``gen_source[1].word[25]`` on a leaf 71 um away
+  with eleven registers beside the leaf. After the tree is built, registers more than 45 um from
+  their leaf buffer now get a copy of that buffer at their centre on the leaf's parent net
+  (``split_far_sinks`` in ``flow/common/clock_leaves.tcl``); on run 11's tree that gave 12 new
+  leaves, and on run 12's 9.
+
+The views changed the timing that global placement reads, and the placement came out different.
+Stage by stage against run 11 (func mode, flow's reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 11
+     - Run 12
+   * - placement, setup at SS
+     - +71.2 ps
+     - +53.7 ps
+   * - tree: hold buffers
+     - 1,989
+     - 2,234
+   * - global route: slew buffers
+     - 241 in 183 nets
+     - 434 in 272 nets
+   * - global route: wire length
+     - 270,810 um
+     - 287,844 um
+   * - global route: setup at SS / hold at FF
+     - +0.5 / -26.2 ps
+     - -65.1 / -78.0 ps
+   * - detailed route
+     - 0 markers, 85 min
+     - 0 markers, 97 min
+   * - threshold stage: setup at SS / hold at FF
+     - +30.1 / -8.0 ps
+     - +2.7 / -46.3 ps
+   * - routed ECO: slew buffers, hold buffers, nets routed again
+     - 5, 30, 70
+     - 12, 135, 290
+
+The global route's worst setup path runs from ``u_west_port.u_merge.flight_valid[4]`` (x = 88 um)
+through merge logic at x = 151 to 227 um to the west port register ``present_word[7]`` at the
+die's west edge, over long wires (a 135 ps wire buffer, 349 ps of slew at the register's input).
+Run 11 had the same path at +0.5 ps; run 12's launch clock comes 58 ps later, through four repair
+buffers on its leaf's clock net where run 11 had two. The hold misses at global route and at the
+threshold stage are the partitions' outputs into the top, now read at their earliest. The ECO
+repaired all 64 hold endpoints and found no setup miss.
+
+The ECO's detailed route stopped after two passes (804, then 315 markers, 41 min) with DRT-1231
+on ``u_west_port.u_merge.gen_source[1].u_fifo.gen_entry[1].value[28]/SI``, a pin without access
+point, and ``eco_route.sh`` started a second session with that net routed anew. That session was
+still running when this record was written, so run 12 has no final layout, no sign-off run and
+no flat timing yet; run 11 stays the top's recorded layout.
+
 Figures
 =======
 
