@@ -684,8 +684,8 @@ from synthesis at eight threads on the partitions' recorded final layouts:
   (``split_far_sinks`` in ``flow/common/clock_leaves.tcl``); on run 11's tree that gave 12 new
   leaves, and on run 12's 9.
 
-The views changed the timing that global placement reads, and the placement came out different.
-Stage by stage against run 11 (func mode, flow's reports):
+The placement came out different from run 11's: the synthesized netlists differ only in their
+source attributes, and global placement, which is timing-driven, reads the views. Stage by stage against run 11 (func mode, flow's reports):
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +722,7 @@ The global route's worst setup path runs from ``u_west_port.u_merge.flight_valid
 through merge logic at x = 151 to 227 um to the west port register ``present_word[7]`` at the
 die's west edge, over long wires (a 135 ps wire buffer, 349 ps of slew at the register's input).
 Run 11 had the same path at +0.5 ps; run 12's launch clock comes 58 ps later, through four repair
-buffers on its leaf's clock net where run 11 had two. The hold misses at global route and at the
+buffers on the clock net above its leaf where run 11 had two. The hold misses at global route and at the
 threshold stage are the partitions' outputs into the top, now read at their earliest. The ECO
 repaired all 64 hold endpoints and found no setup miss.
 
