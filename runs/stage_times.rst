@@ -111,6 +111,6 @@ Run 11 of the top, at eight threads beside the tracker's slew round (record *Top
 Run 12 of the top, at eight threads with no other flow run beside it (the top's whole sign-off
 run of run 11 and the project's checks shared the machine): synthesis 25 s, floorplan, power
 grid and scan 95 s, global placement 122 s, placement 247 s, clock tree 407 s, global route
-2,040 s, detailed route 5,845 s, threshold swaps 67 s and the routed ECO's placement 79 s. Its
+2,040 s, detailed route 5,845 s, threshold swaps 67 s and the routed ECO's placement 79 s. The ECO's
 detailed route's first session stopped after 41 minutes on a pin without access point, and the
 second session was still running when this record was written.
