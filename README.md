@@ -21,13 +21,15 @@ build folder gave at c7846e9. `rdc_tracker` at 56 entries gives SIGNOFF PASS in 
 the layout of its slew round, a second routed round on its routed ECO's own extraction (setup
 +2.0 ps, hold +5.8 ps; record *Tracker at 56 entries*, recorded in `runs/signoff.csv`). The top
 was rebuilt as run 11 on views whose input checks now carry the partitions' on-chip variation,
-which `write_timing_model` leaves out and which had hidden run 9's flat hold miss, and its final
-layout is its routed ECO's. Every sign-off group but DRC and mutants ran on it, both modes (not
-a whole run): 25 pass, setup (+6.1 ps), hold (+6.05 ps), slew, LVS and both partitions' levels
-among them; one clock pin stays over 60 ps at TT (91.4 ps), the die area goal is missed, and
-the record group still compares with the 32-entry pass's figures (record *Top rebuild*, run 11). Flat
-timing over both levels meets setup (+4.9 ps) and the clock levels, and misses hold by 4.4 ps at
-FF on one bank output, where a view carries one clock-to-output delay for both checks. Figures
+which `write_timing_model` leaves out and which had hidden run 9's flat hold miss, and its
+recorded layout is its routed ECO's. Its whole sign-off run, both modes, gives SIGNOFF OPEN
+(recorded): 27 groups pass, setup (+6.1 ps), hold (+6.05 ps), slew, DRC, LVS, mutants and both
+partitions' levels among them; one clock pin stays over 60 ps at TT (91.4 ps) and the die area
+goal is missed, both pending (record *Top rebuild*, run 11). Flat timing over both levels meets
+setup (+4.9 ps) and the clock levels, and misses hold by 4.4 ps at FF on one bank output, where a
+view carried the latest clock-to-output delay for both checks. The flow now gives the FF views
+each output's earliest clock-to-output delay and gives far registers leaves of their own; run 12
+of the top, on that flow, had not finished its routed ECO (record *Top rebuild*, run 12). Figures
 of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so
 below.
 
@@ -35,22 +37,22 @@ below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker +2.0 ps at 56 entries (slew round, whole run); top +6.1 ps on the partitions' final views with their derates (run 11's routed ECO, timing groups) | Bank slew closure, Tracker at 56 entries, Top rebuild |
-| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +5.8 ps (slew round, whole run); top +6.05 ps (run 11's routed ECO, timing groups) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker +2.0 ps at 56 entries (slew round, whole run); top +6.1 ps on the partitions' final views with their derates (run 11's routed ECO, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +5.8 ps (slew round, whole run); top +6.05 ps (run 11's routed ECO, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
-| SLVT share | at most 35% | 11.26% of all placed cells, banks counted four times (`scripts/slvt_share.tcl`) | second full pass |
+| SLVT share | at most 35% | 9.71% of 98,437 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 11 with the partitions' final layouts |
 | Start utilization of partitions | 53% | bank 40% and tracker 45% (attempts at 53% overflowed M3 or did not finish detailed routing, in `signoff/pending`) | Bank at 53%, Tracker at 56 entries |
-| Idle standard-cell power | at most 15% of full load | 7.99% (3.84 of 48.13 mW, final netlists of every level, `scripts/idle_power.tcl`) | second full pass |
-| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.17%, tracker 0.77%, top 0.83%, sensor 0.11%, core 1.60% (`scripts/ir_split.tcl` on the whole runs) | second full pass |
-| Cells | about 113,000 placed | second full pass, 32 entries: bank 14,610 x 4, tracker 27,081, top own 10,757, 96,278 in all (routed, before fill); at 56 entries the tracker synthesizes to 33,112 cells | second full pass, tracker flow at 56 entries |
+| Idle standard-cell power | at most 15% of full load | 8.34% (4.50 of 54.03 mW, final netlists of every level, `scripts/idle_power.tcl`) | Top rebuild, run 11 |
+| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.246%, tracker 0.773%, top 0.653%, sensor 0.106%, core 1.426% (`scripts/ir_split.tcl` on the whole runs) | Top rebuild, run 11 |
+| Cells | about 113,000 placed | 98,437 standard cells in the final netlists, without fill, taps or decaps: bank 12,527 x 4, tracker 36,313 at 56 entries, top own 12,016 | Top rebuild, run 11 |
 | Die area | at most 82,000 um2 | 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`); 82,003 um2 at 32 entries and banks at 36% | Top rebuild, second full pass |
 | Testbench | every run passes | 16 of 16 items on the RTL at 56 entries; 12 of 12 runs on the second pass's synthesized netlists | bench at c8f890d; bench |
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
-| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 12 of 12 chains (first full pass); top 49 of 49 chains from the top's scan ports | second full pass |
-| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 11's routed ECO with each partition's extraction joined at its pins: setup +4.9 ps at SS, hold -4.4 ps at FF in both modes (one bank output into the register block, in `signoff/pending`); top's port registers 30.6 ps from their mean at SS against 30; partitions' port registers -25.5 to +13.7 ps from the top's at SS and -21.1 to +15.3 ps at FF; clock levels within 19.0 ps at SS and 21.1 ps at FF, against 30 (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, every group but DRC and mutants, both modes: 25 pass (slack, slew, LVS and levels among them), 1 clock pin at TT over 60 ps (91.4 ps), die area open, record against the 32-entry pass's figures; the top's last whole run (run 9) failed on clock-pin slew, the tracker's level and die area; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts | Top rebuild, run 11 |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 11's routed ECO with each partition's extraction joined at its pins: setup +4.9 ps at SS (+178.6 at TT), hold -4.4 ps at FF in both modes (+7.4 at TT) (one bank output into the register block, in `signoff/pending`); top's port registers 30.6 ps from their mean at SS against 30; partitions' port registers -25.5 to +13.7 ps from the top's at SS and -21.1 to +15.3 ps at FF; clock levels within 19.0 ps at SS and 21.1 ps at FF, against 30 (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, whole run, both modes: SIGNOFF OPEN, 27 pass (slack, slew, DRC, LVS, mutants and levels among them), 1 clock pin at TT over 60 ps (91.4 ps) and die area open, recorded; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -101,10 +103,12 @@ placed setup at SS).
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. The bank and the tracker are signed
-off. The top's run 11 layout has had every sign-off group but DRC and mutants; its whole run
-(about three hours, most of it DRC and mutants) is still to be made, with `--record`, and one
-clock pin at TT is over 60 ps there. Flat timing misses hold by 4.4 ps at FF on a bank output, because a
-partition's view gives one clock-to-output delay, slower than the fastest path, to both checks.
+off. The top's run 11 layout gives SIGNOFF OPEN in a whole run: one clock pin at TT is over
+60 ps and the die area is over its goal. Flat timing on it misses hold by 4.4 ps at FF on a bank
+output, because the partition's view gave the latest clock-to-output delay to both checks. The
+flow now gives the FF views the earliest delay and far registers leaves of their own; the top's
+run 12 on that flow had not finished its routed ECO, so neither fix has been judged by sign-off
+or flat timing, and `make` now rebuilds the top as run 12, not run 11.
 The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
 No `make signoff` has yet run from an empty build, and the tracker alone now takes about nine
 hours from one (its first detailed route 3 h 58 min, then two routed rounds of about two hours
