@@ -670,10 +670,10 @@ The two port registers furthest from the mean at SS in flat timing are
 ``u_west_port.u_skid.gen_entry[1].value[9]`` (+27.4 ps); the next is 18.5 ps out. Each stands at
 the die's south edge (y = 1.6 and 1.9 um), alone on a leaf of its own, while the other registers
 behind its clock gate stand near y = 143 um, so its leaf hangs on a long wire from the gate's
-branch. Both are ends of the top's scan chains, which stand beside the south edge's scan ports
-and count as port registers, behind a gate whose registers followed it onto the south branch
-(FLW-0081). Ending those chains on ungated registers, or giving such a register a branch of its
-own, is what the numbers point to; neither was tried.
+branch; both gates' registers followed them onto the south branch (FLW-0081). ``value[9]`` ends a
+scan chain (it drives ``scan_out[45]``), and chain ends stand beside the south edge's scan ports;
+why ``word[13]`` stands there as well was not traced. Ending chains on ungated registers, or
+giving such a register a branch of its own, is what the numbers point to; neither was tried.
 
 Run 12: the fast views' earliest clock-to-output, and leaves for far registers
 ==============================================================================
