@@ -51,13 +51,28 @@ figure-slvt_share figure-ir_split:
 	tclsh scripts/$(@:figure-%=%).tcl
 
 # whole sign-off, outside CI
-# a failing level does not stop the others, and the target fails at the end
-signoff: flow handoff
-	status=0; for level in $(PARTITIONS) rdc_top; do \
-	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) -k figures scan-shift xcheck || status=1; \
-	exit $$status
+# the partitions' runs go beside the top's flow and end before the top's run, which reads their
+# folders. the top's run takes more cores, since its DRC windows are most of the release time.
+SIGNOFF_JOBS = 4
+SIGNOFF_JOBS_rdc_top = 8
+SIGNOFF_MISSES = build/signoff/misses.txt
+
+.PHONY: $(addprefix signoff-,$(LEVELS))
+
+signoff:
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_MISSES)
+	$(MAKE) -j 2 partitions
+	$(MAKE) -j 3 rdc_top-gds $(addprefix signoff-,$(PARTITIONS))
+	$(MAKE) handoff
+	$(MAKE) signoff-rdc_top
+	$(MAKE) -k figures scan-shift xcheck || echo figures >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "not signed off: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
+
+# a level that is not signed off does not stop the others, and is listed
+signoff-%:
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$* \
+	  || echo $* >> $(SIGNOFF_MISSES)
 
 # hand-off views of every level and the sensor
 # each mode's SDC is written with the port budgets resolved on the extraction
