@@ -183,16 +183,17 @@ export ECO_PORT_TOLERANCE ?= 25
 export ECO_PORT_REACH ?= 50
 export ECO_LEAF_SLEW ?= 55
 export ECO_LEAF_REACH ?= 0
+export ECO_SPLIT_REACH ?= 0
 export ECO_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export ECO_DELAY_STEP ?= 16
 ECO_VARIABLES = ECO_SOURCE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_PORT_BALANCE ECO_PORT_TOLERANCE \
-  ECO_PORT_REACH ECO_LEAF_SLEW ECO_LEAF_REACH ECO_DELAY_BUFFER ECO_DELAY_STEP HOLD_BUFFER_PERCENT
+  ECO_PORT_REACH ECO_LEAF_SLEW ECO_LEAF_REACH ECO_SPLIT_REACH ECO_DELAY_BUFFER ECO_DELAY_STEP HOLD_BUFFER_PERCENT
 
 $(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/$(ECO_SOURCE)
 	$(call digest,$@,$(BUILD)/$(ECO_SOURCE) $(BUILD)/8_route.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
 	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_route.tcl $(FLOW_DIR)/common/eco_route.sh \
 	  $(wildcard $(LEVEL_DIR)/eco_reroute_pins.txt) $(FLOW_DIR)/common/partition_ports.tcl \
-	  $(PROJECT_ROOT)/scripts/port_registers.tcl,$(ECO_VARIABLES))
+	  $(FLOW_DIR)/common/clock_leaves.tcl $(PROJECT_ROOT)/scripts/port_registers.tcl,$(ECO_VARIABLES))
 
 $(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef &: $(BUILD)/.8_1_eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \

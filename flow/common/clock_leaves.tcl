@@ -69,12 +69,15 @@ proc move_far_leaves { reach { slew_limit "" } } {
 # gate's registers spread over 60 um). registers further than reach um from their leaf buffer
 # get a leaf of their own, a copy of that buffer at their centre, driven from the leaf's parent
 # net so that it stands at the same level of the tree; registers within reach of one another
-# share it. returns the number of new leaves.
-proc split_far_sinks { reach } {
+# share it. only the given nets are split, or every clock net. returns the number of new leaves.
+proc split_far_sinks { reach { nets {} } } {
   set block [ord::get_db_block]
   set reach [expr { round($reach * [$block getDbUnitsPerMicron]) }]
+  if { [llength $nets] == 0 } {
+    set nets [$block getNets]
+  }
   set added 0
-  foreach net [$block getNets] {
+  foreach net $nets {
     if { [$net getSigType] ne "CLOCK" } {
       continue
     }

@@ -234,6 +234,32 @@ if { $::env(ECO_LEAF_REACH) > 0 } {
   }
 }
 
+# clock leaves whose registers spread
+# on a leaf whose slew at its registers exceeds ECO_LEAF_SLEW ps, registers further than
+# ECO_SPLIT_REACH um from its buffer get a leaf of their own (clock_leaves.tcl). a move does not
+# help there, since the registers stand on several sides of the buffer.
+if { $::env(ECO_SPLIT_REACH) > 0 } {
+  source $::env(FLOW_DIR)/common/clock_leaves.tcl
+  set slow_leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set slew 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr { max($slew, [get_property $pin slew_max_rise] * 1.0) }]
+      }
+    }
+    if { $slew > $::env(ECO_LEAF_SLEW) } {
+      lappend slow_leaves $net
+    }
+  }
+  set split [split_far_sinks $::env(ECO_SPLIT_REACH) $slow_leaves]
+  utl::info FLW 119 "$split new leaves on [llength $slow_leaves] clock nets over $::env(ECO_LEAF_SLEW) ps."
+}
+
 # slew, capacitance and hold
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]

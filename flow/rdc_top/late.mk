@@ -13,6 +13,10 @@ ECO_PORT_BALANCE = 0
 # the sensor clock's tree builder left a leaf buffer beside its parent, 95 um and a bank away from
 # its ten registers (367 ps of slew at SS); the ECO moves such leaves to their registers
 ECO_LEAF_REACH = 40
+# registers of a slow leaf that stand on several sides of its buffer get leaves of their own.
+# run 12's routed leaves left eleven registers over 60 ps at TT, 31 to 47 um from their buffers
+# (record Top rebuild, run 12)
+ECO_SPLIT_REACH = 20
 # routing capacity kept on M6 and M7, over the partitions (global_route.tcl)
 export CROSSING_ROUTING_ADJUSTMENT = 0.10
 GROUTE_LEVEL_VARIABLES = CROSSING_ROUTING_ADJUSTMENT
