@@ -69,8 +69,10 @@ proc move_far_leaves { reach { slew_limit "" } } {
 # gate's registers spread over 60 um). registers further than reach um from their leaf buffer
 # get a leaf of their own, a copy of that buffer at their centre, driven from the leaf's parent
 # net so that it stands at the same level of the tree; registers within reach of one another
-# share it. only the given nets are split, or every clock net. returns the number of new leaves.
-proc split_far_sinks { reach { nets {} } } {
+# share it. only the given nets are split, or every clock net. with series set, the new leaf
+# hangs on the leaf's own net instead, one buffer deeper, so that a routed parent net keeps its
+# load. returns the number of new leaves.
+proc split_far_sinks { reach { nets {} } { series 0 } } {
   set block [ord::get_db_block]
   set reach [expr { round($reach * [$block getDbUnitsPerMicron]) }]
   if { [llength $nets] == 0 } {
@@ -158,7 +160,11 @@ proc split_far_sinks { reach { nets {} } } {
       $leaf setLocation [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
         [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
       $leaf setPlacementStatus PLACED
-      [$leaf findITerm A] connect $parent
+      if { $series } {
+        [$leaf findITerm A] connect $net
+      } else {
+        [$leaf findITerm A] connect $parent
+      }
       set leaf_net [odb::dbNet_create $block ${name}_net]
       $leaf_net setSigType CLOCK
       [$leaf findITerm Y] connect $leaf_net

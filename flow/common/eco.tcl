@@ -237,7 +237,9 @@ if { $::env(ECO_LEAF_REACH) > 0 } {
 # clock leaves whose registers spread
 # on a leaf whose slew at its registers exceeds ECO_LEAF_SLEW ps, registers further than
 # ECO_SPLIT_REACH um from its buffer get a leaf of their own (clock_leaves.tcl). a move does not
-# help there, since the registers stand on several sides of the buffer.
+# help there, since the registers stand on several sides of the buffer. the new leaf follows the
+# old one in series: on run 12, five new leaves on their routed parent net took its slew from
+# 120 to 300 ps and its leaves 50 ps later, and hold missed by 58 ps at FF.
 if { $::env(ECO_SPLIT_REACH) > 0 } {
   source $::env(FLOW_DIR)/common/clock_leaves.tcl
   set slow_leaves {}
@@ -256,7 +258,7 @@ if { $::env(ECO_SPLIT_REACH) > 0 } {
       lappend slow_leaves $net
     }
   }
-  set split [split_far_sinks $::env(ECO_SPLIT_REACH) $slow_leaves]
+  set split [split_far_sinks $::env(ECO_SPLIT_REACH) $slow_leaves 1]
   utl::info FLW 119 "$split new leaves on [llength $slow_leaves] clock nets over $::env(ECO_LEAF_SLEW) ps."
 }
 
