@@ -509,8 +509,24 @@ router's markers left at the end of detailed routing.
      - -46.3
      - 0 markers after 97 min
      - 1,818.1
+   * - ECO route passes, present schedule (bank's routed layout, 16 hold buffers)
+     - rdc_bank
+     - routed ECO, detailed route 45:33
+     - +86.5
+     - 0
+     - +4.1
+     - 12,543, 0 markers
+     - 2,258.2
+   * - ECO route passes, one sweep then repair (not in the flow)
+     - rdc_bank
+     - routed ECO, detailed route 35:38, sign-off DRC passes
+     - +86.5
+     - 0
+     - +4.1
+     - 12,543, 0 markers
+     - 2,258.2
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew
-closure*, *Tracker at 56 entries*, *Top rebuild* and *Library gaps*. The 56-entry tracker has
+closure*, *Tracker at 56 entries*, *Top rebuild*, *Library gaps* and *ECO route passes*. The 56-entry tracker has
 rows up to global route, from its flow's stage reports.
