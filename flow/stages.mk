@@ -210,9 +210,20 @@ $(BUILD)/.8_2_vt.sum: FORCE | $(BUILD)/8_route.odb
 	  $(FLOW_DIR)/common/vt_eco.tcl,VT_ECO_MARGIN VT_ECO_SLEW)
 
 $(BUILD)/8_2_vt.odb: $(BUILD)/.8_2_vt.sum
-	$(OPENROAD) -log $(BUILD)/logs/8_2_vt.log $(FLOW_DIR)/common/vt_eco.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/8_2_vt.log; exit 1; }
+	export VT_SOURCE=8_route VT_TARGET=8_2_vt; $(OPENROAD) -log $(BUILD)/logs/8_2_vt.log \
+	  $(FLOW_DIR)/common/vt_eco.tcl > /dev/null || { tail -20 $(BUILD)/logs/8_2_vt.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_2_vt_summary.txt
+
+# the same swaps on the routed ECO's own extraction, for the few picoseconds that its new wires
+# take or give
+$(BUILD)/.8_4_eco_vt.sum: FORCE | $(BUILD)/8_1_eco.odb
+	$(call digest,$@,$(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
+	  $(FLOW_DIR)/common/vt_eco.tcl,VT_ECO_MARGIN VT_ECO_SLEW)
+
+$(BUILD)/8_4_eco_vt.odb: $(BUILD)/.8_4_eco_vt.sum
+	export VT_SOURCE=8_1_eco VT_TARGET=8_4_eco_vt; $(OPENROAD) -log $(BUILD)/logs/8_4_eco_vt.log \
+	  $(FLOW_DIR)/common/vt_eco.tcl > /dev/null || { tail -20 $(BUILD)/logs/8_4_eco_vt.log; exit 1; }
+	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_4_eco_vt_summary.txt
 
 # a second routed round on the routed ECO's own extraction (slew_eco.tcl): nets whose slew there
 # comes within SLEW_ECO_MARGIN percent of the limit are buffered so that no wire of theirs is longer
@@ -269,13 +280,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(GDS_INPUTS)
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/10_gds.log; rm -f $@; exit 1; }
 
-.PHONY: cts groute route eco slew vt final gds
+.PHONY: cts groute route eco slew vt eco_vt final gds
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_1_eco.odb
 slew: $(BUILD)/8_3_slew.odb
 vt: $(BUILD)/8_2_vt.odb
+eco_vt: $(BUILD)/8_4_eco_vt.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

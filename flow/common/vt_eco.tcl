@@ -1,12 +1,12 @@
 set ::clock_tree_built 1
-set stage_input $::env(BUILD)/8_route.odb
+set stage_input $::env(BUILD)/$::env(VT_SOURCE).odb
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD)/8_route.spef
+  read_spef -corner $corner $::env(BUILD)/$::env(VT_SOURCE).spef
 }
-report_metrics_summary 8_2_vt_before
+report_metrics_summary $::env(VT_TARGET)_before
 
 # flavours from slow to fast. they share footprint and pin shapes, so a swap needs no routing.
 set flavours {R L SL}
@@ -62,6 +62,10 @@ proc swap_on_path { record step side other } {
   set floor [expr { min(0.0, [worst $other]) }]
   set name [string map {[ \\[ ] \\]} $endpoint]
   set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 } {
+    # a macro's bus pin, such as a partition's input
+    set pin [get_pins -quiet $endpoint]
+  }
   if { [llength $pin] == 0 } {
     set pin [get_ports -quiet $endpoint]
   }
@@ -166,5 +170,5 @@ if { [info exists ::env(VT_ECO_SLEW)] && $::env(VT_ECO_SLEW) } {
 }
 utl::info FLW 81 "$swaps threshold swaps."
 
-report_metrics_summary 8_2_vt
-write_db $::env(BUILD)/8_2_vt.odb
+report_metrics_summary $::env(VT_TARGET)
+write_db $::env(BUILD)/$::env(VT_TARGET).odb

@@ -5,10 +5,11 @@ GROUTE_TCL = $(FLOW_DIR)/rdc_top/global_route.tcl
 # 32-entry top that read the port registers 5 ps late at SS and the partitions' chains within
 # 13 ps, where M5's read them 52 and 22 ps late. Global routing takes the trunks on M4 and M5.
 export CLOCK_WIRE_LAYER = M7
-# the final layout is the routed ECO's (eco.tcl, eco_route.sh): slew and hold repaired on the
-# extracted wires, against the partitions' views with their derates (record Top rebuild, run 11).
-# The port registers stand on branches of their own (cts.tcl), so the ECO moves none between leaves.
-export FINAL_SOURCE = 8_1_eco.odb
+# the final layout is the routed ECO's (eco.tcl, eco_route.sh) after threshold swaps on its own
+# extraction: slew and hold repaired on the extracted wires, against the partitions' views with
+# their derates (record Top rebuild, runs 11 and 12). The port registers stand on branches of their
+# own (cts.tcl), so the ECO moves none between leaves.
+export FINAL_SOURCE = 8_4_eco_vt.odb
 ECO_PORT_BALANCE = 0
 # the sensor clock's tree builder left a leaf buffer beside its parent, 95 um and a bank away from
 # its ten registers (367 ps of slew at SS); the ECO moves such leaves to their registers
