@@ -509,6 +509,22 @@ router's markers left at the end of detailed routing.
      - -46.3
      - 0 markers after 97 min
      - 1,818.1
+   * - top run 12, routed ECO, split leaves on their parent net (stopped)
+     - rdc_top
+     - routed ECO, 0 markers; sign-off's slack group
+     - -11.9
+     - -20.5
+     - -58.3
+     - 151 hold endpoints at FF; parent clock net at 300 ps of slew
+     - 1,832.6
+   * - top run 12, routed ECO, split leaves in series, threshold swaps on its extraction
+     - rdc_top
+     - every sign-off group but DRC and mutants, both modes
+     - +13.4
+     - 0
+     - -5.08
+     - 24 passed; clocks pass (no clock pin over 60 ps at TT); hold at FF open (2 endpoints); die area open
+     - 1,829.9
    * - ECO route passes, present schedule (bank's routed layout, 16 hold buffers)
      - rdc_bank
      - routed ECO, detailed route 45:33

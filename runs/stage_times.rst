@@ -113,4 +113,7 @@ run of run 11 and the project's checks shared the machine): synthesis 25 s, floo
 grid and scan 95 s, global placement 122 s, placement 247 s, clock tree 407 s, global route
 2,040 s, detailed route 5,845 s, threshold swaps 67 s and the routed ECO's placement 79 s. The ECO's
 detailed route's first session stopped after 41 minutes on a pin without access point, and the
-second session was still running when this record was written.
+second was ended with its session. Run again with the merge registers' scan nets routed anew, the
+ECO's route session (pin access, route, extraction) took 1 h 29 min with the split leaves on their
+parent nets and 1 h 23 min with them in series, the threshold swaps on its extraction 51 s, and
+the final stage 305 to 319 s.

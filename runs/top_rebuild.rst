@@ -738,9 +738,134 @@ repaired all 64 hold endpoints and found no setup miss.
 
 The ECO's detailed route stopped after two passes (804, then 315 markers, 41 min) with DRT-1231
 on ``u_west_port.u_merge.gen_source[1].u_fifo.gen_entry[1].value[28]/SI``, a pin without access
-point, and ``eco_route.sh`` started a second session with that net routed anew. That session was
-still running when this record was written, so run 12 has no final layout, no sign-off run and
-no flat timing yet; run 11 stays the top's recorded layout.
+point, and ``eco_route.sh`` started a second session with that net routed anew, which the end of
+its session stopped at 804 markers after its first pass. The scan nets of every west-port merge
+register (880 nets) are now routed anew in the ECO's route (``flow/rdc_top/eco_reroute_pins.txt``).
+
+Run 12's routed leaves
+----------------------
+
+Before the ECO was run again, the threshold stage's layout was read at TT on its extraction:
+eleven registers' clock pins over 60 ps, where run 11 had one at the same stage. Clock-gate cells
+are left out of that count, as sign-off leaves them out (2,043 clock pins, 1,999 of them
+registers').
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Slew at TT (ps)
+     - Its leaf buffer
+     - Distance (um)
+   * - ``u_reg_block.misses[6]``, ``misses[4]``
+     - 111.1, 111.0
+     - ``clkbuf_leaf_14_clk_regs`` at x = 140 um
+     - 37, 36 east
+   * - ``u_west_port.u_dispatch.has_credit[2]``, ``has_credit[0]``
+     - 82.7, 78.9
+     - the same
+     - 34, 31 south-east
+   * - ``u_reg_block.hit_event[1]``, ``inject_valid[1]``, ``drops[8]``, ``drops[7]``
+     - 68.7 to 68.2
+     - ``clkbuf_leaf_11_clk_regs`` at x = 124 um
+     - 40 to 47 east
+   * - ``u_reg_block.poison_set[12]``, ``poison_set[15]``, ``poison_event[1]``
+     - 63.3 to 63.1
+     - leaves 12 and 13
+     - over 20
+
+Each leaf's other registers stand on another side of its buffer, so moving the buffer (the ECO's
+leaf move) does not help, and the tree stage's split at 45 um did not reach them. The ECO now takes
+every clock net whose slew at its registers exceeds 55 ps at SS (25 nets on run 12) and gives its
+registers more than 20 um from the buffer a leaf of their own (``ECO_SPLIT_REACH``): 7 leaves on 5
+nets.
+
+First start, the new leaves on the leaf's parent net as the tree stage places them. All five split
+leaves hung on one routed parent net (``net4714``, driven by ``wire4715``), which already held 15
+leaves at 120 ps of slew at SS. The ECO timed that net on its old extraction, which has no branch to
+the new leaves, so its hold repair saw nothing of the change. After the route (0 markers, 1 h 30
+min) the net's slew read 300 ps and its leaves came 50 ps later at FF, and sign-off's slack group
+on that layout failed on 151 hold endpoints:
+
+.. code-block:: text
+
+   FAIL  slack        23 of 30 items passed, 244 s
+         fail setup/func/SS: -0.011947 ns (at least 0), u_reg_block.inject_valid[0]$_SDFF_PN0_/QN to u_clock_ctrl.gen_bank[0].u_gate.u_cell/ENA; 2 of 4729 endpoints miss
+         fail hold/func/FF: -0.058276 ns (at least 0), u_sens_if.codes_droop[4]$_SDFFE_PN0P_/QN to u_sens_if.codes_valid$_SDFFE_PN0P_/SI; 151 of 4719 endpoints miss
+
+That sign-off run was stopped. Second start, the new leaf follows the old one in series, one
+buffer deeper, so that routed parent nets keep their loads. The ECO added 7 leaves, 12 slew and
+133 hold buffers and routed 298 nets again (0 markers after eight passes, 2,315, 415, 365, 13, 10,
+9, 5, 0, in 1 h 21 min, peak 26.6 GB). Its extraction read func setup -2.0 ps at SS and hold
+-5.1 ps at FF. A new stage, threshold swaps on the routed ECO's own extraction (``eco_vt``, the
+top's final layout from now on), made five swaps: setup +6.3 ps, hold still -5.1 ps at FF. The
+hold miss is the series leaf's own delay: ``u_bank1/stat_poison_set[4]`` into
+``u_reg_block.poison_set[12]``, whose clock now passes ``clkbuf_leaf_13_clk_regs_split_6``
+(32.9 ps at FF), which the ECO's hold repair timed without parasitics on the new nets. The bank's
+output arrives at 202.7 ps at FF on its view, the earliest that the view now gives.
+
+Sign-off's groups but DRC and mutants on run 12's final layout, both modes (``signoff run
+signoff/rdc_top.toml -j 8 --only ...``, 40 min): 24 groups pass, electrical, clocks' own items,
+setup (+13.4 ps), LVS, IR, gatesim and both partitions' levels among them. No clock pin is over
+60 ps at TT, so the pending row for clock-pin slew is removed; the clocks group failed only on
+that row (``nothing fails under the pending row``) and passed in a second run of ``slack,clocks``
+without it. Hold at FF and the die area stay open, both in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed, 80 s
+         fail hold/func/FF: -0.005082 ns (at least 0), u_bank1/stat_poison_set[4] to u_reg_block.poison_set[12]$_DFF_P_/D; 2 of 4719 endpoints miss, by 0.009231 ns in all
+   FAIL  clocks       16 of 17 items passed, 176 s
+         fail pending/slew/*: nothing fails under the pending row rdc_top:clocks:slew/*: remove the row
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL rdc_top (not signed off): 24 passed; failed: slack, clocks; open: goals; not run: mutants, frozen, antenna, drc, rebuilt, faults, record
+
+DRC and mutants were not run on this layout, and no whole run with ``--record`` was made, so
+run 11 stays the top's recorded run in ``runs/signoff.csv``.
+
+.. image:: top_run12_final.png
+
+Run 12's final layout, 461.81 by 191.16 um.
+
+Flat timing over both levels on run 12's final layout (``scripts/flat_timing.tcl`` on that
+sign-off run's folder and the partitions' recorded runs), func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Top's port registers from their mean (ps)
+   * - SS
+     - -2.8
+     - +3.0
+     - 23.3
+   * - TT
+     - +148.2
+     - +5.4
+     - 17.8
+   * - FF
+     - +202.8
+     - -18.1
+     - 15.9
+
+The shift mode at SS reads setup +211.5 ps and hold +17.9 ps; its TT and FF sessions and the
+clock levels had not ended when this record was written. The hold miss at FF is the series leaf's:
+``u_bank1/stat_poison_set[7]`` into ``u_reg_block.poison_set[15]``, read 14 ps worse flat than in
+the top's own timing. The setup miss at SS runs from ``u_west_port.u_merge.present_word[19]`` to
+the output ``ha_rsp_data[19]``. The port registers now stand within 30 ps of their mean at every
+corner (run 11: 30.6 ps at SS). Each corner's summary and worst paths are in
+``runs/flat_timing_run12/``, cut from the script's reports (its summary, then the path of least
+slack in each of its setup and hold reports).
+
+So the split leaves closed the clock-pin slew, and their extra buffer opened a hold miss on the
+two registers that follow it. A split that keeps the latency, a new leaf on a parent net with
+room, or the ECO's hold repair timing the new clock nets on an estimate, is the next step.
+
+The ECO and the stages after it were run on run 12's threshold-stage layout outside make's stage
+digests (``make tcl``), since ``clock_leaves.tcl``, an input of the tree stage, changed only by the
+optional arguments that the ECO uses; ``make`` rebuilds the top from its tree stage.
 
 Figures
 =======

@@ -27,9 +27,11 @@ recorded layout is its routed ECO's. Its whole sign-off run, both modes, gives S
 partitions' levels among them; one clock pin stays over 60 ps at TT (91.4 ps) and the die area
 goal is missed, both pending (record *Top rebuild*, run 11). Flat timing over both levels meets
 setup (+4.9 ps) and the clock levels, and misses hold by 4.4 ps at FF on one bank output, where a
-view carried the latest clock-to-output delay for both checks. The flow now gives the FF views
-each output's earliest clock-to-output delay and gives far registers leaves of their own; run 12
-of the top, on that flow, had not finished its routed ECO (record *Top rebuild*, run 12). Figures
+view carried the latest clock-to-output delay for both checks. Run 12 of the top, on views with each
+output's earliest clock-to-output delay at FF and with the ECO giving spread registers leaves of
+their own, has no clock pin over 60 ps and its port registers within 23.3 ps of their mean, but
+misses hold at FF by 5.1 ps in sign-off (groups but DRC and mutants) and by 18.1 ps flat on the
+two registers behind a new series leaf (record *Top rebuild*, run 12). Figures
 of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so
 below.
 
@@ -51,8 +53,8 @@ below.
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts | Top rebuild, run 11 |
-| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 11's routed ECO with each partition's extraction joined at its pins: setup +4.9 ps at SS (+178.6 at TT), hold -4.4 ps at FF in both modes (+7.4 at TT) (one bank output into the register block, in `signoff/pending`); top's port registers 30.6 ps from their mean at SS against 30; partitions' port registers -25.5 to +13.7 ps from the top's at SS and -21.1 to +15.3 ps at FF; clock levels within 19.0 ps at SS and 21.1 ps at FF, against 30 (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, whole run, both modes: SIGNOFF OPEN, 27 pass (slack, slew, DRC, LVS, mutants and levels among them), 1 clock pin at TT over 60 ps (91.4 ps) and die area open, recorded; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12's final layout with each partition's extraction joined at its pins, func mode: setup -2.8 ps at SS (+148.2 at TT), hold -18.1 ps at FF (+5.4 at TT) on a register behind a series clock leaf, in `signoff/pending`; top's port registers 23.3 ps from their mean at SS against 30 (summaries in `runs/flat_timing_run12/`); run 11: setup +4.9 ps, hold -4.4 ps, port registers 30.6 ps, clock levels within 19.0 ps at SS and 21.1 ps at FF against 30 (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, whole run, both modes: SIGNOFF OPEN, 27 pass (slack, slew, DRC, LVS, mutants and levels among them), 1 clock pin at TT over 60 ps (91.4 ps) and die area open, recorded; top run 12, every group but DRC and mutants: 24 pass, no clock pin over 60 ps, hold -5.1 ps at FF and die area open; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -106,9 +108,10 @@ Every miss stands in `signoff/pending` with its figure. The bank and the tracker
 off. The top's run 11 layout gives SIGNOFF OPEN in a whole run: one clock pin at TT is over
 60 ps and the die area is over its goal. Flat timing on it misses hold by 4.4 ps at FF on a bank
 output, because the partition's view gave the latest clock-to-output delay to both checks. The
-flow now gives the FF views the earliest delay and far registers leaves of their own; the top's
-run 12 on that flow had not finished its routed ECO, so neither fix has been judged by sign-off
-or flat timing, and `make` now rebuilds the top as run 12, not run 11.
+top's run 12, on the flow that `make` now runs, clears the clock pins and the port-register
+spread, and misses hold at FF by 5.1 ps in sign-off and 18.1 ps flat on two registers that its
+routed ECO put behind a series leaf, and flat setup at SS by 2.8 ps on one output; it has had no
+DRC, mutants or whole recorded run.
 The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
 No `make signoff` has yet run from an empty build, and the tracker alone now takes about nine
 hours from one (its first detailed route 3 h 58 min, then two routed rounds of about two hours
