@@ -672,7 +672,10 @@ tree's mean therefore moves to another of the builder's leaves under the same ro
 whose registers arrive within 25 ps of the mean, at most four to a leaf, and the moved nets are
 routed again before the repairs. Registers and clock-tree cells are then held in place through
 the repairs, because legalizing the repairs' buffers would move clock drivers and send their
-nets back to the router. The routed top's ECO repairs slew and hold only.
+nets back to the router. The routed top's ECO repairs slew and hold, and on a clock leaf whose
+slew at its registers exceeds 55 ps at SS it gives registers more than 20 um from the leaf
+buffer a leaf of their own, in series after that buffer, so that the routed parent net keeps its
+load. Threshold swaps on the ECO's own extraction then give the final layout.
 
 Resets
 ------
