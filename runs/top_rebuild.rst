@@ -865,8 +865,8 @@ FF, so run 12's tree came out later than the partitions'. The script's verdict:
 the top's own timing. The setup miss at SS runs from ``u_west_port.u_merge.present_word[19]`` to
 the output ``ha_rsp_data[19]``. The port registers now stand within 30 ps of their mean at every
 corner (run 11: 30.6 ps at SS). Each corner's summary and worst paths are in
-``runs/flat_timing_run12/``, cut from the script's reports (its summary, then the path of least
-slack in each of its setup and hold reports).
+``runs/flat_timing_run12/``, generated from the script's reports by ``scripts/flat_excerpt.py``
+(its summary, then the path of least slack in each of its setup and hold reports).
 
 So the split leaves closed the clock-pin slew, and their extra buffer opened a hold miss on the
 two registers that follow it. A split that keeps the latency, a new leaf on a parent net with
