@@ -853,14 +853,20 @@ sign-off run's folder and the partitions' recorded runs), func mode:
 The shift mode reads setup +211.5, +220.1 and +225.4 ps and hold +17.9, +10.3 and -18.1 ps at
 SS, TT and FF. The partitions' port registers arrive 18.7 to 34.6 ps before the top's at SS
 (u_bank3 over the script's 30 ps bound; run 11: -25.5 to +13.7 ps) and 13.2 to 20.9 ps before at
-FF, so run 12's tree came out later than the partitions'. The script's verdict:
+FF, so run 12's tree came out later than the partitions'. The script's verdict, func mode's lines
+(the shift mode's repeat the port and hold lines):
 
 .. code-block:: text
 
    miss: setup_slack -2.8 ps in func at SS
    miss: the port registers of u_bank3 arrive -34.6 ps from the top's in func at SS, limit 30.0
    miss: hold_slack -18.1 ps in func at FF
-   flat_timing FAIL The hold miss at FF is the series leaf's:
+   flat_timing FAIL
+
+The clock levels (``scripts/clock_levels.tcl``) pass: the partitions' clock pins arrive within
+21.7 ps of the top's port registers at SS and 10.1 ps at FF, against 30.
+
+The hold miss at FF is the series leaf's:
 ``u_bank1/stat_poison_set[7]`` into ``u_reg_block.poison_set[15]``, read 14 ps worse flat than in
 the top's own timing. The setup miss at SS runs from ``u_west_port.u_merge.present_word[19]`` to
 the output ``ha_rsp_data[19]``. The port registers now stand within 30 ps of their mean at every

@@ -53,7 +53,7 @@ below.
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts | Top rebuild, run 11 |
-| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12's final layout with each partition's extraction joined at its pins, func mode: setup -2.8 ps at SS (+148.2 at TT), hold -18.1 ps at FF (+5.4 at TT) on a register behind a series clock leaf, in `signoff/pending`; top's port registers 23.3 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30 (summaries in `runs/flat_timing_run12/`); run 11: setup +4.9 ps, hold -4.4 ps, port registers 30.6 ps, clock levels within 19.0 ps at SS and 21.1 ps at FF against 30 (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12's final layout with each partition's extraction joined at its pins, func mode: setup -2.8 ps at SS (+148.2 at TT), hold -18.1 ps at FF (+5.4 at TT) on a register behind a series clock leaf, in `signoff/pending`; top's port registers 23.3 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30 (summaries in `runs/flat_timing_run12/`); clock levels within 21.7 ps at SS and 10.1 ps at FF against 30; run 11: setup +4.9 ps, hold -4.4 ps, port registers 30.6 ps (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, whole run, both modes: SIGNOFF OPEN, 27 pass (slack, slew, DRC, LVS, mutants and levels among them), 1 clock pin at TT over 60 ps (91.4 ps) and die area open, recorded; top run 12, every group but DRC and mutants: 24 pass, no clock pin over 60 ps, hold -5.1 ps at FF and die area open; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
