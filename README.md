@@ -115,5 +115,5 @@ DRC, mutants or whole recorded run.
 The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
 No `make signoff` has yet run from an empty build, and the tracker alone now takes about nine
 hours from one (its first detailed route 3 h 58 min, then two routed rounds of about two hours
-each, record *Stage times*), beyond the seven-hour bound; release 1.0 is open. CI took 934 s in
-a dry run at cd23783, with the top's flow running beside it.
+each, record *Stage times*), beyond the seven-hour bound; release 1.0 is open. CI took 529 s in
+a dry run on a clean clone at 3e4ce64, with the top's flow checks running beside it.
