@@ -186,14 +186,20 @@ export ECO_LEAF_REACH ?= 0
 export ECO_SPLIT_REACH ?= 0
 export ECO_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export ECO_DELAY_STEP ?= 16
+export ECO_SPEF ?= 8_route.spef
+# hold repair's early derate on the instances of these partitions, empty for the level's own
+export ECO_PARTITION_EARLY_DERATE ?=
+export ECO_PARTITIONS ?=
 ECO_VARIABLES = ECO_SOURCE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_PORT_BALANCE ECO_PORT_TOLERANCE \
-  ECO_PORT_REACH ECO_LEAF_SLEW ECO_LEAF_REACH ECO_SPLIT_REACH ECO_DELAY_BUFFER ECO_DELAY_STEP HOLD_BUFFER_PERCENT
+  ECO_PORT_REACH ECO_LEAF_SLEW ECO_LEAF_REACH ECO_SPLIT_REACH ECO_DELAY_BUFFER ECO_DELAY_STEP HOLD_BUFFER_PERCENT \
+  ECO_SPEF ECO_PARTITION_EARLY_DERATE ECO_PARTITIONS
+ECO_INPUTS = $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
+  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_route.tcl $(FLOW_DIR)/common/eco_route.sh \
+  $(wildcard $(LEVEL_DIR)/eco_reroute_pins.txt) $(FLOW_DIR)/common/partition_ports.tcl \
+  $(FLOW_DIR)/common/clock_leaves.tcl $(PROJECT_ROOT)/scripts/port_registers.tcl
 
 $(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/$(ECO_SOURCE)
-	$(call digest,$@,$(BUILD)/$(ECO_SOURCE) $(BUILD)/8_route.spef $(SDC_FILE) $(CONFIG) $(LATE_TCL) \
-	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_route.tcl $(FLOW_DIR)/common/eco_route.sh \
-	  $(wildcard $(LEVEL_DIR)/eco_reroute_pins.txt) $(FLOW_DIR)/common/partition_ports.tcl \
-	  $(FLOW_DIR)/common/clock_leaves.tcl $(PROJECT_ROOT)/scripts/port_registers.tcl,$(ECO_VARIABLES))
+	$(call digest,$@,$(BUILD)/$(ECO_SOURCE) $(BUILD)/$(ECO_SPEF) $(ECO_INPUTS),$(ECO_VARIABLES))
 
 $(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef &: $(BUILD)/.8_1_eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
@@ -224,6 +230,30 @@ $(BUILD)/8_4_eco_vt.odb: $(BUILD)/.8_4_eco_vt.sum
 	export VT_SOURCE=8_1_eco VT_TARGET=8_4_eco_vt; $(OPENROAD) -log $(BUILD)/logs/8_4_eco_vt.log \
 	  $(FLOW_DIR)/common/vt_eco.tcl > /dev/null || { tail -20 $(BUILD)/logs/8_4_eco_vt.log; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_4_eco_vt_summary.txt
+
+# the routed ECO again, on the first round's layout after its threshold swaps and on the first
+# round's own extraction, in a folder of its own under the first round's file names, with no leaf
+# moved or split: the first round's hold repair timed its new clock nets without parasitics. a
+# round with no net to route again keeps its source.
+export HOLD_ECO_DIR = $(BUILD)/8_5_hold
+
+$(BUILD)/.8_5_hold.sum: FORCE | $(BUILD)/8_4_eco_vt.odb
+	$(call digest,$@,$(BUILD)/8_4_eco_vt.odb $(BUILD)/8_1_eco.spef $(ECO_INPUTS),$(ECO_VARIABLES))
+
+$(BUILD)/8_5_hold.odb $(BUILD)/8_5_hold.spef &: $(BUILD)/.8_5_hold.sum
+	rm -rf $(HOLD_ECO_DIR) && mkdir -p $(HOLD_ECO_DIR)/logs $(HOLD_ECO_DIR)/reports
+	ln -s $(BUILD)/8_4_eco_vt.odb $(BUILD)/8_1_eco.spef $(HOLD_ECO_DIR)/
+	export BUILD=$(HOLD_ECO_DIR) ECO_SOURCE=8_4_eco_vt.odb ECO_SPEF=8_1_eco.spef ECO_LEAF_REACH=0 \
+	  ECO_SPLIT_REACH=0 ECO_PORT_BALANCE=0; $(OPENROAD) -log $(HOLD_ECO_DIR)/logs/8_1_eco.log \
+	  $(FLOW_DIR)/common/eco.tcl > /dev/null || { tail -20 $(HOLD_ECO_DIR)/logs/8_1_eco.log; exit 1; }
+	if [ "$$(cat $(HOLD_ECO_DIR)/8_1_eco_changed.txt)" = 0 ]; then \
+	  cp $(BUILD)/8_4_eco_vt.odb $(BUILD)/8_5_hold.odb && cp $(BUILD)/8_1_eco.spef $(BUILD)/8_5_hold.spef; \
+	else \
+	  cd $(PROJECT_ROOT) && BUILD=$(HOLD_ECO_DIR) $(STAGE_TIME) bash $(FLOW_DIR)/common/eco_route.sh \
+	  && cp $(HOLD_ECO_DIR)/8_1_eco.odb $(BUILD)/8_5_hold.odb \
+	  && cp $(HOLD_ECO_DIR)/8_1_eco.spef $(BUILD)/8_5_hold.spef \
+	  && sed -n '/^setup/,$$p' $(HOLD_ECO_DIR)/reports/8_1_eco_summary.txt; \
+	fi
 
 # a second routed round on the routed ECO's own extraction (slew_eco.tcl): nets whose slew there
 # comes within SLEW_ECO_MARGIN percent of the limit are buffered so that no wire of theirs is longer
@@ -280,7 +310,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(GDS_INPUTS)
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/10_gds.log; rm -f $@; exit 1; }
 
-.PHONY: cts groute route eco slew vt eco_vt final gds
+.PHONY: cts groute route eco slew vt eco_vt hold final gds
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
@@ -288,6 +318,7 @@ eco: $(BUILD)/8_1_eco.odb
 slew: $(BUILD)/8_3_slew.odb
 vt: $(BUILD)/8_2_vt.odb
 eco_vt: $(BUILD)/8_4_eco_vt.odb
+hold: $(BUILD)/8_5_hold.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common/clock_util.tcl
 # the threshold swaps kept the routed wires, so the routed extraction still holds. a read
 # without -corner annotates only one corner.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD)/8_route.spef
+  read_spef -corner $corner $::env(BUILD)/$::env(ECO_SPEF)
 }
 set_propagated_clock [all_clocks]
 
@@ -267,6 +267,24 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -max_utilization $::env(MAX_UTILIZATION)
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# a partition's view reads its earliest clock-to-output later than flat timing does, since the
+# view's clock pin is an ideal source whose wire counts at its Elmore delay, and the top's driver
+# sees the pin's whole capacitance lumped (record Top rebuild, hold round). hold repair takes the
+# partitions' delays at a lower early derate.
+if { $::env(ECO_PARTITION_EARLY_DERATE) ne "" } {
+  set partitions {}
+  foreach master $::env(ECO_PARTITIONS) {
+    set found [get_cells -quiet -filter "ref_name == $master" *]
+    if { [llength $found] == 0 } {
+      utl::error FLW 120 "no instance of partition $master."
+    }
+    lappend partitions {*}$found
+  }
+  set_timing_derate -early -cell_delay $::env(ECO_PARTITION_EARLY_DERATE) $partitions
+  utl::info FLW 121 "[llength $partitions] partitions' delays at an early derate of\
+    $::env(ECO_PARTITION_EARLY_DERATE) for hold repair."
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
@@ -301,6 +319,9 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 96 "$changed nets to route again."
+set record [open $::env(BUILD)/8_1_eco_changed.txt w]
+puts $record $changed
+close $record
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/8_1_eco_congestion.rpt
 
 # the detailed route runs in sessions of its own (eco_route.sh), so that one that stops on a pin

@@ -6,10 +6,11 @@ GROUTE_TCL = $(FLOW_DIR)/rdc_top/global_route.tcl
 # 13 ps, where M5's read them 52 and 22 ps late. Global routing takes the trunks on M4 and M5.
 export CLOCK_WIRE_LAYER = M7
 # the final layout is the routed ECO's (eco.tcl, eco_route.sh) after threshold swaps on its own
-# extraction: slew and hold repaired on the extracted wires, against the partitions' views with
-# their derates (record Top rebuild, runs 11 and 12). The port registers stand on branches of their
-# own (cts.tcl), so the ECO moves none between leaves.
-export FINAL_SOURCE = 8_4_eco_vt.odb
+# extraction and a second round on that extraction: slew and hold repaired on the extracted wires,
+# against the partitions' views with their derates (record Top rebuild, runs 11 and 12, hold
+# round). The port registers stand on branches of their own (cts.tcl), so the ECO moves none
+# between leaves.
+export FINAL_SOURCE = 8_5_hold.odb
 ECO_PORT_BALANCE = 0
 # the sensor clock's tree builder left a leaf buffer beside its parent, 95 um and a bank away from
 # its ten registers (367 ps of slew at SS); the ECO moves such leaves to their registers
@@ -34,3 +35,8 @@ export CTS_LEAF_REACH = 25
 export CTS_SINK_REACH = 45
 CTS_LEVEL_VARIABLES = CTS_LEAF_REACH CTS_SINK_REACH
 CTS_LEVEL_INPUTS += $(FLOW_DIR)/common/clock_leaves.tcl
+# hold repair in the ECO reads the partitions' delays at an early derate of 0.88, not 0.95: on
+# run 12 that read u_bank1/stat_poison_set[7] into u_reg_block.poison_set[15] at -19.0 ps at FF,
+# where flat timing gave -18.1 ps and the views -4.1 ps (record Top rebuild, hold round)
+ECO_PARTITION_EARLY_DERATE = 0.88
+ECO_PARTITIONS = rdc_bank rdc_tracker
