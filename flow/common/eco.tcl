@@ -235,11 +235,9 @@ if { $::env(ECO_LEAF_REACH) > 0 } {
 }
 
 # clock leaves whose registers spread
-# on a leaf whose slew at its registers exceeds ECO_LEAF_SLEW ps, registers further than
-# ECO_SPLIT_REACH um from its buffer get a leaf of their own (clock_leaves.tcl). a move does not
-# help there, since the registers stand on several sides of the buffer. the new leaf follows the
-# old one in series: on run 12, five new leaves on their routed parent net took its slew from
-# 120 to 300 ps and its leaves 50 ps later, and hold missed by 58 ps at FF.
+# registers of a slow leaf that stand on several sides of its buffer, where a move does not help,
+# get a leaf of their own. the new leaf follows the old one in series, because new leaves on a
+# routed parent net overload it.
 if { $::env(ECO_SPLIT_REACH) > 0 } {
   source $::env(FLOW_DIR)/common/clock_leaves.tcl
   set slow_leaves {}
@@ -268,10 +266,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -max_utilization $::env(MAX_UTILIZATION)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# a partition's view reads its earliest clock-to-output later than flat timing does, since the
-# view's clock pin is an ideal source whose wire counts at its Elmore delay, and the top's driver
-# sees the pin's whole capacitance lumped (record Top rebuild, hold round). hold repair takes the
-# partitions' delays at a lower early derate.
+# a partition's view reads its clock-to-output later than its layout gives under the top's
+# driver, because the view's clock port is an ideal source and its long wire counts at the Elmore
+# delay, so hold repair can take the partitions' delays at a lower early derate
 if { $::env(ECO_PARTITION_EARLY_DERATE) ne "" } {
   set partitions {}
   foreach master $::env(ECO_PARTITIONS) {

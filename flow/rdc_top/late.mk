@@ -1,23 +1,18 @@
 # the top's global route repairs slew and capacitance to a margin and reads the SDC again on
 # its estimate (global_route.tcl)
 GROUTE_TCL = $(FLOW_DIR)/rdc_top/global_route.tcl
-# the tree stage estimates the top's clock wires at M7's resistance. Against the extracted routed
-# 32-entry top that read the port registers 5 ps late at SS and the partitions' chains within
-# 13 ps, where M5's read them 52 and 22 ps late. Global routing takes the trunks on M4 and M5.
+# the tree stage estimates the top's clock wires at M7's resistance, which matches the extracted
+# trunks that global routing takes on M4 and M5 far better than M5's
 export CLOCK_WIRE_LAYER = M7
-# the final layout is the routed ECO's (eco.tcl, eco_route.sh) after threshold swaps on its own
-# extraction and a second round on that extraction: slew and hold repaired on the extracted wires,
-# against the partitions' views with their derates (record Top rebuild, runs 11 and 12, hold
-# round). The port registers stand on branches of their own (cts.tcl), so the ECO moves none
-# between leaves.
+# the final layout is the second routed round's, on the first round's threshold-swapped layout
+# and its extraction. the port registers stand on branches of their own (cts.tcl), so the ECO
+# moves none between leaves.
 export FINAL_SOURCE = 8_5_hold.odb
 ECO_PORT_BALANCE = 0
 # the sensor clock's tree builder left a leaf buffer beside its parent, 95 um and a bank away from
 # its ten registers (367 ps of slew at SS); the ECO moves such leaves to their registers
 ECO_LEAF_REACH = 40
-# registers of a slow leaf that stand on several sides of its buffer get leaves of their own.
-# run 12's routed leaves left eleven registers over 60 ps at TT, 31 to 47 um from their buffers
-# (record Top rebuild, run 12)
+# registers of a slow leaf that stand on several sides of its buffer get leaves of their own
 ECO_SPLIT_REACH = 20
 # routing capacity kept on M6 and M7, over the partitions (global_route.tcl)
 export CROSSING_ROUTING_ADJUSTMENT = 0.10
@@ -30,13 +25,11 @@ GROUTE_LEVEL_VARIABLES += CLOCK_OUTLIER_TOLERANCE CLOCK_OUTLIER_REACH
 # clock leaves further than this from the centre of their registers after the tree is built
 # move to it (cts.tcl)
 export CTS_LEAF_REACH = 25
-# registers further than this from their leaf buffer get a leaf of their own (cts.tcl); one 71 um
-# from its leaf took 91.4 ps of clock slew at TT, against 60 (record Top rebuild, run 11)
+# registers further than this from their leaf buffer get a leaf of their own (cts.tcl)
 export CTS_SINK_REACH = 45
 CTS_LEVEL_VARIABLES = CTS_LEAF_REACH CTS_SINK_REACH
 CTS_LEVEL_INPUTS += $(FLOW_DIR)/common/clock_leaves.tcl
-# hold repair in the ECO reads the partitions' delays at an early derate of 0.88, not 0.95: on
-# run 12 that read u_bank1/stat_poison_set[7] into u_reg_block.poison_set[15] at -19.0 ps at FF,
-# where flat timing gave -18.1 ps and the views -4.1 ps (record Top rebuild, hold round)
+# the ECO's hold repair reads the partitions' delays at an early derate of 0.88, not 0.95, which
+# brings their outputs to what flat timing gives at FF (record Top rebuild)
 ECO_PARTITION_EARLY_DERATE = 0.88
 ECO_PARTITIONS = rdc_bank rdc_tracker

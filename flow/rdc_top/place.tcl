@@ -1,11 +1,8 @@
-# The top's placement: the common stage, with repeaters planned on the top's nets to the
-# partitions before any repair. Such a net can only be buffered in the channels between the
-# partitions and the strips at either end, and repair left the long ones to the routed ECO: the
-# injection bits run 216 um to all four banks from one INVx3 and reached 328 ps of slew at SS
-# once extracted (run Routed ECO of the top). Here a net gets a repeater in a channel whenever
-# the wire to the channel after it would run further than REPEATER_SPACING, its climb from the
-# driver's row to the sinks' counted. Each sink hangs on the last repeater before it, seen from
-# the driver.
+# repeaters on the top's nets to the partitions are planned before any repair, because such a
+# net can only be buffered in the channels between the partitions and repair leaves the long
+# ones unbuffered. a net gets a repeater in a channel whenever the wire to the next channel
+# would run further than REPEATER_SPACING, its climb from the driver's row counted, and each
+# sink hangs on the last repeater before it.
 rename repair_design repair_design_common
 proc repair_design { args } {
   if { [info exists ::repeaters_planned] } {
