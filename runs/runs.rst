@@ -525,6 +525,14 @@ router's markers left at the end of detailed routing.
      - -5.08
      - 24 passed; clocks pass (no clock pin over 60 ps at TT); hold at FF open (2 endpoints); die area open
      - 1,829.9
+   * - top run 12, hold round (second routed ECO on the first round's extraction, partitions at an early derate of 0.88 for hold repair)
+     - rdc_top
+     - routed ECO, detailed route 1 h 28 min; sign-off slack group, both modes
+     - +13.5
+     - 0
+     - +5.7
+     - 13,377, 0 markers; 59 hold buffers; flat hold met at every corner, flat setup -3.0 ps at SS
+     - 1,834.2
    * - ECO route passes, present schedule (bank's routed layout, 16 hold buffers)
      - rdc_bank
      - routed ECO, detailed route 45:33
