@@ -117,3 +117,8 @@ second was ended with its session. Run again with the merge registers' scan nets
 ECO's route session (pin access, route, extraction) took 1 h 29 min with the split leaves on their
 parent nets and 1 h 23 min with them in series, the threshold swaps on its extraction 51 s, and
 the final stage 305 to 319 s.
+
+Run 12's hold round (record *Top rebuild*), at eight threads beside a bank rebuild at four: the
+ECO's placement 56 s and its route session 5,263 s (1 h 28 min), the final stage about 300 s.
+The top from synthesis to its final layout now takes about 5 h 30 min at eight threads, three
+whole-die detailed routes among them, and its whole sign-off run about 3 hours, most of it DRC.
