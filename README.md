@@ -9,38 +9,34 @@ queue, with two two-port register files; the top (`rdc_top`) routes and merges b
 holds the memory channel, the register block and the power-management sensor `pm_sensor` as a
 black box. ASAP7, 943 ps (1.06 GHz) at SS.
 
-![routed top](runs/top_run11_final.png)
+![routed top](runs/top_run12_hold_final.png)
 
-The routed top (record *Top rebuild*, run 11): west strip, two banks, the sensor in the hub, two
-mirrored banks, the tracker and the east strip.
+The routed top (record *Top rebuild*, run 12 after its hold round): west strip, two banks, the
+sensor in the hub, two mirrored banks, the tracker and the east strip.
 
 The block is **not signed off**. Two of its three levels are. `rdc_bank` gives SIGNOFF PASS in
 both modes on its layout at a 40% start (record *Bank slew closure*, recorded in
 `runs/signoff.csv`), again in a whole run at 73dd80d on the layout that a rebuild from an empty
 build folder gave at c7846e9. `rdc_tracker` at 56 entries gives SIGNOFF PASS in both modes on
 the layout of its slew round, a second routed round on its routed ECO's own extraction (setup
-+2.0 ps, hold +5.8 ps; record *Tracker at 56 entries*, recorded in `runs/signoff.csv`). The top
-was rebuilt as run 11 on views whose input checks now carry the partitions' on-chip variation,
-which `write_timing_model` leaves out and which had hidden run 9's flat hold miss, and its
-recorded layout is its routed ECO's. Its whole sign-off run, both modes, gives SIGNOFF OPEN
-(recorded): 27 groups pass, setup (+6.1 ps), hold (+6.05 ps), slew, DRC, LVS, mutants and both
-partitions' levels among them; one clock pin stays over 60 ps at TT (91.4 ps) and the die area
-goal is missed, both pending (record *Top rebuild*, run 11). Flat timing over both levels meets
-setup (+4.9 ps) and the clock levels, and misses hold by 4.4 ps at FF on one bank output, where a
-view carried the latest clock-to-output delay for both checks. Run 12 of the top, on views with each
-output's earliest clock-to-output delay at FF and with the ECO giving spread registers leaves of
-their own, has no clock pin over 60 ps and its port registers within 23.3 ps of their mean, but
-misses hold at FF by 5.1 ps in sign-off (groups but DRC and mutants) and by 18.1 ps flat on the
-two registers behind a new series leaf (record *Top rebuild*, run 12). Figures
-of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so
-below.
++2.0 ps, hold +5.8 ps; record *Tracker at 56 entries*, recorded in `runs/signoff.csv`). The top's
+run 12 gives SIGNOFF OPEN in a whole run in both modes, recorded: 28 groups pass, setup
+(+13.5 ps), hold (+5.7 ps), clocks, slew, DRC, LVS, mutants and both partitions' levels among
+them, and the die area goal (88,279 um2 against 82,000) is its only open item (record *Top
+rebuild*, run 12, hold round). Its final layout comes from a second routed ECO on the first
+round's extraction, whose hold repair reads the partitions' delays at an early derate of 0.88,
+because the partitions' views read their clock-to-output about 14 ps late at FF against their
+layouts. Flat timing over both levels meets hold at every corner in both modes (+0.03 ps at FF)
+and the clock levels, and misses setup by 3.0 ps at SS on one output and the 30 ps bound on
+`u_bank3`'s port registers (34.6 ps), both from the same view fault. Figures of the second full
+pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker +2.0 ps at 56 entries (slew round, whole run); top +6.1 ps on the partitions' final views with their derates (run 11's routed ECO, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
-| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +5.8 ps (slew round, whole run); top +6.05 ps (run 11's routed ECO, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker +2.0 ps at 56 entries (slew round, whole run); top +13.5 ps on the partitions' final views with their derates (run 12 after its hold round, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +5.8 ps (slew round, whole run); top +5.7 ps (run 12 after its hold round, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
 | SLVT share | at most 35% | 9.71% of 98,437 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 11 with the partitions' final layouts |
@@ -53,8 +49,8 @@ below.
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts | Top rebuild, run 11 |
-| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12's final layout with each partition's extraction joined at its pins, func mode: setup -2.8 ps at SS (+148.2 at TT), hold -18.1 ps at FF (+5.4 at TT) on a register behind a series clock leaf, in `signoff/pending`; top's port registers 23.3 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30 (summaries in `runs/flat_timing_run12/`); clock levels within 21.7 ps at SS and 10.1 ps at FF against 30; run 11: setup +4.9 ps, hold -4.4 ps, port registers 30.6 ps (`scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 11's routed ECO, whole run, both modes: SIGNOFF OPEN, 27 pass (slack, slew, DRC, LVS, mutants and levels among them), 1 clock pin at TT over 60 ps (91.4 ps) and die area open, recorded; top run 12, every group but DRC and mutants: 24 pass, no clock pin over 60 ps, hold -5.1 ps at FF and die area open; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12 after its hold round, each partition's extraction joined at its pins, both modes: hold met at every corner (+0.03 ps at FF func, +2.4 ps at FF shift); setup -3.0 ps at SS in func on one output (+147.5 at TT), in `signoff/pending`; top's port registers 23.2 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30; clock levels within 21.7 ps at SS and 10.1 ps at FF against 30 (summaries in `runs/flat_timing_run12_hold/`, `scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 12 after its hold round, whole run, both modes: SIGNOFF OPEN, 28 pass (slack, clocks, slew, DRC, LVS, mutants and levels among them), die area open, recorded; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -105,15 +101,18 @@ placed setup at SS).
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. The bank and the tracker are signed
-off. The top's run 11 layout gives SIGNOFF OPEN in a whole run: one clock pin at TT is over
-60 ps and the die area is over its goal. Flat timing on it misses hold by 4.4 ps at FF on a bank
-output, because the partition's view gave the latest clock-to-output delay to both checks. The
-top's run 12, on the flow that `make` now runs, clears the clock pins and the port-register
-spread, and misses hold at FF by 5.1 ps in sign-off and 18.1 ps flat on two registers that its
-routed ECO put behind a series leaf, and flat setup at SS by 2.8 ps on one output; it has had no
-DRC, mutants or whole recorded run.
+off. The top's run 12 gives SIGNOFF OPEN in a whole run, with the die area its only open item.
+Flat timing on it misses setup at SS by 3.0 ps on one output and the 30 ps bound on `u_bank3`'s
+port registers. Both come from the partitions' views, which take the clock port as an ideal
+source, so that a long port wire counts at its Elmore delay and the pin's capacitance is lumped:
+the views read the partitions' clocks about 14 ps late at FF, the top's tree is balanced late
+against them, and the top's hold repair needs a lower early derate on the partitions to meet hold
+flat. A clock entry buffer at each partition's clock pin is the fix at the cause; it rebuilds every
+level and is not in the recorded layouts. The top's run 12 routed ECO and the stages after it
+were driven outside make's stage digests, so `make` rebuilds the top from its tree stage.
 The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
-No `make signoff` has yet run from an empty build, and the tracker alone now takes about nine
-hours from one (its first detailed route 3 h 58 min, then two routed rounds of about two hours
-each, record *Stage times*), beyond the seven-hour bound; release 1.0 is open. CI took 529 s in
+No `make signoff` has yet run from an empty build. The tracker alone takes about nine hours from
+one (its first detailed route 3 h 58 min, then two routed rounds of about two hours each), and the
+top after it about five and a half hours to its final layout and 1 h 30 min for its whole sign-off
+run (record *Stage times*), far beyond the seven-hour bound; release 1.0 is open. CI took 529 s in
 a dry run on a clean clone at 3e4ce64, with the top's flow checks running beside it.
