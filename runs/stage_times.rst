@@ -121,4 +121,5 @@ the final stage 305 to 319 s.
 Run 12's hold round (record *Top rebuild*), at eight threads beside a bank rebuild at four: the
 ECO's placement 56 s and its route session 5,263 s (1 h 28 min), the final stage about 300 s.
 The top from synthesis to its final layout now takes about 5 h 30 min at eight threads, three
-whole-die detailed routes among them, and its whole sign-off run about 3 hours, most of it DRC.
+whole-die detailed routes among them. Its whole sign-off run on that layout took 1 h 30 min at
+eight jobs, DRC 89 minutes of it.
