@@ -137,9 +137,11 @@ export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export HOLD_MARGIN ?= 8
 export HOLD_BUFFER_PERCENT ?= 40
 export MEMORY_CLOCK_LEAD ?= 2
+# the master of a buffer between the clock port and the tree, none if empty (cts.tcl)
+export CTS_ENTRY_BUFFER ?=
 LATE_TCL = $(COMMON_TCL) $(FLOW_DIR)/common/clock_util.tcl
-CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN HOLD_BUFFER_PERCENT MEMORY_CLOCK_LEAD \
-  $(CTS_LEVEL_VARIABLES)
+CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_ENTRY_BUFFER HOLD_MARGIN HOLD_BUFFER_PERCENT \
+  MEMORY_CLOCK_LEAD $(CTS_LEVEL_VARIABLES)
 
 # a level may wrap the common stage in a script of its own
 CTS_TCL ?= $(FLOW_DIR)/common/cts.tcl
