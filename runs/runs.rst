@@ -533,6 +533,30 @@ router's markers left at the end of detailed routing.
      - +5.7
      - 13,377, 0 markers; 59 hold buffers; flat hold met at every corner, flat setup -3.0 ps at SS
      - 1,834.2
+   * - clock entry buffer, trial (not in the flow), threshold stage's layout
+     - rdc_bank
+     - detailed route and threshold swaps; whole sign-off run
+     - +64.1
+     - 0
+     - -1.5
+     - 12,703, 0 overflow, 0 markers; SIGNOFF FAIL (hold, one slew pin, recorded setup)
+     - 2,270
+   * - clock entry buffer, trial (not in the flow), routed ECO
+     - rdc_bank
+     - routed ECO; whole sign-off run
+     - +64.1
+     - 0
+     - +5.6
+     - 12,743, 0 markers; SIGNOFF FAIL (one slew pin at 321.6 ps, recorded setup)
+     - 2,273
+   * - clock entry buffer, trial (not in the flow)
+     - rdc_tracker
+     - global route, one thread
+     - -0.0
+     - -0.0
+     - +3.8
+     - 36,073, 0 overflow
+     - 5,513
    * - ECO route passes, present schedule (bank's routed layout, 16 hold buffers)
      - rdc_bank
      - routed ECO, detailed route 45:33

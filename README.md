@@ -107,8 +107,10 @@ port registers. Both come from the partitions' views, which take the clock port 
 source, so that a long port wire counts at its Elmore delay and the pin's capacitance is lumped:
 the views read the partitions' clocks about 14 ps late at FF, the top's tree is balanced late
 against them, and the top's hold repair needs a lower early derate on the partitions to meet hold
-flat. A clock entry buffer at each partition's clock pin is the fix at the cause; it rebuilds every
-level and is not in the recorded layouts. The top's run 12 routed ECO and the stages after it
+flat. A clock entry buffer at each partition's clock pin is the fix at the cause. Tried on the bank,
+it brings the view within 1.2 ps of the driven layout at FF, but its long net adds 59 ps of
+insertion delay at SS and the bank then misses sign-off on one slew pin and its recorded setup,
+so no level sets it yet (record *Clock entry*). The top's run 12 routed ECO and the stages after it
 were driven outside make's stage digests, so `make` rebuilds the top from its tree stage.
 The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
 No `make signoff` has yet run from an empty build. The tracker alone takes about nine hours from
