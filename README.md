@@ -39,11 +39,11 @@ pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so below.
 | Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +5.8 ps (slew round, whole run); top +5.7 ps (run 12 after its hold round, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
-| SLVT share | at most 35% | 9.71% of 98,437 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 11 with the partitions' final layouts |
+| SLVT share | at most 35% | 9.61% of 99,798 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 12 after its hold round, with the partitions' final layouts |
 | Start utilization of partitions | 53% | bank 40% and tracker 45% (attempts at 53% overflowed M3 or did not finish detailed routing, in `signoff/pending`) | Bank at 53%, Tracker at 56 entries |
 | Idle standard-cell power | at most 15% of full load | 8.34% (4.50 of 54.03 mW, final netlists of every level, `scripts/idle_power.tcl`) | Top rebuild, run 11 |
-| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.246%, tracker 0.773%, top 0.653%, sensor 0.106%, core 1.426% (`scripts/ir_split.tcl` on the whole runs) | Top rebuild, run 11 |
-| Cells | about 113,000 placed | 98,437 standard cells in the final netlists, without fill, taps or decaps: bank 12,527 x 4, tracker 36,313 at 56 entries, top own 12,016 | Top rebuild, run 11 |
+| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.246%, tracker 0.773%, top 1.052%, sensor 0.106%, core 1.825% (`scripts/ir_split.tcl` on the whole runs) | Top rebuild, run 12 after its hold round |
+| Cells | about 113,000 placed | 99,798 standard cells in the final netlists, without fill, taps or decaps: bank 12,527 x 4, tracker 36,313 at 56 entries, top own 13,377 | Top rebuild, run 12 after its hold round |
 | Die area | at most 82,000 um2 | 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`); 82,003 um2 at 32 entries and banks at 36% | Top rebuild, second full pass |
 | Testbench | every run passes | 16 of 16 items on the RTL at 56 entries; 12 of 12 runs on the second pass's synthesized netlists | bench at c8f890d; bench |
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
