@@ -41,14 +41,14 @@ pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so below.
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
 | SLVT share | at most 35% | 9.61% of 99,798 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 12 after its hold round, with the partitions' final layouts |
 | Start utilization of partitions | 53% | bank 40% and tracker 45% (attempts at 53% overflowed M3 or did not finish detailed routing, in `signoff/pending`) | Bank at 53%, Tracker at 56 entries |
-| Idle standard-cell power | at most 15% of full load | 8.34% (4.50 of 54.03 mW, final netlists of every level, `scripts/idle_power.tcl`) | Top rebuild, run 11 |
+| Idle standard-cell power | at most 15% of full load | 8.74% (4.72 of 54.03 mW, final netlists of every level, `scripts/idle_power.tcl`) | Top rebuild, run 12 after its hold round |
 | Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.246%, tracker 0.773%, top 1.052%, sensor 0.106%, core 1.825% (`scripts/ir_split.tcl` on the whole runs) | Top rebuild, run 12 after its hold round |
 | Cells | about 113,000 placed | 99,798 standard cells in the final netlists, without fill, taps or decaps: bank 12,527 x 4, tracker 36,313 at 56 entries, top own 13,377 | Top rebuild, run 12 after its hold round |
 | Die area | at most 82,000 um2 | 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`); 82,003 um2 at 32 entries and banks at 36% | Top rebuild, second full pass |
 | Testbench | every run passes | 16 of 16 items on the RTL at 56 entries; 12 of 12 runs on the second pass's synthesized netlists | bench at c8f890d; bench |
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
-| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts | Top rebuild, run 11 |
+| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts | Top rebuild, run 12 after its hold round (top), run 11 (partitions) |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12 after its hold round, each partition's extraction joined at its pins, both modes: hold met at every corner (+0.03 ps at FF func, +2.4 ps at FF shift); setup -3.0 ps at SS in func on one output (+147.5 at TT), in `signoff/pending`; top's port registers 23.2 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30; clock levels within 21.7 ps at SS and 10.1 ps at FF against 30 (summaries in `runs/flat_timing_run12_hold/`, `scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 12 after its hold round, whole run, both modes: SIGNOFF OPEN, 28 pass (slack, clocks, slew, DRC, LVS, mutants and levels among them), die area open, recorded; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
 
