@@ -116,5 +116,6 @@ The die is 88,279 um2 against the goal of 82,000 um2, because neither partition 
 No `make signoff` has yet run from an empty build. The tracker alone takes about nine hours from
 one (its first detailed route 3 h 58 min, then two routed rounds of about two hours each), and the
 top after it about five and a half hours to its final layout and 1 h 30 min for its whole sign-off
-run (record *Stage times*), far beyond the seven-hour bound; release 1.0 is open. CI took 529 s in
-a dry run on a clean clone at 3e4ce64, with the top's flow checks running beside it.
+run (record *Stage times*), far beyond the seven-hour bound; release 1.0 is open. CI took 986 s in
+a dry run on a clean clone at 28b1a2e, with the top's own checks running beside it (529 s at
+3e4ce64 on an idle machine).
