@@ -105,9 +105,9 @@ off. The top's run 12 gives SIGNOFF OPEN in a whole run, with the die area its o
 Flat timing on it misses setup at SS by 3.0 ps on one output and the 30 ps bound on `u_bank3`'s
 port registers. Both come from the partitions' views, which take the clock port as an ideal
 source, so that a long port wire counts at its Elmore delay and the pin's capacitance is lumped:
-the views read the partitions' clocks about 14 ps late at FF, the top's tree is balanced late
-against them, and the top's hold repair needs a lower early derate on the partitions to meet hold
-flat. A clock entry buffer at each partition's clock pin is the fix at the cause. Tried on the bank,
+the views read the partitions' clocks about 14 ps late at FF, which fits the top's tree coming
+out later than the partitions' registers, and the top's hold repair needs a lower early derate on
+the partitions to meet hold flat. A clock entry buffer at each partition's clock pin is the fix at the cause. Tried on the bank,
 it brings the view within 1.2 ps of the driven layout at FF, but its long net adds 59 ps of
 insertion delay at SS and the bank then misses sign-off on one slew pin and its recorded setup,
 so no level sets it yet (record *Clock entry*). The top's run 12 routed ECO and the stages after it
