@@ -142,7 +142,7 @@ Clocks
    * - ``clk``
      - 943 ps
      - 5.0 ns
-     - 418.0 ps at SS, 314.5 ps at TT, 256.7 ps at FF
+     - 427.6 ps at SS, 319.1 ps at TT, 258.1 ps at FF
    * - ``sens_ref_clk``
      - 10.0 ns
      - 5.0 ns
@@ -150,8 +150,10 @@ Clocks
 
 ``clk`` is the slice's core clock, the same as the home agent's and the memory controller's.
 ``sens_ref_clk`` is the sensor reference, asynchronous to ``clk``. Both enter on the south
-edge. The insertion delays are from sign-off's timing group on the final layout (run Top rebuild,
-run 11).
+edge. The ``clk`` figures are the mean arrival at the top's port registers in flat timing on the
+final layout of run 12 after its hold round (record Top rebuild). The ``sens_ref_clk`` figures
+are from sign-off's timing group on run 11 and were not measured again on run 12, whose hold
+round changed no ``sens_ref_clk`` net.
 
 Every port budget counts from the mean clock arrival at the top's registers, the partitions'
 registers left out, and the port registers are balanced to that arrival. The chip's clock tree
@@ -542,17 +544,21 @@ the mean arrival of that level's registers.
 
    * - Partition
      - Mean insertion delay of its port registers, from its ``clk`` pin, in its final view
-       (run Top rebuild, run 11)
-     - Offset from the top's port registers in flat timing (run Top rebuild, run 11)
+     - Offset from the top's port registers in flat timing (run Top rebuild, run 12 after its
+       hold round)
    * - ``rdc_bank``
-     - 235.0 ps at SS, 147.4 ps at FF
-     - -25.5 to -3.8 ps at SS, -21.1 to -7.0 ps at FF
+     - 234.5 ps at SS, 147.4 ps at FF
+     - -34.6 to -18.7 ps at SS, -20.9 to -17.1 ps at FF
    * - ``rdc_tracker``
-     - 225.9 ps at SS, 138.9 ps at FF
-     - +13.7 ps at SS, +15.3 ps at FF
+     - 226.2 ps at SS, 139.1 ps at FF
+     - -23.6 ps at SS, -13.1 ps at FF
 
 The offsets come from flat timing over the routed levels, each partition's extraction joined at
-its pins, and meet the specification's 30 ps at both corners.
+its pins. They meet the specification's 30 ps at FF, and at SS for every instance but
+``u_bank3``, whose port registers arrive 34.6 ps before the top's. The partitions' views read
+their clocks later than their layouts do, because the views take the ``clk`` port as an ideal
+source (record Clock entry), so the top's tree is balanced late against them. The miss stands in
+``signoff/pending``.
 
 The top's tree stage sizes each partition's trunk, and delays the top's own tree where a
 partition comes late, from the latency in the partition's view. The partitions' Liberty views
