@@ -123,3 +123,78 @@ ECO's placement 56 s and its route session 5,263 s (1 h 28 min), the final stage
 The top from synthesis to its final layout now takes about 5 h 30 min at eight threads, three
 whole-die detailed routes among them. Its whole sign-off run on that layout took 1 h 30 min at
 eight jobs, DRC 89 minutes of it.
+
+Release time
+============
+
+A release build of the present flow from an empty folder follows the tracker, then the top,
+then the top's sign-off run. From the stage times above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Wall time
+     - Threads
+     - Detailed routes
+   * - ``rdc_bank``, to its views
+     - 1 h 41 min
+     - 4
+     - one
+   * - ``rdc_tracker``, to its views
+     - 8 h 49 min
+     - 8
+     - three (route, routed ECO, slew round)
+   * - ``rdc_top``, to its final layout
+     - 5 h 27 min
+     - 8
+     - three (route, routed ECO, hold round)
+   * - ``rdc_top``, whole sign-off run
+     - 1 h 30 min
+     - 8 jobs
+     -
+
+The chain is about 15 h 45 min, and its detailed routes take about 12 h 30 min of it. A routed
+round costs about as much as the route it repairs, since each pass of the router visits the whole
+outline (record *ECO route passes*). Counted as wall time times the threads each stage holds,
+the build holds about 140 thread hours, of which the four routed rounds of the tracker and the
+top hold about 56. On fifteen cores that is over nine hours even with a perfect packing of the
+levels, and about five and a half without those rounds. The bound therefore needs routed rounds
+that have nothing to route, which the flow now skips (a round with no net to route again keeps
+its source), and a shorter first route of the tracker.
+
+Views for an early start
+------------------------
+
+The top could place, build its tree and route beside the partitions' detailed routes if it read
+views written from the partitions' global-route databases, and took the final views only for
+its routed ECO. Views written that way from the recorded layouts' global-route databases, one
+session a corner, on the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port registers' mean clock arrival
+     - Platform clock wire
+     - Clock wire at M5's resistance
+     - Final view
+   * - ``rdc_bank``, SS / FF
+     - 276.2 / 187.6 ps
+     - 232.0 / 145.1 ps
+     - 234.5 / 147.4 ps
+   * - ``rdc_tracker``, SS / FF
+     - 266.8 / 175.6 ps
+     - 234.9 / 144.3 ps
+     - 226.2 / 139.1 ps
+
+With the clock wires estimated as the tree stage estimates them (``set_wire_rc -clock -layer
+M5``), the mean arrival that the top's tree balances against falls within 2.5 ps of the final
+view on the bank and 8.7 ps on the tracker, whose two routed rounds moved port registers. The
+bank's arcs on that view stand about 10 to 20 ps more pessimistic than the final view's at SS
+(median clock-to-output +11.9 ps, setup +19.4 ps, hold +15.2 ps) and within a few picoseconds at
+FF. The abstract written from a global-route database also obstructs less of the outline (M1 to
+M5 up to 54.864 um on the bank, against 55.175 um routed), so an early abstract would need its
+obstructions widened to the routed extent before the top routes against it. No level reads such
+views yet.

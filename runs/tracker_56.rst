@@ -389,3 +389,70 @@ Not done: the tracker's flow is unchanged. Either a margin near 50% or layer res
 capacitance for the estimate fitted to the extraction is what the numbers above support; either
 needs a rebuild of the tracker from its global route (about 4 h 30 min at eight threads) and
 then of the top, which did not fit beside this session's runs.
+
+Routing time
+============
+
+The tracker's first detailed route is the longest stage of a release build. Its first pass left
+17,535 markers, 7,795 of them on M2 (mostly end-of-line keep-out and shorts at the cells' pins)
+and 6,335 on M3, while global routing had M4 at 29.3% and M5 at 42.9%. The tracker was built
+again from synthesis in a fresh folder with three changes: global routing takes M2 at a higher
+adjustment, the slew and capacitance repair at global route keeps a 40% and 20% margin (section
+above), and the level runs at ten threads, where it ran at eight.
+
+Two global routes that also lowered M3's capacity (adjustments of 0.45 and 0.4 on M3, with M5 at
+0.2) were stopped after 38 rounds of overflow repair each. The tall outline's vertical wires need
+M3 as it is. M2 alone at 0.4 converged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Recorded, 0.25 on every layer, eight threads
+     - M2 at 0.4, 40% slew margin, ten threads
+   * - global route, M2 / M3 / M4 / M5 usage
+     - 54.6 / 69.8 / 29.3 / 42.9%
+     - 59.8 / 70.0 / 36.3 / 43.3% (M2 demand 136,614 to 116,441)
+   * - global route, overflow rounds and overflow
+     - 11, 0
+     - 18, 0
+   * - slew repair at global route
+     - 17 buffers in 9 nets
+     - 548 buffers in 274 nets
+   * - global route, ``func`` setup at SS / hold at FF
+     - -13.0 / -11.9 ps
+     - +0.8 / -1.5 ps
+   * - cells after global route
+     - 36,212
+     - 36,749
+   * - detailed route, markers after each pass
+     - 17,535, 4,583, 3,715, 327, 38, 18, 17, 0
+     - 15,900, 4,078, 3,347, 129, 10, 6, 6, 0
+   * - detailed route, first pass
+     - 28 min 43 s
+     - 19 min 59 s
+   * - detailed route stage
+     - 3 h 58 min
+     - 2 h 37 min
+   * - threshold stage, ``func`` setup at SS / hold at FF
+     - +4.3 / +1.4 ps
+     - +7.4 / +4.6 ps
+
+The first pass used 18% less processor time (2 h 42 min against 3 h 16 min), so about half of
+the shorter route comes from the lower M2 load and half from the two added threads. The last
+pass, over the six stubborn markers, took 29 minutes.
+
+The routed ECO on the new layout still has work, so its round routes the whole outline again:
+
+.. code-block:: text
+
+   FLW-0094 port balance against the mean 277.2 ps at SS: 3 registers moved, 0 delayed
+   RSZ-0034 Found 22 slew violations.
+   RSZ-0038 Inserted 11 buffers in 22 nets.
+   RSZ-0094 Found 21 endpoints with setup violations.
+
+The recorded layout's ECO found 54 slew nets and moved six port registers. The 40% margin
+therefore halves the slew work on the extraction but does not remove it, and the three port
+registers 40 ps late at SS still need the round. Its route had not ended when this record was
+written, so the layout has neither views nor a sign-off run.
