@@ -5,9 +5,9 @@ FLOW_BUILD = $(FLOW_ROOT)/build
 
 # the placer and router give other results at another thread count, so each level's count is
 # fixed and NUM_CORES on the command line does not reach them. The tracker's detailed route is
-# the longest stage of a release build, so it takes eight while the bank takes four beside it.
+# the longest stage of a release build, so it takes ten while the bank takes four beside it.
 THREADS_rdc_bank = 4
-THREADS_rdc_tracker = 8
+THREADS_rdc_tracker = 10
 THREADS_rdc_top = 8
 
 define flow_level

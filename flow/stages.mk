@@ -156,12 +156,13 @@ $(BUILD)/6_cts.odb: $(BUILD)/.6_cts.sum
 
 # global route
 export ROUTING_ADJUSTMENT ?= 0.25
+export ROUTING_LAYER_ADJUSTMENTS ?=
 
 # a level may wrap the common stage in a script of its own
 GROUTE_TCL ?= $(FLOW_DIR)/common/global_route.tcl
 
 $(BUILD)/.7_groute.sum: FORCE | $(BUILD)/6_cts.odb
-	$(call digest,$@,$(BUILD)/6_cts.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/global_route.tcl $(GROUTE_TCL)),ROUTING_ADJUSTMENT HOLD_MARGIN HOLD_BUFFER_PERCENT $(GROUTE_LEVEL_VARIABLES))
+	$(call digest,$@,$(BUILD)/6_cts.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/global_route.tcl $(GROUTE_TCL)),ROUTING_ADJUSTMENT ROUTING_LAYER_ADJUSTMENTS HOLD_MARGIN HOLD_BUFFER_PERCENT $(GROUTE_LEVEL_VARIABLES))
 
 $(BUILD)/7_groute.odb: $(BUILD)/.7_groute.sum
 	$(OPENROAD) -log $(BUILD)/logs/7_groute.log $(GROUTE_TCL) > /dev/null \
@@ -176,7 +177,8 @@ $(BUILD)/8_route.odb: $(BUILD)/.8_route.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_route.log $(FLOW_DIR)/common/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_route.log; exit 1; }
 
-# routed ECO, on the threshold swaps' database, whose wires are the routed stage's
+# routed ECO, on the threshold swaps' database, whose wires are the routed stage's. a round with
+# no net to route again keeps its source, as the later rounds do.
 export ECO_SOURCE ?= 8_2_vt.odb
 export ECO_HOLD_MARGIN ?= 6
 export ECO_SLEW_MARGIN ?= 10
@@ -206,8 +208,13 @@ $(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/$(ECO_SOURCE)
 $(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef &: $(BUILD)/.8_1_eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_1_eco.log; exit 1; }
-	cd $(PROJECT_ROOT) && $(STAGE_TIME) bash $(FLOW_DIR)/common/eco_route.sh
-	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_1_eco_summary.txt
+	if [ "$$(cat $(BUILD)/8_1_eco_changed.txt)" = 0 ]; then \
+	  echo "no net to route again: the routed ECO keeps $(ECO_SOURCE)"; \
+	  cp $(BUILD)/$(ECO_SOURCE) $(BUILD)/8_1_eco.odb && cp $(BUILD)/$(ECO_SPEF) $(BUILD)/8_1_eco.spef; \
+	else \
+	  cd $(PROJECT_ROOT) && $(STAGE_TIME) bash $(FLOW_DIR)/common/eco_route.sh \
+	  && sed -n '/^setup/,$$p' $(BUILD)/reports/8_1_eco_summary.txt; \
+	fi
 
 # threshold swaps on the routed layout, which need no routing
 export VT_ECO_MARGIN ?= 2
@@ -274,12 +281,18 @@ $(BUILD)/.8_3_slew.sum: FORCE | $(BUILD)/8_1_eco.odb
 	  $(wildcard $(LEVEL_DIR)/eco_reroute_pins.txt),$(SLEW_ECO_VARIABLES))
 
 $(BUILD)/8_3_slew.odb $(BUILD)/8_3_slew.spef &: $(BUILD)/.8_3_slew.sum
+	rm -rf $(SLEW_ECO_DIR) && mkdir -p $(SLEW_ECO_DIR)/logs $(SLEW_ECO_DIR)/reports
 	$(OPENROAD) -log $(BUILD)/logs/8_3_slew.log $(FLOW_DIR)/common/slew_eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/8_3_slew.log; exit 1; }
-	cd $(PROJECT_ROOT) && BUILD=$(SLEW_ECO_DIR) $(STAGE_TIME) bash $(FLOW_DIR)/common/eco_route.sh
-	cp $(SLEW_ECO_DIR)/8_1_eco.odb $(BUILD)/8_3_slew.odb
-	cp $(SLEW_ECO_DIR)/8_1_eco.spef $(BUILD)/8_3_slew.spef
-	@sed -n '/^setup/,$$p' $(SLEW_ECO_DIR)/reports/8_1_eco_summary.txt
+	if [ "$$(cat $(SLEW_ECO_DIR)/8_1_eco_changed.txt)" = 0 ]; then \
+	  echo "no net to route again: the slew round keeps 8_1_eco.odb"; \
+	  cp $(BUILD)/8_1_eco.odb $(BUILD)/8_3_slew.odb && cp $(BUILD)/8_1_eco.spef $(BUILD)/8_3_slew.spef; \
+	else \
+	  cd $(PROJECT_ROOT) && BUILD=$(SLEW_ECO_DIR) $(STAGE_TIME) bash $(FLOW_DIR)/common/eco_route.sh \
+	  && cp $(SLEW_ECO_DIR)/8_1_eco.odb $(BUILD)/8_3_slew.odb \
+	  && cp $(SLEW_ECO_DIR)/8_1_eco.spef $(BUILD)/8_3_slew.spef \
+	  && sed -n '/^setup/,$$p' $(SLEW_ECO_DIR)/reports/8_1_eco_summary.txt; \
+	fi
 
 # fill, database, netlist and parasitics for sign-off and the views
 # the final layout is the routed one with threshold swaps only, unless a level's FINAL_SOURCE

@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/common/clock_util.tcl
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_ADJUSTMENT)
+# a level may give some layers an adjustment of their own, as layer and value pairs
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(BUILD)/reports/7_congestion.rpt

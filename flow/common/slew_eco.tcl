@@ -136,8 +136,10 @@ foreach net $changed {
   }
 }
 utl::info FLW 105 "[llength $changed] nets to route again."
+set record [open $::env(SLEW_ECO_DIR)/8_1_eco_changed.txt w]
+puts $record [llength $changed]
+close $record
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/8_3_slew_congestion.rpt
 
 # the detailed route runs as the first round's (eco_route.sh), in a folder of its own
-file mkdir $::env(SLEW_ECO_DIR)/reports $::env(SLEW_ECO_DIR)/logs
 write_db $::env(SLEW_ECO_DIR)/8_1_eco_placed.odb
