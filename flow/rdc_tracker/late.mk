@@ -6,6 +6,8 @@ export FINAL_SOURCE = 8_3_slew.odb
 ECO_PORT_BALANCE = 1
 ECO_PORT_TOLERANCE = 40
 GROUTE_TCL = $(FLOW_DIR)/rdc_tracker/global_route.tcl
-# the tall outline's first detailed route left most markers on M2 and M3 while M4 and M5 stayed
-# under half used at global route, so global routing takes M2 and M3 at a lower capacity
-export ROUTING_LAYER_ADJUSTMENTS = M2 0.6 M3 0.5 M4 0.15 M5 0.15
+# the first detailed route left most of its first pass's markers on M2 while M4 stayed under a
+# third used at global route, so global routing takes M2 at a lower capacity. M3 cannot give way
+# as well: the tall outline's vertical wires fill it, and lower M3 capacities left global
+# routing's overflow unresolved after 38 rounds (record Tracker at 56 entries)
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.4
