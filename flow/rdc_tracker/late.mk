@@ -5,3 +5,9 @@ export FINAL_SOURCE = 8_3_slew.odb
 # the port balance moves port registers more than 40 ps from the mean at SS to a leaf near it
 ECO_PORT_BALANCE = 1
 ECO_PORT_TOLERANCE = 40
+GROUTE_TCL = $(FLOW_DIR)/rdc_tracker/global_route.tcl
+# the first detailed route left most of its first pass's markers on M2 while M4 stayed under a
+# third used at global route, so global routing takes M2 at a lower capacity. M3 cannot give way
+# as well: the tall outline's vertical wires fill it, and lower M3 capacities left global
+# routing's overflow unresolved after 38 rounds (record Tracker at 56 entries)
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.4
