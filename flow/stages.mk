@@ -137,10 +137,12 @@ export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export HOLD_MARGIN ?= 8
 export HOLD_BUFFER_PERCENT ?= 40
 export MEMORY_CLOCK_LEAD ?= 2
-# the master of a buffer between the clock port and the tree, none if empty (cts.tcl)
+# the master of a buffer between the clock port and the tree, none if empty, and the distance in
+# um beyond which a load of that buffer is brought halfway to it (clock_util.tcl)
 export CTS_ENTRY_BUFFER ?=
+export CTS_ENTRY_REACH ?= 60
 LATE_TCL = $(COMMON_TCL) $(FLOW_DIR)/common/clock_util.tcl
-CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_ENTRY_BUFFER HOLD_MARGIN HOLD_BUFFER_PERCENT \
+CTS_VARIABLES = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_ENTRY_BUFFER CTS_ENTRY_REACH HOLD_MARGIN HOLD_BUFFER_PERCENT \
   MEMORY_CLOCK_LEAD $(CTS_LEVEL_VARIABLES)
 
 # a level may wrap the common stage in a script of its own

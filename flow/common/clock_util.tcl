@@ -76,6 +76,86 @@ proc buffer_input_net { net } {
   return $net
 }
 
+# a buffer at (x, y) from the net source to the pins loads, returning its output net
+proc insert_buffer_at { name master source loads x y } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $net
+}
+
+# entry buffer
+# the clock port drives one buffer beside its pin, and that buffer every load that the port drove.
+# a view's clock pin is then one buffer input on a short stub, which an ideal port and the top's
+# driver time alike. the buffer is dont_touch, so that no later repair resizes or removes it. its
+# supply pins are connected first, because global_connect skips a dont_touch instance.
+proc insert_clock_entry { } {
+  set block [ord::get_db_block]
+  set clock_port [$block findBTerm clk]
+  set port_net [$clock_port getNet]
+  set loads [$port_net getITerms]
+  set master [[ord::get_db] findMaster $::env(CTS_ENTRY_BUFFER)]
+
+  # the core point nearest the pin, from which detailed placement takes the nearest free site
+  set core [$block getCoreArea]
+  set pin [$clock_port getBBox]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  set entry_net [insert_buffer_at clock_entry $master $port_net $loads $x $y]
+  set entry [$block findInst clock_entry]
+  global_connect
+  $entry setDoNotTouch 1
+  utl::info FLW 51 "clock entry buffer $::env(CTS_ENTRY_BUFFER) for [llength $loads] loads of clk."
+
+  # the entry net takes the tree's rule for the port's net (double spacing), which keeps its
+  # coupling low
+  set rule [$port_net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    $entry_net setNonDefaultRule $rule
+  }
+
+  # far loads
+  # a load farther than CTS_ENTRY_REACH would slow the edge at every load of the entry net. a tree
+  # buffer there moves halfway toward the entry buffer, because a trunk buffer in front of it would
+  # make the clock gates below it late against the registers that the tree builder balanced them
+  # with. any other far load takes a trunk buffer halfway.
+  set trunk_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  set reach [expr { $::env(CTS_ENTRY_REACH) * [$block getDbUnitsPerMicron] }]
+  set count 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    set distance [expr { abs($load_x - $x) + abs($load_y - $y) }]
+    if { $distance <= $reach } {
+      continue
+    }
+    set inst [$load getInst]
+    set half_x [expr { round(($x + $load_x) / 2.0) }]
+    set half_y [expr { round(($y + $load_y) / 2.0) }]
+    if { [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+      $inst setLocation $half_x $half_y
+      $inst setPlacementStatus PLACED
+      utl::info FLW 53 "[$inst getName]: moved halfway from [format %.1f [expr { $distance / 1000.0 }]] um to the entry buffer."
+    } else {
+      set trunk_net [insert_buffer_at clock_entry_trunk_$count $trunk_master $entry_net [list $load] $half_x $half_y]
+      if { $rule ne "NULL" } {
+        $trunk_net setNonDefaultRule $rule
+      }
+      utl::info FLW 53 "[$inst getName]: trunk buffer halfway from [format %.1f [expr { $distance / 1000.0 }]] um to the entry buffer."
+      incr count
+    }
+  }
+  return $entry
+}
+
 # latency and skew of every clock at both corners
 proc report_clock_tree_summary { file } {
   report_clock_skew -scenes slow -digits 1 > $file

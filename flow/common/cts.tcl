@@ -30,45 +30,16 @@ foreach pair $memory_clocks {
   hang_on_tree $iterm $root $::env(MEMORY_CLOCK_LEAD)
 }
 
-# entry buffer
-# where a level sets CTS_ENTRY_BUFFER, the clock port drives one buffer beside its pin, and that
-# buffer every load that the port drove. a view's clock pin is then one buffer input on a short
-# stub, which an ideal port and the top's driver time alike. the buffer is dont_touch, so that no
-# later repair resizes or removes it, and FIRM once legalized. its supply pins are connected first,
-# because global_connect skips a dont_touch instance.
-set entry ""
-if { $::env(CTS_ENTRY_BUFFER) ne "" } {
-  set clock_port [$block findBTerm clk]
-  set port_net [$clock_port getNet]
-  set loads [$port_net getITerms]
-  set entry [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ENTRY_BUFFER)] clock_entry]
-  set entry_net [odb::dbNet_create $block clock_entry_net]
-  $entry_net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $entry_net
-  }
-  [$entry findITerm A] connect $port_net
-  [$entry findITerm Y] connect $entry_net
-  global_connect
-  $entry setDoNotTouch 1
-
-  # the core point nearest the pin, from which detailed placement takes the nearest free site
-  set core [$block getCoreArea]
-  set pin [$clock_port getBBox]
-  set width [[$entry getMaster] getWidth]
-  set height [[$entry getMaster] getHeight]
-  set x [expr { min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width) }]
-  set y [expr { min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height) }]
-  $entry setLocation $x $y
-  $entry setPlacementStatus PLACED
-  utl::info FLW 51 "clock entry buffer $::env(CTS_ENTRY_BUFFER) for [llength $loads] loads of clk."
+# entry buffer, unless the level put it in before balancing its own branches
+if { $::env(CTS_ENTRY_BUFFER) ne "" && [$block findInst clock_entry] eq "NULL" } {
+  insert_clock_entry
 }
+set entry [$block findInst clock_entry]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
-if { $entry ne "" } {
+if { $entry ne "NULL" } {
   $entry setPlacementStatus FIRM
   lassign [$entry getLocation] entry_x entry_y
   utl::info FLW 52 "clock entry buffer at ([expr { $entry_x / 1000.0 }], [expr { $entry_y / 1000.0 }]) um."
