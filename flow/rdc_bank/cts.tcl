@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
-# estimated delay of one balancing buffer at SS, ps
-set ::delay_step 18.0
+# delay of one balancing buffer at SS, ps, as the tree stage's estimate gives it (BUFx4 into the
+# next buffer's input). a smaller step adds a buffer for an error that one buffer overshoots.
+set ::delay_step 27.0
 # port registers on one leaf buffer
 set ::port_leaf_size 14
 # longest wire a trunk buffer drives, um
@@ -21,23 +22,6 @@ proc driver_of { net } {
 proc centre { object } {
   set box [$object getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
-}
-
-# a buffer at (x, y) from the net source to the pins loads, returning its output net
-proc insert_buffer_at { name master source loads x y } {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $source
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-  return $net
 }
 
 # count delay buffers in front of one input pin
@@ -215,6 +199,11 @@ proc clock_tree_synthesis { args } {
   set memory_clocks {}
 
   build_port_branch $root $free_pins [dict values $gates]
+
+  # the entry buffer goes in before the balancing, so that its delay and its net's are balanced
+  if { $::env(CTS_ENTRY_BUFFER) ne "" } {
+    insert_clock_entry
+  }
   balance_tree $port_names $memories
 }
 
@@ -389,11 +378,12 @@ proc balance_tree { port_names memories } {
       set count [dict get $counts $unit]
       set add [expr { int(round($error / $::delay_step)) }]
       if { $add < 0 && $count == 0 } {
-        # late with no chain to shorten, so one level up unless that is the clock port
+        # late with no chain to shorten, so one level up unless that is the clock port or a net
+        # of the entry buffer or its trunks, which must keep their few loads
         set parent [driver_of [$pin getNet]]
         if { $parent ne "" && $error < -$::delay_step / 2 && [$parent findITerm A] ne "NULL" } {
           set upper [[$parent findITerm A] getNet]
-          if { [llength [$upper getBTerms]] == 0 } {
+          if { [llength [$upper getBTerms]] == 0 && ![string match clock_entry* [$upper getName]] } {
             $pin disconnect
             $pin connect $upper
             set changed 1
