@@ -326,3 +326,31 @@ PASS with 28 groups passed, the record among them::
 
 No data pin was over its slew limit, so the slew round was not needed. The bank's ``late.mk`` sets the entry buffer from this attempt on, with the routed ECO's
 layout as the final one.
+
+Tracker
+-------
+
+The tracker's tree stage was run with the same setting, set in its ``late.mk`` for the trial only,
+at four threads where its level takes ten, and with this branch's tracker settings (per-layer
+routing adjustments and a 40% slew margin at global route), so it differs from the recorded
+tracker in more than the buffer. Its placed database was the recorded one, and the digests
+started it at the tree stage. Its far load is a tree buffer too::
+
+  [INFO FLW-0051] clock entry buffer BUFx16f_ASAP7_75t_L for 2 loads of clk.
+  [INFO FLW-0053] clkbuf_0_clk: moved halfway from 93.8 um to the entry buffer.
+  [INFO FLW-0052] clock entry buffer at (30.834, 0.54) um.
+
+The tree stage gave setup -2.5 ps at SS and hold -19.2 ps at FF with 65 hold buffers and 35,625
+cells (recorded tracker -1.8 / -20.8 ps, 62 hold buffers; first attempt -1.3 / -19.8 ps). Its
+global route was still in pin access at four threads when this record was written, so the
+tracker has no figure at global route, and its ``late.mk`` does not set the buffer.
+
+Not run
+-------
+
+The tracker's global route did not finish within this attempt. The bank's routed entry net was
+not probed for slew; the figure above is the global-route estimate, and sign-off's clock slew
+group passed (47.0 ps at TT against 60). Three arrangements reached global route where two were
+planned: the trunk buffer, the moved buffer at an 18 ps step, and the one routed. The top was not
+built on the new bank views, so its early derate of 0.88 in the hold repair stands, and flat
+timing over both levels was not run.
