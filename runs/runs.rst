@@ -573,8 +573,81 @@ router's markers left at the end of detailed routing.
      - +4.1
      - 12,543, 0 markers
      - 2,258.2
+   * - routing time, M2 0.6, M3 0.5, M4 and M5 0.15 (not in the flow)
+     - rdc_tracker
+     - global route, stopped after 37 overflow rounds
+     - n/a
+     - n/a
+     - n/a
+     - overflow left
+     - n/a
+   * - routing time, M2 0.35, M3 0.45, M4 and M5 0.2 (not in the flow)
+     - rdc_tracker
+     - global route, stopped after 38 overflow rounds
+     - n/a
+     - n/a
+     - n/a
+     - overflow left
+     - n/a
+   * - routing time, M2 0.3, M3 0.4, M4 0.25, M5 0.2 (not in the flow)
+     - rdc_tracker
+     - global route, stopped after 38 overflow rounds
+     - n/a
+     - n/a
+     - n/a
+     - overflow left
+     - n/a
+   * - routing time, M2 0.4, 40% slew margin, ten threads, from synthesis
+     - rdc_tracker
+     - global route
+     - +0.8
+     - 0.0
+     - -1.5
+     - 36,749, 0 overflow
+     - 5,595.9
+   * - routing time, M2 0.4, 40% slew margin, ten threads
+     - rdc_tracker
+     - detailed route (2 h 37 min) and threshold swaps
+     - +7.4
+     - 0
+     - +4.6
+     - 36,749, 0 markers
+     - 5,595.9
+   * - clock entry, trunk buffer before clkbuf_0_clk (not in the flow)
+     - rdc_bank
+     - global route
+     - +18.5
+     - 0
+     - +6.9
+     - 12,804, 0 overflow
+     - 2,277.6
+   * - clock entry, clkbuf_0_clk moved halfway, 18 ps balancing step (not in the flow)
+     - rdc_bank
+     - global route
+     - +61.1
+     - 0
+     - +7.9
+     - 12,738, 0 overflow
+     - 2,272.7
+   * - clock entry buffer, second attempt, tracker (not in the flow)
+     - rdc_tracker
+     - tree stage, four threads
+     - -2.5
+     - -2.5
+     - -19.2
+     - 35,625
+     - 5,479.2
+   * - clock entry buffer, second attempt
+     - rdc_bank
+     - routed ECO; whole sign-off run
+     - +89.3
+     - 0
+     - +5.9
+     - 12,500, 0 overflow, 0 markers; SIGNOFF PASS
+     - 2,255.1
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew
-closure*, *Tracker at 56 entries*, *Top rebuild*, *Library gaps* and *ECO route passes*. The 56-entry tracker has
-rows up to global route, from its flow's stage reports.
+closure*, *Tracker at 56 entries*, *Top rebuild*, *Library gaps*, *ECO route passes*, *Clock
+entry* and *Stage times*. The 56-entry tracker has rows up to global route, from its flow's stage
+reports.
