@@ -649,5 +649,4 @@ router's markers left at the end of detailed routing.
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew
 closure*, *Tracker at 56 entries*, *Top rebuild*, *Library gaps*, *ECO route passes*, *Clock
-entry* and *Stage times*. The 56-entry tracker has rows up to global route, from its flow's stage
-reports.
+entry* and *Stage times*.
