@@ -15,31 +15,33 @@ The routed top (record *Top rebuild*, run 12 after its hold round): west strip, 
 sensor in the hub, two mirrored banks, the tracker and the east strip.
 
 The block is **not signed off**. Two of its three levels are. `rdc_bank` gives SIGNOFF PASS in
-both modes on its layout at a 40% start (record *Bank slew closure*, recorded in
-`runs/signoff.csv`), again in a whole run at 73dd80d on the layout that a rebuild from an empty
-build folder gave at c7846e9. `rdc_tracker` at 56 entries gives SIGNOFF PASS in both modes on
-the layout of its slew round, a second routed round on its routed ECO's own extraction (setup
-+2.0 ps, hold +5.8 ps; record *Tracker at 56 entries*, recorded in `runs/signoff.csv`). The top's
-run 12 gives SIGNOFF OPEN in a whole run in both modes, recorded: 28 groups pass, setup
-(+13.5 ps), hold (+5.7 ps), clocks, slew, DRC, LVS, mutants and both partitions' levels among
-them, and the die area goal (88,279 um2 against 82,000) is its only open item (record *Top
-rebuild*, run 12, hold round). Its final layout comes from a second routed ECO on the first
-round's extraction, whose hold repair reads the partitions' delays at an early derate of 0.88,
-because the partitions' views read their clock-to-output about 14 ps late at FF against their
-layouts. Flat timing over both levels meets hold at every corner in both modes (+0.03 ps at FF)
-and the clock levels, and misses setup by 3.0 ps at SS on one output and the 30 ps bound on
-`u_bank3`'s port registers (34.6 ps), both from the same view fault. Figures of the second full
-pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so below.
+both modes, recorded in `runs/signoff.csv`, on its layout with a clock entry buffer at its clock
+pin (setup +89.3 ps, hold +5.9 ps; record *Clock entry*, second attempt, at 2173e3c). Its
+earlier layout without the buffer passed too (record *Bank slew closure*), and the top's run 12
+was built on that one. `rdc_tracker` at 56 entries gives SIGNOFF PASS in both modes on the layout
+of its slew round, a second routed round on its routed ECO's own extraction (setup +2.0 ps, hold
++5.8 ps; record *Tracker at 56 entries*, recorded in `runs/signoff.csv`). The top's run 12 gives
+SIGNOFF OPEN in a whole run in both modes, recorded: 28 groups pass, setup (+13.5 ps), hold
+(+5.7 ps), clocks, slew, DRC, LVS, mutants and both partitions' levels among them, and the die
+area goal (88,279 um2 against 82,000) is its only open item (record *Top rebuild*, run 12, hold
+round). Its final layout comes from a second routed ECO on the first round's extraction, whose
+hold repair reads the partitions' delays at an early derate of 0.88, because the partitions'
+views read their clock-to-output about 14 ps late at FF against their layouts. Flat timing over
+both levels meets hold at every corner in both modes (+0.03 ps at FF) and the clock levels, and
+misses setup by 3.0 ps at SS on one output and the 30 ps bound on `u_bank3`'s port registers
+(34.6 ps), both from the same view fault. The bank's entry buffer fixes that fault at its cause,
+but the tracker does not have one yet and the top has not been built on the new bank. Figures
+of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +86.5 ps (bank at 40%); tracker +2.0 ps at 56 entries (slew round, whole run); top +13.5 ps on the partitions' final views with their derates (run 12 after its hold round, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
-| Hold at FF | >= 0 | sign-off: bank +4.5 ps (bank at 40%); tracker +5.8 ps (slew round, whole run); top +5.7 ps (run 12 after its hold round, whole run) | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +89.3 ps with its clock entry buffer (+86.5 ps without, the layout under run 12); tracker +2.0 ps at 56 entries (slew round, whole run); top +13.5 ps on the partitions' final views with their derates (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Hold at FF | >= 0 | sign-off: bank +5.9 ps with its clock entry buffer (+4.5 ps without); tracker +5.8 ps (slew round, whole run); top +5.7 ps (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
-| SLVT share | at most 35% | 9.61% of 99,798 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 12 after its hold round, with the partitions' final layouts |
+| SLVT share | at most 35% | 9.61% of 99,798 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 12 after its hold round, with the partitions' layouts under it (the bank's before its clock entry buffer) |
 | Start utilization of partitions | 53% | bank 40% and tracker 45% (attempts at 53% overflowed M3 or did not finish detailed routing, in `signoff/pending`) | Bank at 53%, Tracker at 56 entries |
 | Idle standard-cell power | at most 15% of full load | 8.74% (4.72 of 54.03 mW, final netlists of every level, `scripts/idle_power.tcl`) | Top rebuild, run 12 after its hold round |
 | Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.246%, tracker 0.773%, top 1.052%, sensor 0.106%, core 1.825% (`scripts/ir_split.tcl` on the whole runs) | Top rebuild, run 12 after its hold round |
@@ -50,7 +52,7 @@ pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so below.
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts | Top rebuild, run 12 after its hold round (top), run 11 (partitions) |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12 after its hold round, each partition's extraction joined at its pins, both modes: hold met at every corner (+0.03 ps at FF func, +2.4 ps at FF shift); setup -3.0 ps at SS in func on one output (+147.5 at TT), in `signoff/pending`; top's port registers 23.2 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30; clock levels within 21.7 ps at SS and 10.1 ps at FF against 30 (summaries in `runs/flat_timing_run12_hold/`, `scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank at 40%, both modes: SIGNOFF PASS, recorded, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 12 after its hold round, whole run, both modes: SIGNOFF OPEN, 28 pass (slack, clocks, slew, DRC, LVS, mutants and levels among them), die area open, recorded; every miss in `signoff/pending` | Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank with its clock entry buffer, both modes: SIGNOFF PASS, recorded; the bank without it (the layout under run 12): SIGNOFF PASS, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 12 after its hold round, whole run, both modes: SIGNOFF OPEN, 28 pass (slack, clocks, slew, DRC, LVS, mutants and levels among them), die area open, recorded; every miss in `signoff/pending` | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -104,18 +106,30 @@ Every miss stands in `signoff/pending` with its figure. The bank and the tracker
 off. The top's run 12 gives SIGNOFF OPEN in a whole run, with the die area its only open item.
 Flat timing on it misses setup at SS by 3.0 ps on one output and the 30 ps bound on `u_bank3`'s
 port registers. Both come from the partitions' views, which take the clock port as an ideal
-source, so that a long port wire counts at its Elmore delay and the pin's capacitance is lumped:
-the views read the partitions' clocks about 14 ps late at FF, which fits the top's tree coming
-out later than the partitions' registers, and the top's hold repair needs a lower early derate on
-the partitions to meet hold flat. A clock entry buffer at each partition's clock pin is the fix at the cause. Tried on the bank,
-it brings the view within 1.2 ps of the driven layout at FF, but its long net adds 59 ps of
-insertion delay at SS and the bank then misses sign-off on one slew pin and its recorded setup,
-so no level sets it yet (record *Clock entry*). The top's run 12 routed ECO and the stages after it
-were driven outside make's stage digests, so `make` rebuilds the top from its tree stage.
+source, so that a long port wire counts at its Elmore delay and the pin's capacitance is lumped.
+The views therefore read the partitions' clocks about 14 ps late at FF, the top's tree comes out
+later than the partitions' registers, and the top's hold repair needs a lower early derate on the
+partitions to meet hold flat.
+
+The fix at the cause is a clock entry buffer at each partition's clock pin, built before the
+partition's branches are balanced (record *Clock entry*). The bank takes it and is signed off
+with it; its view now matches a driven session within 1.3 ps at FF, for 18.3 ps more insertion
+delay at SS. The tracker does not take it yet, and the top has not been built on the new bank,
+so run 12's flat figures stand.
+
+The flow at this commit does not rebuild the recorded layouts. The bank's is the one above. The
+tracker's flow now takes M2 at a lower global-route capacity, repairs slew at global route to a
+40% margin and runs at ten threads, which brought its first detailed route from 3 h 58 min to
+2 h 37 min; that layout's routed ECO had not ended when this was written, so it has no views
+or sign-off run, and the recorded tracker is the earlier flow's (record *Tracker at 56
+entries*, Routing time). The top's run 12 routed ECO and the stages after it were driven outside
+make's stage digests, and the top is built on the recorded partitions' views, so `make` rebuilds
+the top from its tree stage at least.
+
 The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
-No `make signoff` has yet run from an empty build. The tracker alone takes about nine hours from
-one (its first detailed route 3 h 58 min, then two routed rounds of about two hours each), and the
-top after it about five and a half hours to its final layout and 1 h 30 min for its whole sign-off
-run (record *Stage times*), far beyond the seven-hour bound; release 1.0 is open. CI took 986 s in
-a dry run on a clean clone at 28b1a2e, with the top's own checks running beside it (529 s at
-3e4ce64 on an idle machine).
+No `make signoff` has yet run from an empty build. From the recorded stage times the chain is
+about 15 h 45 min (the tracker about nine hours, the top about five and a half, then 1 h 30 min
+for the top's whole sign-off run), far beyond the seven-hour bound, and its four routed rounds hold
+about 56 of its 140 thread hours (record *Stage times*, Release time). Routed rounds with nothing
+to route are now skipped. Release 1.0 is open. CI took 986 s in a dry run on a clean clone at
+28b1a2e, with the top's own checks running beside it (529 s at 3e4ce64 on an idle machine).
