@@ -131,5 +131,6 @@ No `make signoff` has yet run from an empty build. From the recorded stage times
 about 15 h 45 min (the tracker about nine hours, the top about five and a half, then 1 h 30 min
 for the top's whole sign-off run), far beyond the seven-hour bound, and its four routed rounds hold
 about 56 of its 140 thread hours (record *Stage times*, Release time). Routed rounds with nothing
-to route are now skipped. Release 1.0 is open. CI took 986 s in a dry run on a clean clone at
-28b1a2e, with the top's own checks running beside it (529 s at 3e4ce64 on an idle machine).
+to route are now skipped. Release 1.0 is open. CI took 1,134 s in a dry run on a clean clone at
+1ab83f8, with the tracker's routed ECO and a bank sign-off run beside it (529 s at 3e4ce64 on an
+idle machine).
