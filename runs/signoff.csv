@@ -5,18 +5,18 @@ rdc_bank,bench_idle_start_ns,27615.8
 rdc_bank,bench_load_end_ns,27414.7
 rdc_bank,bench_load_start_ns,8534.7
 rdc_bank,bench_lookups_per_kcycle,1000
-rdc_bank,cell_area_um2,2257
+rdc_bank,cell_area_um2,2255.13
 rdc_bank,core_area_um2,9464.64
 rdc_bank,die_area_um2,9674.59
 rdc_bank,excepted_endpoints,0
 rdc_bank,exceptions,4
-rdc_bank,hold_slack_ns,0.004504
+rdc_bank,hold_slack_ns,0.005945
 rdc_bank,period_ns,0.943
-rdc_bank,power_mw,26.119
-rdc_bank,setup_slack_ns,0.086527
+rdc_bank,power_mw,26.123
+rdc_bank,setup_slack_ns,0.089293
 rdc_bank,synth_cells,10881
 rdc_bank,timed_endpoints,14706
-rdc_bank,wire_length_um,122108
+rdc_bank,wire_length_um,121524
 rdc_top,bench_hit_latency_cycles,10
 rdc_top,bench_idle_end_ns,29598.2
 rdc_top,bench_idle_start_ns,27615.8
