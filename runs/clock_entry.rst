@@ -324,8 +324,10 @@ PASS with 28 groups passed, the record among them::
   setup_slack_ns: 0.089293, recorded as 0.086527 (within 0.0189)
   SIGNOFF PASS rdc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-No data pin was over its slew limit, so the slew round was not needed. The bank's ``late.mk`` sets the entry buffer from this attempt on, with the routed ECO's
-layout as the final one.
+No data pin was over its slew limit, so the slew round was not needed. The bank's ``late.mk``
+sets the entry buffer from this attempt on, with the routed ECO's layout as the final one. The
+run was made again with ``--record`` on the same layout, SIGNOFF PASS with 27 groups, and its
+figures now stand in ``runs/signoff.csv`` for the bank.
 
 Tracker
 -------
