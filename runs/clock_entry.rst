@@ -328,6 +328,7 @@ No data pin was over its slew limit, so the slew round was not needed. The bank'
 sets the entry buffer from this attempt on, with the routed ECO's layout as the final one. The
 run was made again with ``--record`` on the same layout, SIGNOFF PASS with 27 groups, and its
 figures now stand in ``runs/signoff.csv`` for the bank.
+``scripts/scan_shift/run.sh rdc_bank`` on the same layout passed through all 8 chains.
 
 Tracker
 -------
