@@ -379,7 +379,9 @@ Clocks, resets and supplies
 ---------------------------
 
 The chip must drive ``test_mode`` and ``scan_en`` low outside test, hold each reset low for at
-least 50 ns, and supply ``VDD_SENS`` and ``VSS_SENS`` from the sensor's bumps.
+least 50 ns with both ``clk`` and ``sens_ref_clk`` running, and supply ``VDD_SENS`` and
+``VSS_SENS`` from the sensor's bumps. After a reset without ``sens_ref_clk``, STATUS[2] and
+SENS_CODES are undefined until the first snapshot taken once the clock runs.
 
 Sensor views
 ============

@@ -764,7 +764,9 @@ Resets
      - 5
 
 Both resets are asynchronous and active low. Either may be asserted in any cycle, alone or with
-the other, overlapping in any way, and released in any cycle. The lengths are derived in
+the other, overlapping in any way, and released in any cycle. Both clocks must run throughout
+each reset. After a reset during which ``sens_ref_clk`` was stopped, STATUS[2] and SENS_CODES are
+undefined until the first snapshot taken once it runs. The lengths are derived in
 *eirene-rdc specification*, section Minimum reset length.
 
 .. list-table:: rst_n alone
