@@ -370,10 +370,10 @@ command. Beyond that the channel slows in proportion.
 Register master
 ---------------
 
-The register master must follow the four-phase handshake and reset with ``rst_n``. A SENS_CFG
-write is acknowledged only while ``sens_ref_clk`` runs and the sensor is out of reset, and the
-port serves one request at a time, so a SENS_CFG write while the reference clock is stopped
-holds the whole register port.
+The register master must follow the four-phase handshake and reset with ``rst_n``. The port
+serves one request at a time. A SENS_CFG write while ``sens_ref_clk`` is stopped is acknowledged
+if no transfer is in flight, but its transfer waits for the clock, so a second SENS_CFG write
+holds the whole register port until the clock runs again.
 
 Clocks, resets and supplies
 ---------------------------

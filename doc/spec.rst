@@ -1520,9 +1520,10 @@ answered.
 Registers and sensor
 --------------------
 
-The register port serves one request at a time, and a SENS_CFG write is acknowledged only while
-``sens_ref_clk`` runs and the sensor is out of reset. A SENS_CFG write while the reference clock
-is stopped therefore holds the register port until the clock runs again.
+The register port serves one request at a time. A SENS_CFG write while ``sens_ref_clk`` is
+stopped is acknowledged if no transfer is in flight, and its transfer waits for the clock. A
+further SENS_CFG write waits for that transfer, and so holds the register port until the clock
+runs again.
 
 A new code snapshot is taken only after the core has taken the previous one, about four
 reference periods later, so codes that change faster are skipped. A ``rst_n`` during a
