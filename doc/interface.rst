@@ -342,9 +342,9 @@ The register port is a four-phase handshake:
 #. The block lowers ``reg_ack``. The master raises the next request only after that.
 
 ``reg_ack`` rises within 8 ``clk`` cycles of ``reg_req`` and falls within 8 cycles of its fall.
-A SENS_CFG write also waits until no configuration transfer is in flight and both domains are
-out of reset. While ``rst_n`` is in effect ``reg_ack`` is low, and a request held on ``reg_req``
-is served after the reset ends.
+A SENS_CFG write also waits until no configuration transfer is in flight and the ``clk`` domain
+sees both resets high. While ``rst_n`` is in effect ``reg_ack`` is low, and a request held on
+``reg_req`` is served after the reset ends.
 
 Registers
 ---------
@@ -492,11 +492,11 @@ poisoned, and the injector disarms at that set write as usual.
    * - [31:4]
      - zero
 
-A write is acknowledged when both domains are out of reset and no transfer is in flight, and it
-starts a transfer of the new value. A transfer completes within five ``sens_ref_clk`` periods
-and five ``clk`` periods (about 55 ns), and the sensor's configuration input then holds the
-value. After either reset ends the block sends SENS_CFG's value again, so once STATUS[1] is 0 the
-sensor holds the register's value.
+A write is acknowledged when the ``clk`` domain sees both resets high and no transfer is in
+flight, and it starts a transfer of the new value. A transfer completes within five
+``sens_ref_clk`` periods and five ``clk`` periods (about 55 ns), and the sensor's configuration
+input then holds the value. After either reset ends the block sends SENS_CFG's value again, so
+once STATUS[1] is 0 the sensor holds the register's value.
 
 .. list-table:: SENS_CODES
    :header-rows: 1
@@ -823,7 +823,9 @@ undefined until the first snapshot taken once it runs. The lengths are derived i
    * - SENS_CODES, STATUS[2]
      - zero from when the core sees the reset until a new snapshot arrives after it
    * - SENS_CFG write
-     - not acknowledged until the reference domain has left reset
+     - acknowledged once the ``clk`` domain sees ``sens_rst_n`` high, before the reference domain
+       leaves reset. The value reaches the sensor when it does, within the 55 ns of a transfer,
+       and STATUS[1] stays 1 until the transfer completes.
    * - ``droop_alarm``
      - follows the sensor's ``alarm`` pin throughout
    * - everything else
@@ -832,7 +834,7 @@ undefined until the first snapshot taken once it runs. The lengths are derived i
 When both resets are asserted together, the effects of both apply, and the configuration is sent
 once both have ended. In the first cycle after a reset ends, a request on ``ha_req_valid`` is not
 accepted (``ha_req_ready`` is low), a register request is held until the register block leaves
-reset, and a SENS_CFG write waits for the reference domain.
+reset, and a SENS_CFG write is held until the ``clk`` domain sees both resets high.
 
 Partition ports
 ===============
