@@ -992,7 +992,7 @@ One copy. The in-flight table holds up to ``TRACKER_DEPTH`` missed LOOKUPs, 56 b
    * -
      - ``scan_in``, ``scan_out``
      - in, out
-     - 12 each
+     - 13 each
      - scan chains
    * - ``trk``
      - ``trk_valid``, ``trk_kind``
