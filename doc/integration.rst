@@ -181,7 +181,8 @@ Resets
      - ``clk``
      - 50 ns (54 ``clk`` periods, 5 reference periods)
      - ``ha_req_ready``, ``ha_rsp_valid`` and ``mc_cmd_valid`` can stay high for up to 6
-       ``clk`` cycles after the fall. Requests are accepted again 263 cycles after the rise.
+       ``clk`` cycles after the fall. ``ha_req_ready`` is high again from the 263rd rising
+       edge of ``clk`` after the rise.
    * - ``sens_rst_n``
      - ``sens_ref_clk``
      - 50 ns

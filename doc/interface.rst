@@ -778,7 +778,7 @@ undefined until the first snapshot taken once it runs. The lengths are derived i
    * - ``ha_req_ready``
      - can stay high for up to 6 cycles after ``rst_n`` falls, and a request accepted in those
        cycles is discarded by the reset and never answered. Then low until every bank has swept
-       its sets, and high again 263 cycles after ``rst_n`` rises.
+       its sets, and high again from the 263rd rising edge of ``clk`` after ``rst_n`` rises.
    * - ``ha_rsp_valid``
      - words can still be shown and taken for up to 6 cycles after ``rst_n`` falls. Then low,
        a word not yet taken is lost, and no other request accepted before the reset is answered.

@@ -748,7 +748,7 @@ period of margin. At 943 ps, 50 ns is 53.02 periods of ``clk``, so a testbench t
 and the reference domain's is four periods, so a 50 ns pulse clears both with room to spare.
 
 After ``rst_n`` rises the banks leave reset within six ``clk`` cycles and sweep their 256 sets,
-and ``ha_req_ready`` rises 263 cycles after ``rst_n`` rises.
+and ``ha_req_ready`` rises at the 263rd rising edge of ``clk`` after ``rst_n`` rises.
 
 Modes
 -----
