@@ -396,7 +396,7 @@ cleared by ``rst_n``.
    * - 0x028
      - RSP_DROP
      - RO
-     - [15:0] memory responses dropped, saturating at 0xFFFF
+     - [15:0] memory responses dropped, saturating at 0xFFFF, [31:16] zero
    * - 0x030
      - ERR_INJECT
      - WO
