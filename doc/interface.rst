@@ -243,7 +243,7 @@ Request outcomes
    * - LOOKUP finds
      - Status [33:31]
      - Record
-   * - a way of its set that is not poisoned, with a matching tag
+   * - a way of its set that is neither invalid nor poisoned, with a matching tag
      - 000
      - the way's record
    * - no such way, and the set holds a poisoned way

@@ -195,7 +195,7 @@ Authority
 
 The record of a line is taken from the first of these places that holds it:
 
-#. a way of its set that is not poisoned and whose tag matches,
+#. a way of its set that is neither invalid nor poisoned and whose tag matches,
 #. the youngest victim-buffer entry of the line in its bank,
 #. the writeback-queue entry of the line,
 #. the memory directory, in the DRAM ECC bits of the line.
