@@ -962,10 +962,11 @@ Sizes and margins
 
 The figures below rest on the requirements' cell estimates, 0.12 um2 an average cell, 0.36 um2 a
 scan flop (SDFHx1), and delays read from the PDK's SS Liberty at about 20 ps input slew and 1.5 fF
-load. Where the first synthesis has replaced a figure, it is given as such. The workload offers one
-request a cycle, half of them UPDATEs, to random lines in all four banks, with about half of the
-LOOKUPs hitting. A bank therefore sees 1/4 request a cycle and 1/8 LOOKUP, and the tracker 1/4 miss
-a cycle.
+load. Where the first synthesis has replaced a figure, it is given as such. The workload starts
+with every way of every set holding a remote record and offers one request a cycle to random lines
+in all four banks, with ``ha_rsp_ready`` held high. Half of the requests are UPDATEs, 12% of them
+to invalid and the rest to remote states, and about half of the LOOKUPs hit. A bank therefore sees
+1/4 request a cycle and 1/8 LOOKUP, and the tracker 1/4 miss a cycle.
 
 Queues and credits
 ------------------
