@@ -793,9 +793,9 @@ undefined until the first snapshot taken once it runs. The lengths are derived i
    * - ``mc_cmd_credit``
      - ignored while the reset is in effect
    * - ``mc_rsp_valid``
-     - a response during the reset is dropped, and only one in the last cycle of the reset can
-       be counted in RSP_DROP. After the reset, one that names an entry not waiting for memory
-       is dropped and counted.
+     - a response while ``rst_n`` is low, in the cycle in which it rises or in the three cycles
+       after, is dropped and not counted in RSP_DROP. Later, one that names an entry not waiting
+       for memory is dropped and counted.
    * - register port
      - ``reg_ack`` low, and a held request is served after the reset
    * - registers
