@@ -1,13 +1,34 @@
 set levels [expr { [info exists ::env(CHECK_LEVELS)] ? $::env(CHECK_LEVELS) : "rdc_bank" }]
 set build [expr { [info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build" }]
 set database [expr { [info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "" }]
+# a database from before the scan stage has no chains to check
+set scan [expr { [info exists ::env(CHECK_SCAN)] ? $::env(CHECK_SCAN) : 1 }]
 set failures 0
 set checked 0
+set listed {}
 
 proc fail { message } {
   global failures level
   puts "FAIL $level: $message"
   incr failures
+}
+
+# a miss that signoff/pending lists under one of this script's keys is reported, not failed
+proc miss { key message } {
+  global level listed
+  if { [pending $key] } {
+    puts "MISS $level: $message, listed in signoff/pending under $key"
+    lappend listed $key
+  } else {
+    fail "$message, not listed in signoff/pending under $key"
+  }
+}
+
+proc pending { key } {
+  set source [open signoff/pending]
+  set text [read $source]
+  close $source
+  return [regexp -line "^$key\\s" $text]
 }
 
 proc um { dbu } {
@@ -200,8 +221,11 @@ foreach level $levels {
   }
   if { $level eq "rdc_top" } {
     set ratio [expr { double([$die dx]) / [$die dy] }]
+    set aspect [format "die aspect %.2f (%.2f x %.2f um)" $ratio [um [$die dx]] [um [$die dy]]]
     if { $ratio < 1.8 || $ratio > 2.3 } {
-      fail [format "die aspect %.2f, target about 2" $ratio]
+      miss aspect "$aspect, target about 2 (1.8 to 2.3)"
+    } elseif { [pending aspect] } {
+      fail "$aspect meets its target, but signoff/pending still lists aspect"
     }
     set row [lsort -integer -index 1 [lmap inst $macros { list $inst [[$inst getBBox] xMin] }]]
     set names [lmap item $row { [lindex $item 0] getName }]
@@ -221,7 +245,7 @@ foreach level $levels {
       fail [format "sensor centre %.2f um off the die centre" [expr { hypot($offset_x, $offset_y) }]]
     }
 
-    # keep-out: no cell within 5 um, and M1 to M4 blocked over the sensor and its ring
+    # keep-out: no cell or row within 5 um, and M1 to M4 blocked over the sensor and its ring
     set keep [expr { round(5.0 * [$block getDbUnitsPerMicron]) }]
     set x1 [expr { [$sensor xMin] - $keep }]
     set y1 [expr { [$sensor yMin] - $keep }]
@@ -232,6 +256,16 @@ foreach level $levels {
       if { ![[$inst getMaster] isBlock] && [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
         fail "[$inst getName] inside the sensor's keep-out"
       }
+    }
+    set rows_inside 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if { [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
+        incr rows_inside
+      }
+    }
+    if { $rows_inside > 0 } {
+      fail "$rows_inside rows inside the sensor's keep-out"
     }
     foreach layer {M1 M2 M3 M4} {
       set covered 0
@@ -246,6 +280,13 @@ foreach level $levels {
         fail "no $layer routing blockage over the sensor's keep-out"
       }
     }
+  }
+
+  if { !$scan } {
+    puts [format "%s: %s, floorplan utilization %.1f%%, scan chains not checked" $level [file tail $db_path] \
+      $utilization]
+    odb::dbDatabase_destroy $db
+    continue
   }
 
   # scan flops and chains
@@ -324,8 +365,13 @@ foreach level $levels {
   odb::dbDatabase_destroy $db
 }
 
+set notes [lmap key $listed { string cat "listed miss " $key }]
+if { !$scan } {
+  lappend notes "scan chains not checked"
+}
+set notes [expr { $notes eq {} ? "" : ", [join $notes {, }]" }]
 if { $failures > 0 || $checked == 0 } {
-  puts "check_floorplan: FAIL ($failures)"
+  puts "check_floorplan: FAIL ($failures$notes)"
   exit 1
 }
-puts "check_floorplan: PASS ($checked levels)"
+puts "check_floorplan: PASS ($checked levels$notes)"
