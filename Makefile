@@ -6,7 +6,7 @@ PARTITIONS := rdc_bank rdc_tracker
 
 all: flow
 
-# flow stages (LEVEL-STAGE targets, ci-flow, check-floorplan, early-LEVEL)
+# flow stages (LEVEL-STAGE targets, ci-flow, check-floorplan, check-floorplan-top, early-LEVEL)
 include flow/flow.mk
 
 # test command, run by CI

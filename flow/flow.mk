@@ -22,7 +22,7 @@ $(addprefix rdc_top-,$(TOP_STAGES)): rdc_bank-abstract rdc_tracker-abstract
 rdc_top-gds: rdc_bank-gds rdc_tracker-gds
 
 # the partitions side by side, each to its layout and views, then the top
-.PHONY: flow partitions ci-flow check-floorplan check-floorplan-all
+.PHONY: flow partitions ci-flow check-floorplan check-floorplan-all check-floorplan-top
 flow:
 	$(MAKE) -j 2 partitions
 	$(MAKE) rdc_top-gds
@@ -39,6 +39,26 @@ check-floorplan: rdc_bank-global_place
 
 check-floorplan-all: rdc_top-place rdc_bank-place rdc_tracker-place
 	cd $(FLOW_ROOT) && CHECK_LEVELS="$(FLOW_LEVELS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# the top's floorplan, checked before the partitions are routed: its floorplan stage runs in a
+# build folder of its own on stand-ins for the partitions' views, written from their floorplans
+# (floorplan_views in stages.mk). The top's synthesis is copied there with its digest, so that it
+# runs again only if the digest differs. Synthesis and the floorplan stages give the same result
+# at any thread count.
+TOP_CHECK_BUILD = $(FLOW_BUILD)/ci/top_floorplan
+TOP_CHECK_THREADS = 4
+
+check-floorplan-top:
+	for level in rdc_bank rdc_tracker; do \
+	  FLOORPLAN_VIEW_DIR=$(TOP_CHECK_BUILD)/$$level $(FLOW_MAKE) LEVEL=$$level NUM_CORES=$(TOP_CHECK_THREADS) \
+	    floorplan_views || exit 1; \
+	done
+	$(FLOW_MAKE) LEVEL=rdc_top NUM_CORES=$(TOP_CHECK_THREADS) synth
+	mkdir -p $(TOP_CHECK_BUILD)/rdc_top
+	cp -p $(FLOW_BUILD)/rdc_top/.1_synth.sum $(FLOW_BUILD)/rdc_top/1_synth.v $(TOP_CHECK_BUILD)/rdc_top/
+	$(FLOW_MAKE) LEVEL=rdc_top BUILD_DIR=$(TOP_CHECK_BUILD) NUM_CORES=$(TOP_CHECK_THREADS) floorplan
+	cd $(FLOW_ROOT) && CHECK_LEVELS=rdc_top CHECK_BUILD=$(TOP_CHECK_BUILD) CHECK_DATABASE=2_floorplan.odb \
+	  CHECK_SCAN=0 openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 EARLY = cd $(FLOW_ROOT) && signoff run -j 4
 

@@ -89,6 +89,19 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/.2_floorplan.sum
 	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log $(LEVEL_DIR)/floorplan.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/2_floorplan.log; exit 1; }
 
+# stand-ins for the views of a partition's layout, from its floorplan, for checking the top's
+# floorplan before the partitions are routed (flow.mk). The real flow never reads their folder.
+export FLOORPLAN_VIEW_DIR ?= $(BUILD)/floorplan_views
+FLOORPLAN_VIEW_FILES = $(FLOORPLAN_VIEW_DIR)/$(LEVEL).lef \
+  $(foreach c,slow fast typical,$(FLOORPLAN_VIEW_DIR)/$(LEVEL)_$(c)_cts.lib)
+
+.PHONY: floorplan_views
+floorplan_views: $(FLOORPLAN_VIEW_FILES)
+
+$(FLOORPLAN_VIEW_FILES) &: $(BUILD)/2_floorplan.odb $(FLOW_DIR)/common/floorplan_views.tcl
+	$(OPENROAD) -log $(BUILD)/logs/floorplan_views.log $(FLOW_DIR)/common/floorplan_views.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/floorplan_views.log; exit 1; }
+
 # power grid
 $(BUILD)/.3_pdn.sum: FORCE | $(BUILD)/2_floorplan.odb
 	$(call digest,$@,$(BUILD)/2_floorplan.odb $(CONFIG) $(COMMON_TCL) $(PDN_TCL))
