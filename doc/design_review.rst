@@ -120,7 +120,11 @@ Review of the plan
      - With equal strips the sensor sits 21 um west of the die's center.
      - serious
      - The west strip is wider than the east strip by the tracker's width and one channel.
-     - floorplan check, sensor center within 1 um of the die's (passes)
+     - floorplan check of the top in CI (``make check-floorplan-top``), on the top's floorplan
+       database built on the partitions' floorplans: the sensor's center on the die's, no row or
+       cell in its 5 um keep-out, M1 to M4 blocked over it, row order, channels, pin sides and
+       orientations (passes). The die's aspect, 2.42 (461.81 x 191.16 um) against about 2:1, is
+       a listed miss.
    * - R14
      - The tracker's 2,800 flop-held address bits and comparators take about 1,500 um2, so a
        32 um tracker starts at 57 to 68%.

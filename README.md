@@ -47,6 +47,7 @@ of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) ar
 | Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.246%, tracker 0.773%, top 1.052%, sensor 0.106%, core 1.825% (`scripts/ir_split.tcl` on the whole runs) | Top rebuild, run 12 after its hold round |
 | Cells | about 113,000 placed | 99,798 standard cells in the final netlists, without fill, taps or decaps: bank 12,527 x 4, tracker 36,313 at 56 entries, top own 13,377 | Top rebuild, run 12 after its hold round |
 | Die area | at most 82,000 um2 | 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`); 82,003 um2 at 32 entries and banks at 36% | Top rebuild, second full pass |
+| Outline aspect | about 2:1 | 2.42 (461.81 x 191.16 um), one row of the five partitions at their 40% and 45% starts with the sensor on the die's center (in `signoff/pending`); the top's floorplan check in CI builds the same outline, lists the aspect as a miss and passes every other item | Top rebuild |
 | Testbench | every run passes | 16 of 16 items on the RTL at 56 entries; 12 of 12 runs on the second pass's synthesized netlists | bench at c8f890d; bench |
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
@@ -82,7 +83,8 @@ for `make model`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side: function checks on every level, coverage, mutants, and the flow of `rdc_bank` through global placement with the floorplan check, its scan shift and `signoff --early` on every level; then the four-state reset check |
+| `make ci` | the test command, in four lanes side by side: function checks on every level, coverage, mutants, and the flow of `rdc_bank` through global placement with the floorplan check, the top's floorplan check (`make check-floorplan-top`), the bank's scan shift and `signoff --early` on every level; then the four-state reset check |
+| `make check-floorplan-top` | the top's floorplan stage and the floorplan check on it, in `build/ci/top_floorplan`, on stand-ins for the partitions' views written from their floorplans, which no other stage reads |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
 | `make rdc_bank-route` (any level and stage) | one flow stage and those it needs, at the level's fixed thread count (bank 4, tracker 10, top 8); `make flow` takes the two partitions side by side to GDS and views, then the top; each stage's time goes to `build/LEVEL/logs/stage_times.txt` |
 | `make model` | the protocol models (outside CI) |
