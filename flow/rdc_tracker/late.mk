@@ -11,3 +11,6 @@ GROUTE_TCL = $(FLOW_DIR)/rdc_tracker/global_route.tcl
 # as well: the tall outline's vertical wires fill it, and lower M3 capacities left global
 # routing's overflow unresolved after 38 rounds (record Tracker at 56 entries)
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.4
+# clock entry buffer beside the clock pin, as in the bank, so that the tracker's views read its
+# clock as a session driven by the top's tree does (record Clock entry)
+CTS_ENTRY_BUFFER = BUFx16f_ASAP7_75t_L
