@@ -13,6 +13,7 @@ module rdc_tb;
   localparam int GEN_NONE = 0;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_RANDOM = 2;
+  localparam int GEN_STREAM = 3;
 
   typedef struct packed {
     logic pause;
@@ -198,6 +199,9 @@ module rdc_tb;
   int hot_group [16];
   logic [3:0] gen_bank_mask = 4'hf;
 
+  // slots held in the cache through a request stream
+  localparam int STREAM_WAYS = 4;
+
   function automatic item_t make_item(input bit pause, input int rule, input logic op, input bit watch,
                                       input logic [12:0] record, input int index);
     item_t item;
@@ -216,6 +220,8 @@ module rdc_tb;
     logic [12:0] record;
     if (generator == GEN_WORKLOAD) begin
       index = below(LINES);
+    end else if (generator == GEN_STREAM) begin
+      index = index_of(below(GROUPS), chance(50) ? below(STREAM_WAYS) : STREAM_WAYS + below(SLOTS - STREAM_WAYS));
     end else if (gen_hot_groups > 0) begin
       index = index_of(hot_group[below(gen_hot_groups)], below(gen_hot_slots));
     end else begin
@@ -293,8 +299,18 @@ module rdc_tb;
   // a response word is shown for one cycle and taken at the edge that ends it when ready is high
   int ready_percent = 100;
 
+  // with a period set, ready is high at edges ready_anchor + ready_phase + k * ready_period only,
+  // and low until an anchor is given
+  int ready_period = 0;
+  int ready_phase = 0;
+  longint ready_anchor = -1;
+
   always @(negedge clk) begin : response_taker
-    ha_rsp_ready = ready_percent >= 100 || (ready_percent > 0 && chance(ready_percent));
+    if (ready_period > 0) begin
+      ha_rsp_ready = ready_anchor >= 0 && (cycle + 1 - ready_anchor) % ready_period == ready_phase;
+    end else begin
+      ha_rsp_ready = ready_percent >= 100 || (ready_percent > 0 && chance(ready_percent));
+    end
     if (checks_on && ha_rsp_valid === 1'b1 && core_reset_acting()) begin
       fail("ha_rsp_valid is high while the block is in reset");
     end else if (checks_on && ha_rsp_valid === 1'b1 && ha_rsp_ready) begin
@@ -2592,9 +2608,241 @@ module rdc_tb;
     drain();
   endtask
 
+  // throttled response port
+
+  localparam int BURST_LOOKUPS = 12;
+
+  // every LOOKUP of count from first_txn on is taken within bound cycles of its acceptance. the
+  // wait ends once each one is taken or reported late.
+  task automatic expect_taken(input int first_txn, input int count, input int bound);
+    int txn;
+    int left;
+    bit late [BURST_LOOKUPS];
+    for (int offset = 0; offset < count; offset++) begin
+      late[offset] = 1'b0;
+    end
+    do begin
+      @(negedge clk);
+      left = 0;
+      for (int offset = 0; offset < count; offset++) begin
+        txn = (first_txn + offset) % TXNS;
+        if (pending[txn] && !late[offset]) begin
+          if (cycle + 1 - accepted_cycle[txn] > bound) begin
+            late[offset] = 1'b1;
+            fail($sformatf("transaction %05h line %0d accepted at edge %0d is not taken within %0d cycles",
+                           txn, lookup_index[txn], accepted_cycle[txn], bound));
+          end else begin
+            left = left + 1;
+          end
+        end
+      end
+    end while (left > 0);
+  endtask
+
+  // ready goes back to every cycle, so a word that was held back is still taken and checked
+  task automatic end_pattern();
+    ready_period = 0;
+    ready_anchor = -1;
+    ready_percent = 100;
+    wait_answered();
+  endtask
+
+  // one hit in an idle block, ready high one cycle in period from the edge that accepted it
+  task automatic case_throttled_hit(input int line, input int period, input int phase);
+    int first_txn;
+    int bound;
+    case_name = $sformatf("one hit, ha_rsp_ready high one cycle in %0d at phase %0d", period, phase);
+    drain();
+    ready_period = period;
+    ready_phase = phase;
+    ready_anchor = -1;
+    watched_txn = -1;
+    first_txn = next_txn;
+    lookup_watched(line, SOURCE_CACHE);
+    wait_sent();
+    ready_anchor = accepted_cycle[first_txn];
+
+    // the word is on the pins within HIT_LATENCY cycles of acceptance. a port that holds it passes
+    // it at the next high cycle, and two more periods allow for a replay that waits for the pattern.
+    bound = HIT_LATENCY + 3 * period;
+    expect_taken(first_txn, 1, bound);
+    end_pattern();
+    note($sformatf("taken %0d cycles after acceptance, bound %0d", watched_latency, bound));
+  endtask
+
+  // hits and misses in flight together. with no period, ready stays high and only the longest
+  // latency is measured.
+  task automatic case_throttled_burst(input int hit_lines [8], input int period, input int phase,
+                                      input int unthrottled, output int longest);
+    int first_txn;
+    int hit_count;
+    int bound;
+    int saved_longest;
+    if (period > 0) begin
+      case_name = $sformatf("%0d LOOKUPs in flight, ha_rsp_ready high one cycle in %0d at phase %0d", BURST_LOOKUPS,
+                            period, phase);
+    end else begin
+      case_name = $sformatf("%0d LOOKUPs in flight, ha_rsp_ready high", BURST_LOOKUPS);
+    end
+    drain();
+    ready_period = period;
+    ready_phase = phase;
+    ready_anchor = -1;
+    first_txn = next_txn;
+    hit_count = 0;
+    for (int position = 0; position < BURST_LOOKUPS; position++) begin
+      if (position % 3 == 1) begin
+        lookup_from(fresh_line(), SOURCE_MEMORY);
+      end else begin
+        lookup_from(hit_lines[hit_count], SOURCE_CACHE);
+        hit_count = hit_count + 1;
+      end
+    end
+    saved_longest = longest_latency;
+    longest_latency = 0;
+    wait_sent();
+    ready_anchor = accepted_cycle[first_txn];
+
+    // the port passes one word in each high cycle, so beyond the burst's longest latency with ready
+    // held high, its words need BURST_LOOKUPS periods and two more for the pattern's start
+    bound = period > 0 ? unthrottled + (BURST_LOOKUPS + 2) * period : DRAIN_TIMEOUT;
+    expect_taken(first_txn, BURST_LOOKUPS, bound);
+    end_pattern();
+    longest = longest_latency;
+    if (saved_longest > longest_latency) begin
+      longest_latency = saved_longest;
+    end
+    note($sformatf("longest latency %0d cycles%s", longest, period > 0 ? $sformatf(", bound %0d", bound) : ""));
+  endtask
+
+  task automatic run_throttle();
+    int hit_lines [8];
+    int unthrottled;
+    int longest;
+    case_name = "throttle setup";
+    for (int count = 0; count < 8; count++) begin
+      hit_lines[count] = index_of(fresh_group(), 0);
+      update(hit_lines[count], remote_record());
+    end
+    drain();
+
+    for (int period = 2; period <= 8; period = period + 2) begin
+      for (int phase = 0; phase < period; phase++) begin
+        case_throttled_hit(hit_lines[(period + phase) % 8], period, phase);
+      end
+    end
+
+    case_throttled_burst(hit_lines, 0, 0, 0, unthrottled);
+    for (int period = 2; period <= 8; period = period + 2) begin
+      for (int phase = 0; phase < period; phase++) begin
+        case_throttled_burst(hit_lines, period, phase, unthrottled, longest);
+      end
+    end
+  endtask
+
+  // request stream
+
+  localparam int STREAM_START = 500;
+  localparam int STREAM_WINDOW = 1000;
+  localparam int STREAM_WINDOWS = 6;
+
+  // one request offered in every cycle, counted at the clock edges that accept them
+  task automatic stream_windows(input int update_percent);
+    int counts [STREAM_WINDOWS];
+    longint first_count;
+    int worst;
+    int hits_before;
+    int answers_before;
+    int hits;
+    int answers;
+    string listed;
+    case_name = $sformatf("request stream, %0d%% UPDATE", update_percent);
+    generator = GEN_STREAM;
+    gen_update_percent = update_percent;
+    gen_invalid_percent = 0;
+    gen_gap_percent = 0;
+    ready_percent = 100;
+    repeat (STREAM_START) @(posedge clk);
+    hits_before = answered_from[SOURCE_CACHE] + answered_from[SOURCE_VICTIM];
+    answers_before = answered;
+    for (int window = 0; window < STREAM_WINDOWS; window++) begin
+      first_count = requests_accepted;
+      repeat (STREAM_WINDOW) @(posedge clk);
+      counts[window] = int'(requests_accepted - first_count);
+    end
+    hits = answered_from[SOURCE_CACHE] + answered_from[SOURCE_VICTIM] - hits_before;
+    answers = answered - answers_before;
+    generator = GEN_NONE;
+
+    worst = STREAM_WINDOW;
+    listed = "";
+    for (int window = 0; window < STREAM_WINDOWS; window++) begin
+      listed = $sformatf("%s %0d", listed, counts[window]);
+      if (counts[window] < worst) begin
+        worst = counts[window];
+      end
+    end
+    note($sformatf("accepted per %0d cycles:%s; worst window %0d, hit share %0.2f (%0d of %0d LOOKUPs)",
+                   STREAM_WINDOW, listed, worst, 1.0 * hits / (answers > 0 ? answers : 1), hits, answers));
+    for (int window = 0; window < STREAM_WINDOWS; window++) begin
+      if (counts[window] < STREAM_WINDOW) begin
+        fail($sformatf("window %0d accepted %0d requests in %0d cycles with one offered in every cycle", window,
+                       counts[window], STREAM_WINDOW));
+      end
+    end
+    drain();
+  endtask
+
+  // STREAM_WAYS ways of every set hold remote records, and half of the requests name those lines
+  task automatic run_lookup_stream();
+    case_name = "request stream warm-up";
+    for (int slot = 0; slot < STREAM_WAYS; slot++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        update(index_of(group, slot), remote_record());
+      end
+    end
+    drain();
+    stream_windows(0);
+    stream_windows(25);
+  endtask
+
   // main
 
+  task automatic run_test(input string name);
+    if (name == "workload") begin
+      run_workload();
+    end else if (name == "collisions") begin
+      run_collisions();
+    end else if (name == "credits") begin
+      run_credits();
+    end else if (name == "full") begin
+      run_full();
+    end else if (name == "ecc") begin
+      run_ecc();
+    end else if (name == "regs") begin
+      run_regs();
+    end else if (name == "sensor") begin
+      run_sensor();
+    end else if (name == "resets") begin
+      run_resets();
+    end else if (name == "reset_cross") begin
+      run_reset_cross();
+    end else if (name == "reset_random") begin
+      run_reset_random();
+    end else if (name == "random") begin
+      run_random();
+    end else if (name == "throttle") begin
+      run_throttle();
+    end else if (name == "lookup_stream") begin
+      run_lookup_stream();
+    end else begin
+      fail($sformatf("no test named %s", name));
+      finish_bench();
+    end
+  endtask
+
   initial begin
+    string then_name;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2656,31 +2904,11 @@ module rdc_tb;
     case_name = "start";
     write_config(4'h3);
 
-    if (test_name == "workload") begin
-      run_workload();
-    end else if (test_name == "collisions") begin
-      run_collisions();
-    end else if (test_name == "credits") begin
-      run_credits();
-    end else if (test_name == "full") begin
-      run_full();
-    end else if (test_name == "ecc") begin
-      run_ecc();
-    end else if (test_name == "regs") begin
-      run_regs();
-    end else if (test_name == "sensor") begin
-      run_sensor();
-    end else if (test_name == "resets") begin
-      run_resets();
-    end else if (test_name == "reset_cross") begin
-      run_reset_cross();
-    end else if (test_name == "reset_random") begin
-      run_reset_random();
-    end else if (test_name == "random") begin
-      run_random();
-    end else begin
-      fail($sformatf("no test named %s", test_name));
-      finish_bench();
+    run_test(test_name);
+    // a second test may follow in the same run
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_name = {test_name, " then ", then_name};
+      run_test(then_name);
     end
     final_checks();
     finish_bench();
