@@ -54,13 +54,13 @@
       "test=credits": "+test=credits +seed=3",
       "test=full": "+test=full +seed=4",
       "test=ecc": "+test=ecc +seed=5",
-      "test=regs": "+test=regs +seed=6",
-      "test=sensor": "+test=sensor +seed=7",
-      "test=resets": "+test=resets +seed=8",
-      "test=reset_cross": "+test=reset_cross +seed=9",
+      "test=regs,then=sensor": "+test=regs +then=sensor +seed=6",
+      "test=resets,then=reset_cross": "+test=resets +then=reset_cross +seed=8",
       "test=reset_random": "+test=reset_random +seed=10 +verilator+rand+reset+2",
       "test=random,seed=11": "+test=random +seed=11",
-      "test=random,seed=12": "+test=random +seed=12"
+      "test=random,seed=12": "+test=random +seed=12",
+      "test=throttle": "+test=throttle +seed=13",
+      "test=lookup_stream": "+test=lookup_stream +seed=14"
     },
     "instance": "dut.u_bank0"
   },
