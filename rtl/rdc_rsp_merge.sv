@@ -34,12 +34,11 @@ module rdc_rsp_merge
   logic [SOURCES-1:0]  winner;
   logic [SOURCES-1:0]  grant;
   logic [WORD_W-1:0]   grant_word;
-  logic                ready_pin;
-  logic                retry;
   logic                present_valid;
   logic [WORD_W-1:0]   present_word;
-  logic                confirm_valid;
-  logic [WORD_W-1:0]   confirm_word;
+  logic                present_load;
+  logic                skid_valid;
+  logic [WORD_W-1:0]   skid_word;
 
   // round-robin pick, flat: source s loses to any candidate that comes after the
   // last grant and before s
@@ -119,11 +118,11 @@ module rdc_rsp_merge
   end
 
   // round robin, starting after the last grant
-  // the word is muxed by the winner alone and retry acts only on the last select,
-  // to keep retry out of the wide data path
+  // the word is muxed by the winner alone and a full skid register acts only on the last
+  // select, to keep it out of the wide data path
   assign winner = rotate_pick(candidate, last_grant);
 
-  assign grant = retry ? '0 : winner;
+  assign grant = skid_valid ? '0 : winner;
 
   always_comb begin
     grant_word = '0;
@@ -152,33 +151,27 @@ module rdc_rsp_merge
   end
 
   // output stage
-  // ha_rsp_ready is registered at its pin, so the block learns one cycle late whether
-  // the word it presented was taken. the word moves to the confirm register and goes out
-  // again two cycles later if it was not taken.
-  always_ff @(posedge clk) begin
-    ready_pin <= ha_rsp_ready;
-  end
-
-  assign retry = confirm_valid & ~ready_pin;
+  // ha_rsp_ready drives the pin register's load enable straight from its pin, so a word stays on
+  // the pins until it is taken. the arbiter sees only registered state, so a word granted while
+  // the pins are held goes to the skid register, and nothing is granted while that is full.
+  assign present_load = ~present_valid | ha_rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       present_valid <= 1'b0;
-      confirm_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      present_valid <= retry | (grant != '0);
-      confirm_valid <= present_valid;
+      present_valid <= ~present_load | skid_valid | (grant != '0);
+      skid_valid <= ~present_load & (skid_valid | (grant != '0));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (retry) begin
-      present_word <= confirm_word;
-    end else if (candidate != '0) begin
-      present_word <= grant_word;
+    if (present_load & (skid_valid | (candidate != '0))) begin
+      present_word <= skid_valid ? skid_word : grant_word;
     end
-    if (present_valid) begin
-      confirm_word <= present_word;
+    if (~skid_valid & (candidate != '0)) begin
+      skid_word <= grant_word;
     end
   end
 
