@@ -51,8 +51,7 @@ package rdc_pkg;
   localparam int TRK_FIFO_DEPTH = 4;
   localparam int VICTIM_DEPTH = 4;
   localparam int WB_DEPTH = 32;
-  localparam int CPL_CREDITS = 4;
-  localparam int RSP_FIFO_DEPTH = 4;
+  localparam int CPL_CREDITS = 6;
 
   // scan chains
   localparam int BANK_SCAN_CHAINS = 8;

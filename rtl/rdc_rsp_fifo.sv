@@ -1,7 +1,8 @@
 module rdc_rsp_fifo
   import rdc_pkg::*;
 #(
-  parameter int WIDTH = 34
+  parameter int WIDTH = 34,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,13 +14,13 @@ module rdc_rsp_fifo
   output logic [WIDTH-1:0] head
 );
 
-  localparam int POINTER_W = $clog2(RSP_FIFO_DEPTH);
+  localparam int POINTER_W = $clog2(DEPTH);
 
   logic [POINTER_W:0]   count;
   logic [POINTER_W:0]   count_next;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic [WIDTH-1:0]     entry_data [RSP_FIFO_DEPTH];
+  logic [WIDTH-1:0]     entry_data [DEPTH];
 
   assign head = entry_data[read_pointer];
 
@@ -43,16 +44,16 @@ module rdc_rsp_fifo
       count <= count_next;
       nonempty <= push | (nonempty & ~(pop & (count == 1)));
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
     end
   end
 
   // entries
-  for (genvar i = 0; i < RSP_FIFO_DEPTH; i++) begin : gen_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic             entry_clk;
     logic [WIDTH-1:0] value;
 

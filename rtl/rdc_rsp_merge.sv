@@ -99,9 +99,11 @@ module rdc_rsp_merge
 
     assign flight_word[s] = word;
 
-    // a word granted straight from its flight register never enters the queue
+    // a word granted straight from its flight register never enters the queue, and the queue
+    // holds every word that its source's credits allow
     rdc_rsp_fifo #(
-      .WIDTH (WORD_W)
+      .WIDTH (WORD_W),
+      .DEPTH (s < BANKS ? BANK_RSP_CREDITS : CPL_CREDITS)
     ) u_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
