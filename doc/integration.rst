@@ -341,17 +341,14 @@ Home agent
 ----------
 
 The home agent must send a request only by the valid/ready rule and match every response by its
-txn, because responses leave in any order. ``ha_rsp_ready`` is registered at the block's pin, so
-the block learns one cycle late whether a word was taken. A word that is not taken is shown
-again two cycles later, ahead of any new word. While ``ha_rsp_ready`` stays low the pins
-alternate between two words, or show one waiting word every other cycle, so ``ha_rsp_valid``
-and ``ha_rsp_data`` are not held stable. A word is transferred once, at an edge where
-``ha_rsp_valid`` and ``ha_rsp_ready`` are both high.
+txn, because responses leave in any order. A response word stays on ``ha_rsp_valid`` and
+``ha_rsp_data`` until an edge at which ``ha_rsp_ready`` is high takes it, and it is transferred
+exactly once. The home agent may therefore throttle the responses by any pattern of
+``ha_rsp_ready``.
 
-Because a waiting word is shown every second cycle, a home agent whose ``ha_rsp_ready`` is low
-in each of those cycles does not take it, however long the pattern lasts. ``ha_rsp_ready`` high
-in two consecutive cycles takes the word. A home agent that throttles by a fixed pattern must
-therefore not use a pattern of period two.
+Unlike the block's other functional inputs, ``ha_rsp_ready`` is not registered at its pin,
+because it drives the load enable of the response pin register. Its outside delay is the same
+380 ps as that of the other home-agent inputs (section Port budgets).
 
 Memory controller
 -----------------

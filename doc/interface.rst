@@ -221,13 +221,11 @@ Each LOOKUP gets one response, and an UPDATE gets none. Responses leave in any o
 home agent matches them by txn.
 
 A word is transferred at a rising edge at which ``ha_rsp_valid`` and ``ha_rsp_ready`` are both
-high. A word that is not taken is presented again two cycles later, ahead of any new word. While
-``ha_rsp_ready`` is low the pins may alternate between two words, or ``ha_rsp_valid`` may be high
-every other cycle while one word waits, so ``ha_rsp_valid`` and ``ha_rsp_data`` are not held
-stable. Each word is transferred once. A waiting word is shown every second cycle, so it is
-taken only when ``ha_rsp_ready`` is high in one of those cycles, and ``ha_rsp_ready`` high in
-any two consecutive cycles takes it. The home agent may hold ``ha_rsp_ready`` low for any length
-of time, and the block then stops taking requests once its queues are full, and loses nothing.
+high. Once ``ha_rsp_valid`` is high, it and ``ha_rsp_data`` hold until that edge, so the first
+cycle with ``ha_rsp_ready`` high takes the word, whatever the pattern of ``ha_rsp_ready`` before
+it. Each word is transferred exactly once. The home agent may hold ``ha_rsp_ready`` low for any
+length of time, and the block then stops taking requests once its queues are full, and loses
+nothing.
 
 A LOOKUP that hits in the cache, accepted at edge 0 with every queue on its way empty and
 ``ha_rsp_ready`` high, is shown on the pins from edge 9, within the specification's limit of 10
@@ -1035,7 +1033,7 @@ One copy. The in-flight table holds up to ``TRACKER_DEPTH`` missed LOOKUPs, 56 b
      - ``cpl_credit``
      - in
      - 1
-     - pulse, one of the tracker's four response slots freed
+     - pulse, one of the tracker's six response slots freed
    * - ``stat``
      - ``stat_busy``
      - out
@@ -1078,7 +1076,7 @@ Tracker order and timing
 #. At most one command leaves a cycle, in selection order, and reads and writebacks alternate
    when both wait.
 #. A memory response is accepted only when its entry is waiting for memory.
-#. Completions leave in any order, at most one a cycle, against four credits.
+#. Completions leave in any order, at most one a cycle, against six credits.
 
 .. list-table:: Earliest timing, nothing else waiting
    :header-rows: 1
@@ -1123,7 +1121,7 @@ Channel rules
      - Every request spends one as it enters B1. B4 returns it when the request sends no
        message, and otherwise ``trk_credit`` does. Messages leave in the order B4 made them.
    * - completion, tracker to top
-     - 4
+     - 6
      - The picker spends one for each completion, and ``cpl_credit`` returns it.
    * - memory, east port to tracker
      - 16

@@ -249,7 +249,7 @@ Units and pipeline
    * - west port
      - top
      - request pin register, 2-entry skid buffer, dispatch register and 16 dispatch credits per
-       bank, five response FIFOs and their merge, response pin register
+       bank, five response FIFOs and their merge, response skid and pin registers
    * - bank
      - ``rdc_bank``
      - input queue of 16, SRAM arbiter and reset sweep, B0 to B4, victim buffer of 4, error
@@ -282,18 +282,21 @@ waits, with every request behind it. ``ha_req_ready`` is registered and is high 
 four banks have finished their sweep, the skid buffer is empty and no reset stage is active. The
 two skid entries hold the requests that can already be on their way when it falls.
 
-Each bank response and each tracker completion passes a flight register, then the 4-entry
-FIFO of its source. A round-robin arbiter takes one word a cycle from the five sources into the
-response pin register, straight from the flight register when the FIFO is empty. Taking a bank
-word pulses that bank's ``rsp_credit``, and taking a completion pulses ``cpl_credit``.
+Each bank response and each tracker completion passes a flight register, then the FIFO of its
+source, which holds as many words as the source has credits (4 for a bank, 6 for the tracker). A
+round-robin arbiter takes one word a cycle from the five sources into the response pin register,
+straight from the flight register when the FIFO is empty. Taking a bank word pulses that bank's
+``rsp_credit``, and taking a completion pulses ``cpl_credit``.
 
-``ha_rsp_ready`` is registered at its pin like every other input, so the block learns one cycle
-late whether the word on the pins was taken. The word moves to a confirm register, and if it was
-not taken it is put on the pins again two cycles after it was first shown, ahead of any new
-grant. While ``ha_rsp_ready`` stays low the pins therefore alternate between up to two words, or
-show one waiting word every other cycle, and each word is transferred once. Holding the word on
-the pins until it is taken would instead put ``ha_rsp_ready`` on the load enable of all 49 pin
-flops, within the 535 ps that its port budget leaves inside.
+The response pin register (``ha_rsp_valid`` and the 34 used bits of ``ha_rsp_data``) holds its
+word until it is taken. It loads when it is empty or ``ha_rsp_ready`` is high, and
+``ha_rsp_ready`` drives that load enable straight from its pin, within the 535 ps that its port
+budget leaves inside. It is the only functional input that is not registered at its pin. The
+arbiter, the FIFO pops and the credits see only registered state. A word granted in a cycle in
+which the pin word is not taken therefore goes into a one-word response skid register, and the
+arbiter grants nothing while that register is full. When the pin word is taken, the skid word
+takes its place and the arbiter grants again in the next cycle, so one word leaves in every cycle
+while ``ha_rsp_ready`` is high, and each word is transferred exactly once.
 
 .. list-table:: Hit with nothing in the way
    :header-rows: 1
@@ -474,7 +477,7 @@ A memory response names its entry. It fills the entry when the entry is waiting 
 it is otherwise dropped and ``stat_rsp_drop`` pulses two cycles later. A response that arrives
 during reset is dropped without a pulse. Responses are never refused, because every read has an
 entry waiting for it. A completion picker answers one ready entry a cycle while it holds one of
-its four completion credits, reads the txn from the payload file and frees the entry in its
+its six completion credits, reads the txn from the payload file and frees the entry in its
 select cycle.
 
 ``stat_busy`` is registered. It is high while the tracker's reset flop is low, while any FIFO,
@@ -993,19 +996,19 @@ The loop of a credit is the time from spending it to being able to spend it agai
      - 1/2 UPDATE a cycle with victims
    * - tracker-channel credits and bank channel FIFO
      - 4
-     - 4 without a message, 9 with
-     - 1.3 to 1.9
-     - 0.44 messages a cycle
+     - 5 without a message, 11 with
+     - 1.6 to 2.4
+     - 0.36 messages a cycle
    * - response credits and bank response FIFO
      - 4
-     - 4 for a miss, 9 for a hit
-     - 0.8
+     - 5 for a miss, 9 for a hit
+     - 0.9
      - 0.44 answered LOOKUPs a cycle
    * - completion credits and tracker response FIFO
-     - 4
+     - 6
      - 6
      - 1.5
-     - 0.67 completions a cycle
+     - 1 completion a cycle
    * - skid buffer
      - 2
      - not a loop
@@ -1022,8 +1025,31 @@ at half a request a cycle, carry about four more, so the queue carries runs of a
 banks give such a run with probability 4^-27. Waits for victim slots and same-set UPDATEs add a few
 entries. With 4 entries a run of five with a one-cycle wait already refused a request, one request
 in about 2,000, which misses the target of 1,000 a thousand cycles. The ceilings are 4 credits over
-a 9-cycle loop. They limit a stream of hits to one bank, not the workload, which asks for 1/8 a
-bank.
+the longest loop of each, 9 cycles for a hit's response credit and 11 for a message's
+tracker-channel credit. They limit a stream of hits or of misses to one bank, not the workload,
+which asks for 1/8 a bank.
+
+The other end of the range is one LOOKUP a cycle with no UPDATE, about half of them hitting. A bank
+then sees 1/4 LOOKUP a cycle and the tracker 1/2 miss a cycle. Every request yields one response
+word, so the response port must carry a word in every cycle, and a cycle in which the port idles
+while a word waits elsewhere in the block is not regained. A hit reaches the pins 9 cycles after its
+acceptance and a miss about 82 cycles after, with the workload's 60-cycle memory, so hits and
+completions arrive at 1/2 a cycle each only on average, and either can run at up to one a cycle
+while the other pauses. The completion credits are sized for that. Their loop is 6 cycles: the
+picker's select cycle, the completion stage register, ``cpl_valid``, the top's flight register with
+the grant, ``cpl_credit`` and the tracker's input register. Six credits therefore carry one
+completion a cycle. The tracker's response FIFO holds the words of all six, because all of them can
+wait there while bank words take the port. At this end the completions use 1/2 x 6 = 3 credits on
+average.
+
+The bank's credits stay at 4. At this end a bank uses 1/8 x 9 + 1/8 x 5 = 1.75 response credits
+and 1/8 x 5 + 1/8 x 11 = 2 tracker-channel credits on average. In a run of LOOKUPs to one bank a
+hit holds a response credit for 9 cycles and a tracker-channel credit for 5, and a miss holds
+them for 5 and 11. With half of them hitting, the 4 response credits carry 4/7 of a LOOKUP a
+cycle and the 4 tracker-channel credits 4/8, so the bank falls behind by about *n*/2 in a run of
+*n*, as in the workload, and the input queue carries the same runs of about 28. While such a run
+lasts the other banks are mostly idle, so its words share the response port with the
+completions only and wait at most one cycle for their grant.
 
 Tracker depth
 -------------
@@ -1050,17 +1076,18 @@ register, response pin register, capture, completion), so about 68 cycles.
      - 68
 
 ``TRACKER_DEPTH`` is 56, so up to 56 missed LOOKUPs are in flight. A stream of LOOKUPs that all
-miss is limited to min(``TRACKER_DEPTH``/68, 0.67) misses a cycle, where 0.67 is the ceiling of the
-completion credits. With 56 entries the credits bind, at 0.67 misses a cycle. The workload's 1/4
+miss is limited to min(``TRACKER_DEPTH``/68, 1) misses a cycle, where 1 is the ceiling of the
+completion credits. With 56 entries the table binds, at 0.82 misses a cycle. The workload's 1/4
 miss a cycle needs about 17 entries, and its mix with every LOOKUP missing offers 1/2 miss a cycle
-and needs about 34, so both run at full rate. The accepted range of 32 to 56 sustains 0.47 to 0.67
-misses a cycle.
+and needs about 34, so both run at full rate. One LOOKUP a cycle with half of them hitting also
+offers 1/2 miss a cycle, and the entries beyond those 34 hold the completed misses that wait while
+hits take the response port. The accepted range of 32 to 56 sustains 0.47 to 0.82 misses a cycle.
 
-The depth also sets the longest memory latency at which the credits, and not the table, bind. At
-56 entries an entry may live 56 / 0.67 = 84 cycles, a memory latency of about 76 cycles, where 48
-entries keep 0.67 misses a cycle only to about 64. The entry index field of a memory command is 6
-bits, and every bit of it is used at 56 entries. The plan's rule of half the memory latency plus
-10 gave 40 entries, but no requirement sets a minimum inside the accepted range.
+The depth also sets the longest memory latency at which a miss rate runs at full rate. An entry
+lives the memory latency plus about 8 cycles, so 56 entries carry 1/2 miss a cycle up to a latency
+of about 104 cycles, where 48 entries hold only to about 88. The entry index field of a memory
+command is 6 bits, and every bit of it is used at 56 entries. The plan's rule of half the memory
+latency plus 10 gave 40 entries, but no requirement sets a minimum inside the accepted range.
 
 At 32 entries, the depth nearest the tracker's estimate of 23,000 cells, the block placed 96,278
 cells (run Second full pass) against the planned 113,000. The depth is therefore 56, the top of
@@ -1083,10 +1110,10 @@ Cell counts).
      - 0.59
    * - 48
      - 27,597
-     - 0.67
+     - 0.71
    * - 56
      - 30,008
-     - 0.67
+     - 0.82
 
 The writeback queue of 32 entries absorbs bursts of victims while reads take half of a saturated
 channel. Victims arrive at up to one a cycle and leave at one every second cycle, so 32 entries
@@ -1148,13 +1175,13 @@ Flop counts
      - **5,802**
      -
    * - top, ``clk`` domain
-     - 1,714
+     - 1,784
      - pin registers, skid, dispatch, response FIFOs, registers
    * - top, ``sens_ref_clk`` domain
      - 55
      - capture, snapshot, configuration
    * - **block**
-     - **about 19,990**
+     - **about 20,060**
      -
 
 The tracker's flop-held line addresses are (56 + 32) x 35 = 3,080 bits. The first synthesis, made
@@ -1376,7 +1403,8 @@ the block keeps is 943 ps less the outside delay and the uncertainty.
    * - west, in and out
      - 380 ps
      - 535 ps
-     - pin, buffer, port register, or port register, buffer, pin
+     - pin, buffer, port register, or port register, buffer, pin, and for ``ha_rsp_ready`` pin,
+       buffers, load enable of the response pin register
    * - east, in and out
      - 510 ps
      - 405 ps
@@ -1474,16 +1502,6 @@ until the next ``rst_n``. Until then every LOOKUP of its set that finds no reada
 answered poisoned, including LOOKUPs of lines that were never held in that set, and the home
 agent broadcasts for them. A set whose eight ways are poisoned caches nothing, and each UPDATE
 to it goes to memory. ECC_LOG counts the same poisoned way again at every read of its set.
-
-Response port
--------------
-
-``ha_rsp_ready`` is registered at its pin, so a word that is not taken is shown again two cycles
-later, and ``ha_rsp_valid`` and ``ha_rsp_data`` are not held stable (section West port). A
-waiting word is shown only every second cycle. A home agent whose ``ha_rsp_ready`` is low in
-each of those cycles, for example one that takes a word every other cycle in step with it, does
-not take that word while other words pass. ``ha_rsp_ready`` high in two consecutive cycles takes
-it.
 
 Requests and memory
 -------------------
