@@ -30,16 +30,24 @@ run the same bench where the partitions stand.
    * - test=ecc
      - pass
      - single and double errors by the error-injection register, R8, every way poisoned
-   * - test=regs, test=sensor
+   * - test=regs then test=sensor
      - pass
-     - register port back to back (R5), configuration crossing (R9)
-   * - test=resets, test=reset_cross, test=reset_random
+     - register port back to back (R5), configuration crossing (R9), in one run
+   * - test=resets then test=reset_cross, test=reset_random
      - pass
      - each reset alone in mid-traffic at 50 ns, both together, in each cycle of a transfer
        between the clocks, from a random start, R6
    * - test=random (two seeds)
      - pass
      - random traffic against the reference model
+   * - test=throttle
+     - pass (failed before the fix below)
+     - ``ha_rsp_ready`` high one cycle in 2, 4, 6 or 8 at every phase, with one hit and with
+       12 LOOKUPs in flight
+   * - test=lookup_stream
+     - pass (failed before the fix below)
+     - one LOOKUP a cycle for six 1000-cycle windows, half hitting, then a quarter-UPDATE mix;
+       1000 accepted in every window
 
 The bench reports ``hit_latency_cycles`` 10, counted from the request at the pins to the
 response at the pins, which meets the specification's 10 cycles.
@@ -69,6 +77,58 @@ cycles that check fires.
    * - test=workload, ``lookups_per_kcycle``
      - 1000
      - 1000
+
+Response port and LOOKUP-only stream
+------------------------------------
+
+The sign-off command allows twelve bench runs, so two pairs of runs share one run each
+(``+then=NAME`` names the second test), and the two new runs were added. On the RTL before the
+fix (57b941f) ``signoff run signoff/rdc_top.toml --only lock,design,bench`` passed 14 of 16
+items, and only the new runs failed::
+
+    ERROR ... case one hit, ha_rsp_ready high one cycle in 4 at phase 1: transaction 0000b line 5 accepted at edge 756 is not taken within 22 cycles
+    request stream, 0% UPDATE: accepted per 1000 cycles: 994 964 945 965 939 949; worst window 939, hit share 0.50
+
+The merge replayed a word that was not taken exactly two cycles after each showing, because
+``ha_rsp_ready`` was registered at its pin, so a ready pattern whose high cycles fell on the
+other parity never took it. The single hit was never taken at 10 of the 20 phases, and in every
+burst case one word waited until ready was held high again. The response word is now held on the
+pins until it is taken, with a skid register behind them (commit dba3f1b).
+
+With LOOKUPs only the response port must carry a word in every cycle, but four completion credits
+over the six-cycle completion loop carried 0.67 completions a cycle. Completed misses filled the
+in-flight table, miss reports then held their banks' tracker-channel credits, and a bank's input
+queue filled. Six credits now carry one completion a cycle, and the tracker's response FIFO at
+the merge holds six words (commit 82997db). Five credits gave a worst window of 967 to 978 in a
+separate short bench of the same stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 57b941f
+     - d7b3c22
+   * - test=throttle
+     - fail, 10 of 20 single-hit phases and 20 of 20 burst cases
+     - pass, longest burst latency 85 to 106 cycles against bounds of 112 to 196
+   * - test=lookup_stream, worst window, LOOKUPs only (seeds 1 to 6)
+     - 935 to 949
+     - 1000 (also seeds 15 to 44)
+   * - test=lookup_stream, worst window, a quarter UPDATEs
+     - 1000
+     - 1000
+   * - test=workload, ``lookups_per_kcycle``
+     - 1000
+     - 1000
+   * - bench items, ``rdc_top``
+     - 14 of 16
+     - 16 of 16
+
+With only the merge fixed, test=throttle passed and test=lookup_stream still failed, so each run
+picks out its own fault. With ``ha_rsp_ready`` held high the block's response timing is the same
+cycle for cycle, and the hit latency stays 10 cycles. At the LOOKUP-only end the in-flight table
+reached 55 to 56 of its 56 entries, so that end depends on the full depth.
 
 Mutants and coverage
 --------------------

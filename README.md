@@ -14,46 +14,41 @@ black box. ASAP7, 943 ps (1.06 GHz) at SS.
 The routed top (record *Top rebuild*, run 12 after its hold round): west strip, two banks, the
 sensor in the hub, two mirrored banks, the tracker and the east strip.
 
-The block is **not signed off**. Two of its three levels are. `rdc_bank` gives SIGNOFF PASS in
-both modes, recorded in `runs/signoff.csv`, on its layout with a clock entry buffer at its clock
-pin (setup +89.3 ps, hold +5.9 ps; record *Clock entry*, second attempt, at 2173e3c). Its
-earlier layout without the buffer passed too (record *Bank slew closure*), and the top's run 12
-was built on that one. `rdc_tracker` at 56 entries gives SIGNOFF PASS in both modes on the layout
-of its slew round, a second routed round on its routed ECO's own extraction (setup +2.0 ps, hold
-+5.8 ps; record *Tracker at 56 entries*, recorded in `runs/signoff.csv`). The top's run 12 gives
-SIGNOFF OPEN in a whole run in both modes, recorded: 28 groups pass, setup (+13.5 ps), hold
-(+5.7 ps), clocks, slew, DRC, LVS, mutants and both partitions' levels among them, and the die
-area goal (88,279 um2 against 82,000) is its only open item (record *Top rebuild*, run 12, hold
-round). Its final layout comes from a second routed ECO on the first round's extraction, whose
-hold repair reads the partitions' delays at an early derate of 0.88, because the partitions'
-views read their clock-to-output about 14 ps late at FF against their layouts. Flat timing over
-both levels meets hold at every corner in both modes (+0.03 ps at FF) and the clock levels, and
-misses setup by 3.0 ps at SS on one output and the 30 ps bound on `u_bank3`'s port registers
-(34.6 ps), both from the same view fault. The bank's entry buffer fixes that fault at its cause,
-but the tracker does not have one yet and the top has not been built on the new bank. Figures
-of the second full pass (commit e820a50, a 32-entry tracker and banks at 36%) are marked so below.
+The block is **not signed off**. The RTL at this commit holds the response word on the pins
+until `ha_rsp_ready` takes it and gives the tracker six completion credits, so that any ready
+pattern that keeps returning high takes every word and one LOOKUP a cycle is sustained with no
+UPDATE (record *Testbench and mutants*, Response port and LOOKUP-only stream). These change the
+tracker's and the top's RTL, not the bank's. `rdc_bank` gives SIGNOFF PASS in both modes,
+recorded in `runs/signoff.csv`, on its layout with a clock entry buffer at its clock pin (setup
++89.3 ps, hold +5.9 ps; record *Clock entry*, second attempt), and `make` at this commit rebuilds
+that layout with the same figures. The recorded layouts of the tracker (SIGNOFF PASS, record
+*Tracker at 56 entries*) and of the top (run 12, SIGNOFF OPEN on the die area alone, record *Top
+rebuild*) are of the RTL before these changes, and their figures below are marked so. Neither
+level has yet been laid out on the present RTL, and the tracker now takes a clock entry buffer
+as the bank does. Figures of the second full pass (commit e820a50, a 32-entry tracker and banks
+at 36%) are marked so below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +89.3 ps with its clock entry buffer (+86.5 ps without, the layout under run 12); tracker +2.0 ps at 56 entries (slew round, whole run); top +13.5 ps on the partitions' final views with their derates (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
-| Hold at FF | >= 0 | sign-off: bank +5.9 ps with its clock entry buffer (+4.5 ps without); tracker +5.8 ps (slew round, whole run); top +5.7 ps (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
-| Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries | bench at c8f890d |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +89.3 ps with its clock entry buffer (+86.5 ps without, the layout under run 12); earlier RTL: tracker +2.0 ps at 56 entries (slew round, whole run), top +13.5 ps on the partitions' final views with their derates (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Hold at FF | >= 0 | sign-off: bank +5.9 ps with its clock entry buffer (+4.5 ps without); earlier RTL: tracker +5.8 ps (slew round, whole run), top +5.7 ps (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries (half UPDATEs); 1000 in every 1000-cycle window with LOOKUPs only and with a quarter UPDATEs (test=lookup_stream) | bench at d7b3c22 |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
-| SLVT share | at most 35% | 9.61% of 99,798 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 12 after its hold round, with the partitions' layouts under it (the bank's before its clock entry buffer) |
+| SLVT share | at most 35% | 9.61% of 99,798 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 12 after its hold round, with the partitions' layouts under it (the bank's before its clock entry buffer); earlier RTL |
 | Start utilization of partitions | 53% | bank 40% and tracker 45% (attempts at 53% overflowed M3 or did not finish detailed routing, in `signoff/pending`) | Bank at 53%, Tracker at 56 entries |
-| Idle standard-cell power | at most 15% of full load | 8.74% (4.72 of 54.03 mW, final netlists of every level, `scripts/idle_power.tcl`) | Top rebuild, run 12 after its hold round |
-| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.246%, tracker 0.773%, top 1.052%, sensor 0.106%, core 1.825% (`scripts/ir_split.tcl` on the whole runs) | Top rebuild, run 12 after its hold round |
-| Cells | about 113,000 placed | 99,798 standard cells in the final netlists, without fill, taps or decaps: bank 12,527 x 4, tracker 36,313 at 56 entries, top own 13,377 | Top rebuild, run 12 after its hold round |
+| Idle standard-cell power | at most 15% of full load | 8.74% (4.72 of 54.03 mW, final netlists of every level, `scripts/idle_power.tcl`) | Top rebuild, run 12 after its hold round; earlier RTL |
+| Static IR drop | 3% core (1% partition, 2% top), 2% sensor | bank 0.246%, tracker 0.773%, top 1.052%, sensor 0.106%, core 1.825% (`scripts/ir_split.tcl` on the whole runs) | Top rebuild, run 12 after its hold round; earlier RTL |
+| Cells | about 113,000 placed | 99,798 standard cells in the final netlists, without fill, taps or decaps: bank 12,527 x 4, tracker 36,313 at 56 entries, top own 13,377 | Top rebuild, run 12 after its hold round; earlier RTL |
 | Die area | at most 82,000 um2 | 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`); 82,003 um2 at 32 entries and banks at 36% | Top rebuild, second full pass |
 | Outline aspect | about 2:1 | 2.42 (461.81 x 191.16 um), one row of the five partitions at their 40% and 45% starts with the sensor on the die's center (in `signoff/pending`); the top's floorplan check in CI builds the same outline, lists the aspect as a miss and passes every other item | Top rebuild |
-| Testbench | every run passes | 16 of 16 items on the RTL at 56 entries; 12 of 12 runs on the second pass's synthesized netlists | bench at c8f890d; bench |
+| Testbench | every run passes | 16 of 16 items on the RTL at d7b3c22, test=throttle and test=lookup_stream among them; 12 of 12 runs on the second pass's synthesized netlists | bench at d7b3c22; bench |
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
-| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts; bank 8 of 8 again on its layout with the clock entry buffer | Top rebuild, run 12 after its hold round (top), run 11 (partitions), Clock entry (bank) |
-| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12 after its hold round, each partition's extraction joined at its pins, both modes: hold met at every corner (+0.03 ps at FF func, +2.4 ps at FF shift); setup -3.0 ps at SS in func on one output (+147.5 at TT), in `signoff/pending`; top's port registers 23.2 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30; clock levels within 21.7 ps at SS and 10.1 ps at FF against 30 (summaries in `runs/flat_timing_run12_hold/`, `scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank with its clock entry buffer, both modes: SIGNOFF PASS, recorded; the bank without it (the layout under run 12): SIGNOFF PASS, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 12 after its hold round, whole run, both modes: SIGNOFF OPEN, 28 pass (slack, clocks, slew, DRC, LVS, mutants and levels among them), die area open, recorded; every miss in `signoff/pending` | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts; bank 8 of 8 again on its layout with the clock entry buffer | Top rebuild, run 12 after its hold round (top), run 11 (partitions), Clock entry (bank); earlier RTL |
+| Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12 after its hold round, each partition's extraction joined at its pins, both modes: hold met at every corner (+0.03 ps at FF func, +2.4 ps at FF shift); setup -3.0 ps at SS in func on one output (+147.5 at TT), in `signoff/pending`; top's port registers 23.2 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30; clock levels within 21.7 ps at SS and 10.1 ps at FF against 30 (summaries in `runs/flat_timing_run12_hold/`, `scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild; earlier RTL |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank with its clock entry buffer, both modes: SIGNOFF PASS, recorded; the bank without it (the layout under run 12): SIGNOFF PASS, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 12 after its hold round, whole run, both modes: SIGNOFF OPEN, 28 pass (slack, clocks, slew, DRC, LVS, mutants and levels among them), die area open, recorded; every miss in `signoff/pending` | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild; earlier RTL |
 
 Figures name the record under `runs/` that made them; `runs/runs.rst` is the table of runs.
 
@@ -99,40 +94,32 @@ for `make model`.
 The RTL was frozen at commit 5e25544. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit message. The changes since are the tracker's
 depth of 56 (053f111, the block's cell count against the plan), its 13 scan chains (3986580,
-design review row T2), and two timing changes to the tracker at 56 entries (352d148, c673545,
-placed setup at SS).
+design review row T2), two timing changes to the tracker at 56 entries (352d148, c673545,
+placed setup at SS), the response word held on the pins until taken (dba3f1b, test=throttle)
+and six completion credits with the merge's FIFOs sized by their sources' credits (82997db,
+test=lookup_stream).
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The bank and the tracker are signed
-off. The top's run 12 gives SIGNOFF OPEN in a whole run, with the die area its only open item.
-Flat timing on it misses setup at SS by 3.0 ps on one output and the 30 ps bound on `u_bank3`'s
-port registers. Both come from the partitions' views, which take the clock port as an ideal
-source, so that a long port wire counts at its Elmore delay and the pin's capacitance is lumped.
-The views therefore read the partitions' clocks about 14 ps late at FF, the top's tree comes out
-later than the partitions' registers, and the top's hold repair needs a lower early derate on the
-partitions to meet hold flat.
+Every miss stands in `signoff/pending` with its figure. The tracker and the top are to be laid
+out again on the present RTL, then signed off again with the project's own checks, and the
+figures marked as of the earlier RTL replaced. The tracker's flow at this commit also takes a
+clock entry buffer at its clock pin, M2 at a lower global-route capacity, slew repair at global
+route to a 40% margin and ten threads. Its global route on the present RTL closed with no
+overflow (setup +2.9 ps, hold +6.3 ps in the flow's report), and its detailed route had not ended
+when this was written. The top is then built on both partitions' new views, without the early
+derate of 0.88 in its hold repair that run 12 needed.
 
-The fix at the cause is a clock entry buffer at each partition's clock pin, built before the
-partition's branches are balanced (record *Clock entry*). The bank takes it and is signed off
-with it; its view now matches a driven session within 1.3 ps at FF, for 18.3 ps more insertion
-delay at SS. The tracker does not take it yet, and the top has not been built on the new bank,
-so run 12's flat figures stand.
+Flat timing on run 12 misses setup at SS by 3.0 ps on one output and the 30 ps bound on
+`u_bank3`'s port registers. Both come from the partitions' views, which took the clock port as an
+ideal source, so that the views read the partitions' clocks about 14 ps late at FF. The clock
+entry buffer at each partition's clock pin is the fix at the cause (record *Clock entry*). The
+bank's view with it matches a driven session within 1.3 ps at FF.
 
-The flow at this commit does not rebuild the recorded layouts. The bank's is the one above. The
-tracker's flow now takes M2 at a lower global-route capacity, repairs slew at global route to a
-40% margin and runs at ten threads, which brought its first detailed route from 3 h 58 min to
-2 h 37 min; that layout's routed ECO had not ended when this was written, so it has no views
-or sign-off run, and the recorded tracker is the earlier flow's (record *Tracker at 56
-entries*, Routing time). The top's run 12 routed ECO and the stages after it were driven outside
-make's stage digests, and the top is built on the recorded partitions' views, so `make` rebuilds
-the top from its tree stage at least.
-
-The die is 88,279 um2 against the goal of 82,000 um2, because neither partition starts at 53%.
-No `make signoff` has yet run from an empty build. From the recorded stage times the chain is
-about 15 h 45 min (the tracker about nine hours, the top about five and a half, then 1 h 30 min
-for the top's whole sign-off run), far beyond the seven-hour bound, and its four routed rounds hold
-about 56 of its 140 thread hours (record *Stage times*, Release time). Routed rounds with nothing
-to route are now skipped. Release 1.0 is open. CI took 1,134 s in a dry run on a clean clone at
-1ab83f8, with the tracker's routed ECO and a bank sign-off run beside it (529 s at 3e4ce64 on an
-idle machine).
+The die is 88,279 um2 against the goal of 82,000 um2 and its outline 2.42:1 against about 2:1,
+because neither partition starts at 53% and the five partitions stand in one row. No `make
+signoff` has yet run from an empty build. From the recorded stage times the chain is about 15 h
+45 min, far beyond the seven-hour bound (record *Stage times*, Release time). On this commit's
+flow the bank took 1 h 23 min from synthesis to its views at four threads (42 min in detailed
+route, 28 min in its routed ECO), with the same figures as its recorded layout. Release 1.0 is
+open.
