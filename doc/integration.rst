@@ -344,12 +344,14 @@ Home agent
 The home agent must send a request only by the valid/ready rule and match every response by its
 txn, because responses leave in any order. A response word stays on ``ha_rsp_valid`` and
 ``ha_rsp_data`` until an edge at which ``ha_rsp_ready`` is high takes it, and it is transferred
-exactly once. The home agent may therefore throttle the responses by any pattern of
-``ha_rsp_ready``.
+once. Only ``rst_n`` removes a word that has not been taken (*eirene-rdc interface*, section
+Resets). The home agent may therefore throttle the responses by any pattern of ``ha_rsp_ready``.
 
-Unlike the block's other functional inputs, ``ha_rsp_ready`` is not registered at its pin,
-because it drives the load enable of the response pin register. Its outside delay is the same
-380 ps as that of the other home-agent inputs (section Port budgets).
+Unlike the block's other functional inputs, ``ha_rsp_ready`` is not registered at its pin. It
+reaches 36 flops: the load of the response pin register (``ha_rsp_valid`` and the 34 used bits
+of ``ha_rsp_data``) and the next state of the merge's ``skid_valid``, which is not a port
+register and stands with the arbiter. Both paths must fit the 535 ps inside, after the same
+380 ps outside delay as the other home-agent inputs (section Port budgets).
 
 Memory controller
 -----------------

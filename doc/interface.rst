@@ -220,12 +220,12 @@ Home-agent response
 Each LOOKUP gets one response, and an UPDATE gets none. Responses leave in any order, and the
 home agent matches them by txn.
 
-A word is transferred at a rising edge at which ``ha_rsp_valid`` and ``ha_rsp_ready`` are both
-high. Once ``ha_rsp_valid`` is high, it and ``ha_rsp_data`` hold until that edge, so the first
-cycle with ``ha_rsp_ready`` high takes the word, whatever the pattern of ``ha_rsp_ready`` before
-it. Each word is transferred exactly once. The home agent may hold ``ha_rsp_ready`` low for any
-length of time, and the block then stops taking requests once its queues are full, and loses
-nothing.
+A word is transferred at a rising edge at which ``ha_rsp_valid`` and ``ha_rsp_ready`` are both high.
+Once ``ha_rsp_valid`` is high, it and ``ha_rsp_data`` hold until that edge, so the first cycle with
+``ha_rsp_ready`` high takes the word, whatever the pattern of ``ha_rsp_ready`` before it. Each word
+is transferred once, and only ``rst_n`` can remove a word that has not been taken (section Resets).
+The home agent may hold ``ha_rsp_ready`` low for any length of time, and the block then stops taking
+requests once its queues are full, and loses nothing.
 
 A LOOKUP that hits in the cache, accepted at edge 0 with every queue on its way empty and
 ``ha_rsp_ready`` high, is shown on the pins from edge 9, within the specification's limit of 10
@@ -691,8 +691,10 @@ One resource
    * - requests to different banks
      - complete in any order
    * - the five response sources (four banks, tracker) with words waiting
-     - served round-robin, so a completed miss waits behind at most four other words for each
-       word ahead of it in the tracker's queue, once ``ha_rsp_ready`` is high
+     - served round-robin. A word with *k* words ahead of it in its own source's flight register
+       and FIFO has at most 5\ *k* + 6 words transferred before it: those *k*, up to four words
+       of the other sources before each of them and before itself, and up to two words already
+       in the response pin and skid registers
    * - messages of several banks waiting at the tracker
      - at most one miss report and one victim are applied a cycle, each chosen round-robin among
        the banks, and each bank's messages in channel order
