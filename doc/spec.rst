@@ -275,12 +275,14 @@ Units and pipeline
 West port
 ---------
 
-The request pin register loads when ``ha_req_valid`` and ``ha_req_ready`` are both high, and the
-request goes straight on to dispatch when the skid buffer is empty. Requests leave the skid
-buffer in acceptance order. The head is dispatched when its bank has a credit, and otherwise it
-waits, with every request behind it. ``ha_req_ready`` is registered and is high only when all
-four banks have finished their sweep, the skid buffer is empty and no reset stage is active. The
-two skid entries hold the requests that can already be on their way when it falls.
+The request pin register takes ``ha_req_valid``, ``ha_req_data`` and the ``ha_req_ready`` that the
+home agent saw with them at every edge, with no load enable, and a request is accepted when the
+registered valid and ready are both high. An accepted request goes straight on to dispatch when the
+skid buffer is empty. Requests leave the skid buffer in acceptance order. The head is dispatched
+when its bank has a credit, and otherwise it waits, with every request behind it. ``ha_req_ready``
+is registered and is high only when all four banks have finished their sweep, the skid buffer is
+empty and no reset stage is active. The two skid entries hold the requests that can already be on
+their way when it falls.
 
 Each bank response and each tracker completion passes a flight register, then the FIFO of its
 source, which holds as many words as the source has credits (4 for a bank, 6 for the tracker). A
@@ -288,15 +290,19 @@ round-robin arbiter takes one word a cycle from the five sources into the respon
 straight from the flight register when the FIFO is empty. Taking a bank word pulses that bank's
 ``rsp_credit``, and taking a completion pulses ``cpl_credit``.
 
-The response pin register (``ha_rsp_valid`` and the 34 used bits of ``ha_rsp_data``) holds its
-word until it is taken. It loads when it is empty or ``ha_rsp_ready`` is high, and
-``ha_rsp_ready`` drives that load enable straight from its pin, within the 535 ps that its port
-budget leaves inside. It is the only functional input that is not registered at its pin. The
-arbiter, the FIFO pops and the credits see only registered state. A word granted in a cycle in
-which the pin word is not taken therefore goes into a one-word response skid register, and the
-arbiter grants nothing while that register is full. When the pin word is taken, the skid word
-takes its place and the arbiter grants again in the next cycle, so one word leaves in every cycle
-while ``ha_rsp_ready`` is high, and each word is transferred exactly once.
+The response pin register (``ha_rsp_valid`` and the 34 used bits of ``ha_rsp_data``, 35 flops)
+holds its word until it is taken or ``rst_n`` clears it. It loads when it is empty or
+``ha_rsp_ready`` is high. The arbiter, the FIFO pops and the credits see only registered state,
+so a word granted in a cycle in which the pin word is not taken goes into a one-word response
+skid register, and the arbiter grants nothing while that register is full. When the pin word is
+taken, the skid word takes its place and the arbiter grants again in the next cycle, so one word
+leaves in every cycle while ``ha_rsp_ready`` is high, and each word is transferred once.
+
+``ha_rsp_ready`` is the only functional input that is not registered at its pin. It reaches 36
+flops, the 35 of the response pin register through their load and the skid register's valid
+flop (``skid_valid``), which clears when the pin register loads. The skid word itself loads from
+registered state only. ``skid_valid`` is not a port register. It stands with the merge's
+arbiter, and its path from the pin must fit the same 535 ps that the port budget leaves inside.
 
 .. list-table:: Hit with nothing in the way
    :header-rows: 1
@@ -798,7 +804,7 @@ declared in the RTL of every level, where the chains are tied off until scan ins
    * - top
      - 4
      - ``clk``
-     - 430
+     - 446
    * - top
      - 1
      - ``sens_ref_clk``
@@ -992,9 +998,9 @@ The loop of a credit is the time from spending it to being able to spend it agai
      - see below
    * - victim-buffer slots
      - 4
-     - 4 unused, 8 with a victim
-     - 1
-     - 1/2 UPDATE a cycle with victims
+     - 5 unused, 11 with a victim
+     - 0.6 to 1.4
+     - 0.36 UPDATEs a cycle with victims
    * - tracker-channel credits and bank channel FIFO
      - 4
      - 5 without a message, 11 with
@@ -1018,16 +1024,21 @@ The loop of a credit is the time from spending it to being able to spend it agai
 
 A refused request is never regained at one request a cycle, so the bank queue must absorb runs of
 requests to one bank and cycles in which B0 waits. A set write takes one B0 cycle in eight at most
-(1/4 request a cycle, half UPDATEs). A run of *n* requests to one bank arrives at one a cycle, and
-half of them are UPDATEs whose set writes each take a B0 cycle, so the bank falls behind by about
-*n*/2 requests. With the 4 credits that the dispatch loop always holds, the run uses about 4 +
-*n*/2 credits. The 16 credits last for a run of 24, and the two skid entries, which the bank drains
-at half a request a cycle, carry about four more, so the queue carries runs of about 28. Random
-banks give such a run with probability 4^-27. Waits for victim slots and same-set UPDATEs add a few
-entries. With 4 entries a run of five with a one-cycle wait already refused a request, one request
-in about 2,000, which misses the target of 1,000 a thousand cycles. The ceilings are 4 credits over
-the longest loop of each, 9 cycles for a hit's response credit and 11 for a message's
-tracker-channel credit. They limit a stream of hits or of misses to one bank, not the workload,
+(1/4 request a cycle, half UPDATEs). In a run of *n* requests to one bank, arriving at one a cycle
+in the workload's mix, the tracker-channel credits bind. The missed LOOKUPs (a quarter of the
+requests) and the UPDATEs that leave a victim (every UPDATE to invalid and the remote ones that
+miss, about 0.28 of the requests) send a message, so a request holds its credit for about
+5 + 6 x 0.53 = 8.2 cycles and the 4 credits carry about 1/2 request a cycle. The victim slots
+carry about 0.95, the response credits 1.1 and B0, between set writes, about 2/3, so the bank
+falls behind by about *n*/2 requests. With the 4 credits that the dispatch loop always holds,
+the run uses about 4 + *n*/2 credits. The 16 credits last for a run of 24, and the two skid
+entries, which the bank drains at half a request a cycle, carry about four more, so the queue
+carries runs of about 28. Random banks give such a run with probability 4^-27. Waits for victim
+slots and same-set UPDATEs add a few entries. With 4 entries a run of five with a one-cycle wait
+already refused a request, one request in about 2,000, which misses the target of 1,000 a
+thousand cycles. The ceilings are 4 credits over the longest loop of each, 9 cycles for a hit's
+response credit and 11 for a message's tracker-channel credit and a victim's slot. They limit a
+stream of hits, or of misses and UPDATEs that leave a victim, to one bank, not the workload,
 which asks for 1/8 a bank.
 
 The other end of the range is one LOOKUP a cycle with no UPDATE, about half of them hitting. A bank
@@ -1076,19 +1087,23 @@ register, response pin register, capture, completion), so about 68 cycles.
      - 1
      - 68
 
-``TRACKER_DEPTH`` is 56, so up to 56 missed LOOKUPs are in flight. A stream of LOOKUPs that all
-miss is limited to min(``TRACKER_DEPTH``/68, 1) misses a cycle, where 1 is the ceiling of the
-completion credits. With 56 entries the table binds, at 0.82 misses a cycle. The workload's 1/4
-miss a cycle needs about 17 entries, and its mix with every LOOKUP missing offers 1/2 miss a cycle
-and needs about 34, so both run at full rate. One LOOKUP a cycle with half of them hitting also
-offers 1/2 miss a cycle, and the entries beyond those 34 hold the completed misses that wait while
-hits take the response port. The accepted range of 32 to 56 sustains 0.47 to 0.82 misses a cycle.
+``TRACKER_DEPTH`` is 56, so up to 56 missed LOOKUPs are in flight. A stream of LOOKUPs that all miss
+is limited to min(``TRACKER_DEPTH``/68, 1) misses a cycle, where 1 is the ceiling of the completion
+credits. With 56 entries the table binds, at 0.82 misses a cycle. The workload's 1/4 miss a cycle
+needs about 17 entries, and its mix with every LOOKUP missing offers 1/2 miss a cycle and needs
+about 34, so both run at full rate. One LOOKUP a cycle with half of them hitting also offers 1/2
+miss a cycle, but at that end completed misses also hold their entries while hits take the response
+port. At the 60-cycle memory this end filled 55 to 56 of the 56 entries on the bench (record
+*Testbench and mutants*, section Response port and LOOKUP-only stream), so it uses the whole table.
+The accepted range of 32 to 56 sustains 0.47 to 0.82 misses a cycle.
 
-The depth also sets the longest memory latency at which a miss rate runs at full rate. An entry
-lives the memory latency plus about 8 cycles, so 56 entries carry 1/2 miss a cycle up to a latency
-of about 104 cycles, where 48 entries hold only to about 88. The entry index field of a memory
-command is 6 bits, and every bit of it is used at 56 entries. The plan's rule of half the memory
-latency plus 10 gave 40 entries, but no requirement sets a minimum inside the accepted range.
+The depth also bounds the memory latency at which a miss rate can run. An entry lives the memory
+latency plus about 8 cycles, so at 1/2 miss a cycle the mean occupancy reaches 56 entries at a
+latency of about 104 cycles, and 48 entries at about 88. These are limits of the mean, not latencies
+up to which the rate is held, because they leave no room for swings in the miss rate or for
+completions that wait for the port. The entry index field of a memory command is 6 bits, and every
+bit of it is used at 56 entries. The plan's rule of half the memory latency plus 10 gave 40 entries,
+but no requirement sets a minimum inside the accepted range.
 
 At 32 entries, the depth nearest the tracker's estimate of 23,000 cells, the block placed 96,278
 cells (run Second full pass) against the planned 113,000. The depth is therefore 56, the top of
@@ -1405,7 +1420,7 @@ the block keeps is 943 ps less the outside delay and the uncertainty.
      - 380 ps
      - 535 ps
      - pin, buffer, port register, or port register, buffer, pin, and for ``ha_rsp_ready`` pin,
-       buffers, load enable of the response pin register
+       buffers, load of the response pin register, and on to ``skid_valid`` at the merge
    * - east, in and out
      - 510 ps
      - 405 ps
@@ -1507,9 +1522,9 @@ to it goes to memory. ECC_LOG counts the same poisoned way again at every read o
 Requests and memory
 -------------------
 
-Requests leave the skid buffer in acceptance order, so a request to a bank whose input queue is
-full holds back every later request, whatever its bank. A stream of hits to one bank is held to
-the ceilings of section Queues and credits.
+Requests leave the skid buffer in acceptance order, so a request to a bank whose input queue is full
+holds back every later request, whatever its bank. A stream of hits, or of misses and UPDATEs that
+leave a victim, to one bank is held to the ceilings of section Queues and credits.
 
 Missed LOOKUPs are not joined. Two LOOKUPs of one line that both miss send two reads, so a line
 that is looked up often while it misses costs a memory read each time.
