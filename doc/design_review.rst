@@ -240,8 +240,8 @@ The changed plan was reviewed in the same way, and rows V1 to V6 keep what was s
    * - V6
      - The specification required ``TRACKER_DEPTH`` of at least 40, while 32 to 56 are accepted.
      - minor
-     - The depth statements give the all-miss limit, min(``TRACKER_DEPTH``/68, 0.67) misses a
-       cycle, with no minimum of their own. ``TRACKER_DEPTH`` is 32.
+     - The depth statements give the all-miss limit, now min(``TRACKER_DEPTH``/68, 1) misses a
+       cycle with six completion credits (row P9), with no minimum of their own.
      - test=full, tracker full with slow memory, and test=workload (passes, 1000)
 
 Review of the tracker depth
@@ -304,9 +304,9 @@ and idle share (flop density per unit width unchanged).
        cycle, 0.67 at both 48 and 56 entries, so the depth's function past 46 entries was not
        stated.
      - minor
-     - The specification states it: 56 entries keep 0.67 misses a cycle up to an entry life of
-       84 cycles, a memory latency of about 76 cycles, where 48 entries hold only to about 64.
-     - no bench case runs a 76-cycle memory
+     - The specification states it as the memory latency at which the mean occupancy fills the
+       table, about 104 cycles at 56 entries and 88 at 48 for 1/2 miss a cycle (row P7).
+     - no bench case runs a memory slower than 60 cycles
    * - T6
      - The bench kept its own depth of 32. The case of writebacks behind unsent reads with both
        tables full allocated 32 misses, which leaves 24 entries free at 56, and no case sent a
@@ -380,3 +380,89 @@ the changed text. Faults that the design already answers are listed with the rea
      - Port registers are taken only among ``clk`` registers, so it is not on a branch. No
        change.
      - the branch counts in the tree stage's log
+
+Review of the response port and completion credits
+==================================================
+
+The change under review holds the response word on the pins until ``ha_rsp_ready`` takes it,
+with a one-word skid register behind the pin register, and gives the tracker six completion
+credits with the merge's FIFOs sized by their sources' credits. The cases below were worked
+through the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 10 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The pin word A is not taken while the arbiter grants B. Whether B goes to the pins or to
+       the skid register depends on ``ha_rsp_ready`` in that cycle, so the skid register's valid
+       flop is a second endpoint of the pin, and it is not a port register. The plan named the
+       pin register alone.
+     - moderate
+     - The plan names every endpoint of ``ha_rsp_ready`` and keeps the skid valid flop with the
+       arbiter, its path inside the west port's 535 ps. A port register for ``ha_rsp_ready``
+       with the skid state derived from it would add a gate to the arbiter's grant, the top's
+       critical path, so it is not done.
+     - sign-off's setup and port-budget checks on the top's layout (not yet run on this RTL)
+   * - P2
+     - The victim slot's loop was not recounted with the tracker-channel loops: an unused slot is
+       released at B4 (5 cycles) and a used one by ``trk_victim_ack`` (11 cycles), where the
+       table gave 4 and 8.
+     - minor
+     - The Queues and credits table gives the recounted loop, mean use and ceiling.
+     - test=workload (passes)
+   * - P3
+     - In a run of requests to one bank under the workload's mix, the 11-cycle tracker-channel
+       loop of a message binds ahead of the set-write limit, which the plan's one-bank derivation
+       named.
+     - minor
+     - The derivation in Sizes and margins now names the tracker-channel credits as the binding
+       limit, about 1/2 request a cycle, so the run of about 28 stands.
+     - test=workload (passes)
+   * - P4
+     - With the pin and skid registers both full, a completion can see five words go ahead of it
+       with its own queue empty, more than the interface's round-robin bound allowed.
+     - minor
+     - The interface's bound counts the words in the pin and skid registers first.
+     - no case covers the bound yet
+   * - P5
+     - ``rst_n`` falls while a word is held with ``ha_rsp_ready`` low. The word leaves the pins
+       without a transfer, against "held until it is taken" and "transferred exactly once".
+     - minor
+     - Both statements name the reset, as the interface's Resets section does.
+     - test=resets, core reset in a stream of hits with ``ha_rsp_ready`` high part of the time
+       (passes)
+   * - P6
+     - "The only functional input that is not registered at its pin" read against the plan's
+       request pin register, which loaded only when ``ha_req_valid`` and ``ha_req_ready`` were
+       both high, so ``ha_req_valid`` would drive a load enable from its pin.
+     - minor
+     - The request pin register loads at every edge, and a request is accepted when its valid
+       bit and the registered ``ha_req_ready`` are both high. The West port section says so.
+     - no run needed (a statement of the RTL)
+   * - P7
+     - The tracker-depth statement that 56 entries carry 1/2 miss a cycle up to a 104-cycle
+       memory is the point where the mean occupancy reaches 56, with no room for swings or for
+       completions that wait for the port. With LOOKUPs only at the 60-cycle memory the table
+       filled 55 to 56 entries.
+     - minor
+     - The statement gives the latency as the mean-occupancy limit, and says that the LOOKUP-only
+       end uses the whole table. The depth has no margin left at that end.
+     - test=lookup_stream (passes at the 60-cycle memory)
+   * - P8
+     - The top's scan chain length and the Limits sentence on one-bank streams were not updated
+       with the flop count and the new loops.
+     - minor
+     - Both figures follow the Flop counts table and Sizes and margins.
+     - scan shift on the top's layout (not yet run on this RTL)
+   * - P9
+     - No run measured the LOOKUP-only end that the credits are sized for.
+     - minor
+     - test=lookup_stream offers one LOOKUP a cycle, half hitting, and requires 1000 accepted
+       requests in each 1000-cycle window, LOOKUPs only and with a quarter UPDATEs.
+     - test=lookup_stream (passes; failed on the RTL before the change)
