@@ -44,8 +44,8 @@ at 36%) are marked so below.
 | Die area | at most 82,000 um2 | 88,279 um2 (461.81 x 191.16 um) with the tracker at 45% and the banks at 40% (in `signoff/pending`); 82,003 um2 at 32 entries and banks at 36% | Top rebuild, second full pass |
 | Outline aspect | about 2:1 | 2.42 (461.81 x 191.16 um), one row of the five partitions at their 40% and 45% starts with the sensor on the die's center (in `signoff/pending`); the top's floorplan check in CI builds the same outline, lists the aspect as a miss and passes every other item | Top rebuild |
 | Testbench | every run passes | 16 of 16 items on the RTL at d7b3c22, test=throttle and test=lookup_stream among them; 12 of 12 runs on the second pass's synthesized netlists | bench at d7b3c22; bench |
-| Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%) at 56 entries; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | mutants run at ee4f3b1, tracker draw at 369ec8f |
-| Coverage | 90% of lines and branches | 100% of lines and branches at 56 entries | CI dry run at 81b236d |
+| Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%), the same four survivors as at ee4f3b1; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | CI dry run at 00c2ec7, tracker draw at 369ec8f |
+| Coverage | 90% of lines and branches | 100% of lines (908) and branches (370) | CI dry run at 00c2ec7 |
 | Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts; bank 8 of 8 again on its layout with the clock entry buffer | Top rebuild, run 12 after its hold round (top), run 11 (partitions), Clock entry (bank); earlier RTL |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12 after its hold round, each partition's extraction joined at its pins, both modes: hold met at every corner (+0.03 ps at FF func, +2.4 ps at FF shift); setup -3.0 ps at SS in func on one output (+147.5 at TT), in `signoff/pending`; top's port registers 23.2 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30; clock levels within 21.7 ps at SS and 10.1 ps at FF against 30 (summaries in `runs/flat_timing_run12_hold/`, `scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild; earlier RTL |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank with its clock entry buffer, both modes: SIGNOFF PASS, recorded; the bank without it (the layout under run 12): SIGNOFF PASS, and again at 73dd80d; tracker at 56 entries, slew round, both modes: SIGNOFF PASS, recorded; top run 12 after its hold round, whole run, both modes: SIGNOFF OPEN, 28 pass (slack, clocks, slew, DRC, LVS, mutants and levels among them), die area open, recorded; every miss in `signoff/pending` | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild; earlier RTL |
@@ -122,4 +122,5 @@ signoff` has yet run from an empty build. From the recorded stage times the chai
 45 min, far beyond the seven-hour bound (record *Stage times*, Release time). On this commit's
 flow the bank took 1 h 23 min from synthesis to its views at four threads (42 min in detailed
 route, 28 min in its routed ECO), with the same figures as its recorded layout. Release 1.0 is
-open.
+open. CI passed 15 of 15 steps in 543 s in a dry run on a clean clone at 00c2ec7 with an empty
+HOME, beside the tracker's detailed route.
