@@ -29,7 +29,3 @@ export CTS_LEAF_REACH = 25
 export CTS_SINK_REACH = 45
 CTS_LEVEL_VARIABLES = CTS_LEAF_REACH CTS_SINK_REACH
 CTS_LEVEL_INPUTS += $(FLOW_DIR)/common/clock_leaves.tcl
-# the ECO's hold repair reads the partitions' delays at an early derate of 0.88, not 0.95, which
-# brings their outputs to what flat timing gives at FF (record Top rebuild)
-ECO_PARTITION_EARLY_DERATE = 0.88
-ECO_PARTITIONS = rdc_bank rdc_tracker

@@ -107,8 +107,10 @@ figures marked as of the earlier RTL replaced. The tracker's flow at this commit
 clock entry buffer at its clock pin, M2 at a lower global-route capacity, slew repair at global
 route to a 40% margin and ten threads. Its global route on the present RTL closed with no
 overflow (setup +2.9 ps, hold +6.3 ps in the flow's report), and its detailed route had not ended
-when this was written. The top is then built on both partitions' new views, without the early
-derate of 0.88 in its hold repair that run 12 needed.
+when this was written. The top is then built on both partitions' new views. Its flow at this
+commit no longer reads the partitions' delays at an early derate of 0.88 in its routed ECO's hold
+repair, which run 12 needed against the views without an entry buffer. That setting and run 12's
+routed rounds run at commit 57b941f.
 
 Flat timing on run 12 misses setup at SS by 3.0 ps on one output and the 30 ps bound on
 `u_bank3`'s port registers. Both come from the partitions' views, which took the clock port as an
