@@ -16,10 +16,13 @@ proc port_register_ports { {path_name ""} } {
   foreach cell [all_registers -clock [get_clocks clk] -edge_triggered -cells] {
     dict set clocked [get_full_name $cell] 1
   }
+  # ha_rsp_ready drives the response pin register's load enable straight from its pin, so it has
+  # no register of its own, and its logic is the enable's
+  set enable_ports {ha_rsp_ready}
   set found {}
   foreach port [get_ports {ha_* mc_* reg_* rst_n sens_rst_n scan_in* scan_out*}] {
     set name [get_full_name $port]
-    set functional [regexp {^(ha|mc|reg)_} $name]
+    set functional [expr { [regexp {^(ha|mc|reg)_} $name] && $name ni $enable_ports }]
     set direction [get_property $port direction]
     set nets [list [get_nets $name]]
     set logic {}
