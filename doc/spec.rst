@@ -686,10 +686,9 @@ slew at its registers exceeds 55 ps at SS it gives registers more than 20 um fro
 buffer a leaf of their own, in series after that buffer, so that the routed parent net keeps its
 load. Threshold swaps on the ECO's own extraction follow, and then a second ECO round on that
 extraction, with no leaf moved or split, repairs hold on the first round's new clock nets as
-routed. In the ECO's hold repair the partitions' delays take an early derate of 0.88 in place of
-0.95, because a partition's view reads its clock-to-output about 14 ps later at FF than its
-layout does under the top's driver: the view takes the partition's clock port as an ideal
-source, the port's long wire at its Elmore delay, and the pin's capacitance lumped.
+routed. Each partition drives its own tree from a clock entry buffer beside its clock pin, so
+its view, which takes the clock port as an ideal source, reads the partition's clock as the
+layout does under the top's driver.
 
 Resets
 ------
