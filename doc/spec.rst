@@ -631,8 +631,10 @@ the registers, which covers its 50 ps input hold time; the trunk to the far SRAM
 can come no earlier. The bank then needs about 750 hold buffers, most of them on its input
 ports, whose minimum delay of zero takes no credit for the sender (run *Bank at 53%*).
 
-Each partition's ``clk`` pin hangs behind its root gate, and the registers that face the top
-are its port registers. In the bank they stand beside their pins on the north and south edges,
+Each partition's ``clk`` pin hangs behind its root gate and drives one BUFx16f clock entry
+buffer beside the pin, placed before the bank's branches are balanced and after the tracker's
+tree is built. The far tree buffer that it drives is moved halfway toward it when more than 60
+um away. The registers that face the top are the partition's port registers. In the bank they stand beside their pins on the north and south edges,
 and they are kept out of the tree builder and clocked by a branch of their own on each edge: a
 trunk from the clock port, a driver, and leaf buffers of 14 registers, with the clock gates that
 gate port registers only moved among their registers. The balancing above brings each branch to
@@ -641,8 +643,9 @@ the same arrival. On the routed layout the port registers lie within 27.7 ps of 
 
 Each partition writes, beside its timing views, a copy for the top's flow whose clock-tree arcs
 give the mean clock arrival of its port registers in place of the earliest and latest register
-(at SS, 234.5 ps in the bank at 40% and 226.5 ps in the routed 56-entry tracker at 45%, whose
-global-route database had read 266.8 ps, records *Top rebuild* and *Tracker at 56 entries*). A top
+(at SS, before the entry buffers, 234.5 ps in the bank at 40% and 226.5 ps in the routed
+56-entry tracker at 45%, whose global-route database had read 266.8 ps, records *Top rebuild* and
+*Tracker at 56 entries*). A top
 built on a partition's early view is therefore built again on its final one.
 
 The top's tree builder clocks the top's registers that face no port. The port registers and the
