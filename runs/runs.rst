@@ -645,8 +645,40 @@ router's markers left at the end of detailed routing.
      - +5.9
      - 12,500, 0 overflow, 0 markers; SIGNOFF PASS
      - 2,255.1
+   * - present RTL, bank from synthesis on a new machine
+     - rdc_bank
+     - routed ECO; whole sign-off run
+     - +89.3
+     - 0
+     - +5.9
+     - 12,500, 0 overflow, 0 markers; SIGNOFF PASS
+     - 2,255.1
+   * - present RTL, tracker with its clock entry buffer, from synthesis
+     - rdc_tracker
+     - global route
+     - +2.9
+     - 0
+     - +6.3
+     - 35,795, 0 overflow
+     - 5,512.7
+   * - present RTL, tracker with its clock entry buffer
+     - rdc_tracker
+     - detailed route (50 min), routed ECO, slew round; whole sign-off run
+     - +10.7
+     - 0
+     - +6.3
+     - 35,844, 0 markers; SIGNOFF PASS, +12.1 / +5.8 ps
+     - 5,516.3
+   * - present RTL, top on the tracker's global-route views (not in the flow, four threads)
+     - rdc_top
+     - global route
+     - -18.2
+     - -18.2
+     - -1.9
+     - 11,731, 0 overflow
+     - n/a
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew
 closure*, *Tracker at 56 entries*, *Top rebuild*, *Library gaps*, *ECO route passes*, *Clock
-entry* and *Stage times*.
+entry*, *Stage times* and *Layouts on the present RTL*.

@@ -42,15 +42,15 @@ rdc_tracker,bench_idle_start_ns,27615.8
 rdc_tracker,bench_load_end_ns,27414.7
 rdc_tracker,bench_load_start_ns,8534.7
 rdc_tracker,bench_lookups_per_kcycle,1000
-rdc_tracker,cell_area_um2,5532.19
+rdc_tracker,cell_area_um2,5516.26
 rdc_tracker,core_area_um2,10741.6
 rdc_tracker,die_area_um2,10959.5
 rdc_tracker,excepted_endpoints,0
 rdc_tracker,exceptions,4
 rdc_tracker,hold_slack_ns,0.005829
 rdc_tracker,period_ns,0.943
-rdc_tracker,power_mw,30.8723
-rdc_tracker,setup_slack_ns,0.002042
-rdc_tracker,synth_cells,33110
+rdc_tracker,power_mw,30.811
+rdc_tracker,setup_slack_ns,0.01213
+rdc_tracker,synth_cells,33094
 rdc_tracker,timed_endpoints,25434
-rdc_tracker,wire_length_um,330766
+rdc_tracker,wire_length_um,324759

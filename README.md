@@ -18,22 +18,22 @@ The block is **not signed off**. The RTL at this commit holds the response word 
 until `ha_rsp_ready` takes it and gives the tracker six completion credits, so that any ready
 pattern that keeps returning high takes every word and one LOOKUP a cycle is sustained with no
 UPDATE (record *Testbench and mutants*, Response port and LOOKUP-only stream). These change the
-tracker's and the top's RTL, not the bank's. `rdc_bank` gives SIGNOFF PASS in both modes,
-recorded in `runs/signoff.csv`, on its layout with a clock entry buffer at its clock pin (setup
-+89.3 ps, hold +5.9 ps; record *Clock entry*, second attempt), and `make` at this commit rebuilds
-that layout with the same figures. The recorded layouts of the tracker (SIGNOFF PASS, record
-*Tracker at 56 entries*) and of the top (run 12, SIGNOFF OPEN on the die area alone, record *Top
-rebuild*) are of the RTL before these changes, and their figures below are marked so. Neither
-level has yet been laid out on the present RTL, and the tracker now takes a clock entry buffer
-as the bank does. Figures of the second full pass (commit e820a50, a 32-entry tracker and banks
-at 36%) are marked so below.
+tracker's and the top's RTL, not the bank's. Both partitions give SIGNOFF PASS in both modes on
+the present RTL, recorded in `runs/signoff.csv`: `rdc_bank` with its clock entry buffer (setup
++89.3 ps, hold +5.9 ps; record *Clock entry*, second attempt, which `make` rebuilt with the same
+figures) and `rdc_tracker` with one as well (setup +12.1 ps, hold +5.8 ps; record *Layouts on the
+present RTL*). The top has not yet been laid out on the present RTL: its run reached global route
+(setup +1.2 ps, hold +6.2 ps). Its recorded layout (run 12, SIGNOFF OPEN on the die area alone,
+record *Top rebuild*) is of the RTL before these changes and was built on the partitions' earlier
+layouts, and its figures below are marked as of the earlier RTL. Figures of the second full pass
+(commit e820a50, a 32-entry tracker and banks at 36%) are marked so below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +89.3 ps with its clock entry buffer (+86.5 ps without, the layout under run 12); earlier RTL: tracker +2.0 ps at 56 entries (slew round, whole run), top +13.5 ps on the partitions' final views with their derates (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
-| Hold at FF | >= 0 | sign-off: bank +5.9 ps with its clock entry buffer (+4.5 ps without); earlier RTL: tracker +5.8 ps (slew round, whole run), top +5.7 ps (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Tracker at 56 entries, Top rebuild |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | sign-off, func mode: bank +89.3 ps with its clock entry buffer (+86.5 ps without, the layout under run 12); tracker +12.1 ps with its clock entry buffer (whole run); earlier RTL: top +13.5 ps on the partitions' final views with their derates (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Layouts on the present RTL, Top rebuild |
+| Hold at FF | >= 0 | sign-off: bank +5.9 ps with its clock entry buffer (+4.5 ps without); tracker +5.8 ps with its clock entry buffer (whole run); earlier RTL: top +5.7 ps (run 12 after its hold round, whole run) | Clock entry, Bank slew closure, Layouts on the present RTL, Top rebuild |
 | Throughput | 1000 requests per 1000 cycles | `lookups_per_kcycle` 1000 at 56 entries (half UPDATEs); 1000 in every 1000-cycle window with LOOKUPs only and with a quarter UPDATEs (test=lookup_stream) | bench at d7b3c22 |
 | Hit latency | within 10 cycles | 10 cycles, pins to pins | bench |
 | SLVT share | at most 35% | 9.61% of 99,798 cells, banks counted four times (`scripts/slvt_share.tcl`) | Top rebuild, run 12 after its hold round, with the partitions' layouts under it (the bank's before its clock entry buffer); earlier RTL |
@@ -101,16 +101,14 @@ test=lookup_stream).
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The tracker and the top are to be laid
-out again on the present RTL, then signed off again with the project's own checks, and the
-figures marked as of the earlier RTL replaced. The tracker's flow at this commit also takes a
-clock entry buffer at its clock pin, M2 at a lower global-route capacity, slew repair at global
-route to a 40% margin and ten threads. Its global route on the present RTL closed with no
-overflow (setup +2.9 ps, hold +6.3 ps in the flow's report), and its detailed route had not ended
-when this was written. The top is then built on both partitions' new views. Its flow at this
-commit no longer reads the partitions' delays at an early derate of 0.88 in its routed ECO's hold
-repair, which run 12 needed against the views without an entry buffer. That setting and run 12's
-routed rounds run at commit 57b941f.
+Every miss stands in `signoff/pending` with its figure. The top is to be laid out on the present
+RTL and the partitions' new views, then signed off with the project's own checks, and the figures
+marked as of the earlier RTL replaced. Its flow at this commit no longer reads the partitions'
+delays at an early derate of 0.88 in its routed ECO's hold repair, which run 12 needed against
+the views without an entry buffer. That setting and run 12's routed rounds run at commit 57b941f.
+On the tracker's global-route views the top's global route missed setup by 18.2 ps on the
+tracker's root gate enable, and on its final views it met setup (record *Layouts on the present
+RTL*).
 
 Flat timing on run 12 misses setup at SS by 3.0 ps on one output and the 30 ps bound on
 `u_bank3`'s port registers. Both come from the partitions' views, which took the clock port as an
@@ -120,9 +118,10 @@ bank's view with it matches a driven session within 1.3 ps at FF.
 
 The die is 88,279 um2 against the goal of 82,000 um2 and its outline 2.42:1 against about 2:1,
 because neither partition starts at 53% and the five partitions stand in one row. No `make
-signoff` has yet run from an empty build. From the recorded stage times the chain is about 15 h
-45 min, far beyond the seven-hour bound (record *Stage times*, Release time). On this commit's
-flow the bank took 1 h 23 min from synthesis to its views at four threads (42 min in detailed
-route, 28 min in its routed ECO), with the same figures as its recorded layout. Release 1.0 is
-open. CI passed 15 of 15 steps in 543 s in a dry run on a clean clone at 00c2ec7 with an empty
-HOME, beside the tracker's detailed route.
+signoff` has yet run from an empty build. On this commit's flow the bank took 1 h 23 min from
+synthesis to its views at four threads, with the same figures as its recorded layout, and the
+tracker 2 h 14 min at ten threads beside it (the recorded chain's tracker took 8 h 49 min). With
+the top's recorded 5 h 27 min and its 1 h 30 min sign-off run the chain would be about 9 h 10
+min, still beyond the seven-hour bound (record *Stage times*, Release time). Release 1.0 is open.
+CI passed 15 of 15 steps in 543 s in a dry run on a clean clone at 00c2ec7 with an empty HOME,
+beside the tracker's detailed route.
