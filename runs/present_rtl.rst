@@ -94,6 +94,12 @@ while this one shared it with the bank's route and simulations for part of its t
 Setup is +12.1 ps at SS and hold +5.8 ps at FF, the clock pin's slew 28.7 ps at TT and static IR
 drop 0.773%. The figures now stand in ``runs/signoff.csv`` in place of the earlier RTL's.
 
+``scripts/scan_shift/run.sh rdc_tracker`` on the final layout shifted through all 13 chains
+at 200 MHz (476 to 477 flops a chain)::
+
+  chains 13 failed 0 cycles 541
+  scan shift rdc_tracker: PASS, 13 chains
+
 .. image:: tracker_present_final.png
 
 ``scripts/port_registers.tcl``, changed for the top below, is an input of the routed rounds'

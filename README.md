@@ -46,7 +46,7 @@ layouts, and its figures below are marked as of the earlier RTL. Figures of the 
 | Testbench | every run passes | 16 of 16 items on the RTL at d7b3c22, test=throttle and test=lookup_stream among them; 12 of 12 runs on the second pass's synthesized netlists | bench at d7b3c22; bench |
 | Mutants | 85% of 30, 70% of 20 in control | top-level draw: 27 of 30 (90%), control 19 of 20 (95%), the same four survivors as at ee4f3b1; tracker-level draw: 30 of 30, control 20 of 20 (29 and 19 by the top's bench alone; `stat_busy` is checked by a tracker bench of its own ports) | CI dry run at 00c2ec7, tracker draw at 369ec8f |
 | Coverage | 90% of lines and branches | 100% of lines (908) and branches (370) | CI dry run at 00c2ec7 |
-| Scan shift at 200 MHz | every chain | bank 8 of 8, tracker 13 of 13, top 50 of 50 chains from the top's scan ports, final layouts; bank 8 of 8 again on its layout with the clock entry buffer | Top rebuild, run 12 after its hold round (top), run 11 (partitions), Clock entry (bank); earlier RTL |
+| Scan shift at 200 MHz | every chain | present RTL: tracker 13 of 13 chains (476 to 477 flops) on its final layout, bank 8 of 8 on its layout with the clock entry buffer; earlier RTL: top 50 of 50 chains from the top's scan ports on run 12's final layout | Layouts on the present RTL (tracker), Clock entry (bank), Top rebuild, run 12 after its hold round (top) |
 | Flat timing over both levels | setup and hold >= 0 at SS and FF | run 12 after its hold round, each partition's extraction joined at its pins, both modes: hold met at every corner (+0.03 ps at FF func, +2.4 ps at FF shift); setup -3.0 ps at SS in func on one output (+147.5 at TT), in `signoff/pending`; top's port registers 23.2 ps from their mean at SS against 30; partitions' port registers 18.7 to 34.6 ps before the top's at SS, u_bank3 over 30; clock levels within 21.7 ps at SS and 10.1 ps at FF against 30 (summaries in `runs/flat_timing_run12_hold/`, `scripts/flat_timing.tcl`, `scripts/clock_levels.tcl`) | Top rebuild; earlier RTL |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | present RTL: bank with its clock entry buffer, both modes, SIGNOFF PASS, recorded (again on this commit's rebuild); tracker with its clock entry buffer, both modes, SIGNOFF PASS, recorded; earlier RTL: top run 12 after its hold round, whole run, both modes, SIGNOFF OPEN, 28 pass (slack, clocks, slew, DRC, LVS, mutants and levels among them), die area open; every miss in `signoff/pending` | Clock entry, Layouts on the present RTL, Top rebuild |
 
