@@ -123,5 +123,5 @@ synthesis to its views at four threads, with the same figures as its recorded la
 tracker 2 h 14 min at ten threads beside it (the recorded chain's tracker took 8 h 49 min). With
 the top's recorded 5 h 27 min and its 1 h 30 min sign-off run the chain would be about 9 h 10
 min, still beyond the seven-hour bound (record *Stage times*, Release time). Release 1.0 is open.
-CI passed 15 of 15 steps in 543 s in a dry run on a clean clone at 00c2ec7 with an empty HOME,
-beside the tracker's detailed route.
+CI passed 15 of 15 steps in 355 s in a dry run on a clean clone at cbe1e57 with an empty HOME,
+beside the top's detailed route.
