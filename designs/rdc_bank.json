@@ -59,7 +59,7 @@
       "test=reset_random": "+test=reset_random +seed=10 +verilator+rand+reset+2",
       "test=random,seed=11": "+test=random +seed=11",
       "test=random,seed=12": "+test=random +seed=12",
-      "test=throttle": "+test=throttle +seed=13",
+      "test=throttle,then=merge": "+test=throttle +then=merge +seed=13",
       "test=lookup_stream": "+test=lookup_stream +seed=14"
     },
     "instance": "dut.u_bank0"

@@ -305,6 +305,10 @@ module rdc_tb;
   int ready_phase = 0;
   longint ready_anchor = -1;
 
+  // txn of every word taken while order_logging is set, in transfer order
+  bit order_logging = 1'b0;
+  int taken_order [$];
+
   always @(negedge clk) begin : response_taker
     if (ready_period > 0) begin
       ha_rsp_ready = ready_anchor >= 0 && (cycle + 1 - ready_anchor) % ready_period == ready_phase;
@@ -320,6 +324,9 @@ module rdc_tb;
       if (trace) begin
         $display("trace %0d response txn %05h record %04h status %0h", cycle + 1, ha_rsp_data[17:0],
                  ha_rsp_data[30:18], ha_rsp_data[33:31]);
+      end
+      if (order_logging) begin
+        taken_order.push_back(int'(ha_rsp_data[17:0]));
       end
       response(ha_rsp_data);
     end
@@ -2740,6 +2747,190 @@ module rdc_tb;
     end
   endtask
 
+  // response merge
+
+  localparam int MERGE_SOURCES = 5;
+  localparam int TRACKER_SOURCE = 4;
+  localparam int TRACKER_QUEUE = 6;
+  localparam int EPISODE_WORDS = 24;
+
+  int merge_lines [4][4];
+  int tracker_pushes = 0;
+  bit tracker_full_at [TRACKER_QUEUE];
+
+  function automatic string source_text(input int source);
+    return source == TRACKER_SOURCE ? "tracker" : $sformatf("bank %0d", source);
+  endfunction
+
+  // the words of one episode wait at the merge with ha_rsp_ready low, then ready rises in a
+  // period or at a percentage and stays so until all are taken. no source gets more LOOKUPs than
+  // its credits carry, except that the tracker may have two more when the banks have none,
+  // because the first two words taken free their credits.
+  task automatic merge_episode(input int hits [4], input int misses, input int period, input int percent);
+    int source_of [EPISODE_WORDS];
+    int count;
+    int first_txn;
+    int waited;
+    int ahead [MERGE_SOURCES];
+    int offset;
+    int source;
+    int closest;
+    bit gap_seen;
+
+    wait_answered();
+    wait_cycles(10);
+    ready_period = 0;
+    ready_anchor = -1;
+    ready_percent = 0;
+    wait_cycles(2);
+
+    // misses first, so that they leave their banks while every response credit is free
+    first_txn = next_txn;
+    count = 0;
+    for (int miss = 0; miss < misses; miss++) begin
+      lookup_from(fresh_line(), SOURCE_MEMORY);
+      source_of[count] = TRACKER_SOURCE;
+      count = count + 1;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (slot < hits[bank]) begin
+          lookup_from(merge_lines[bank][slot], SOURCE_CACHE);
+          source_of[count] = bank;
+          count = count + 1;
+        end
+      end
+    end
+    wait_sent();
+
+    // memory answers every miss, and the completions reach the merge
+    wait_cycles(20);
+    waited = 0;
+    while (u_memory.reads_waiting() > 0 && waited < 1000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    wait_cycles(40);
+    if (ha_rsp_valid !== 1'b1) begin
+      fail("no word on the pins with every word of the episode waiting");
+    end
+
+    // release
+    taken_order.delete();
+    order_logging = 1'b1;
+    if (period > 0) begin
+      ready_phase = 0;
+      ready_anchor = cycle + 1;
+      ready_period = period;
+    end else begin
+      ready_percent = percent;
+    end
+
+    // with every word at the merge the pins must never go empty, whatever the ready pattern
+    gap_seen = 1'b0;
+    waited = 0;
+    while (taken_order.size() < count && waited < 100 * count) begin
+      if (ha_rsp_valid !== 1'b1 && !gap_seen) begin
+        gap_seen = 1'b1;
+        fail($sformatf("ha_rsp_valid is low after %0d of %0d waiting words were taken", taken_order.size(), count));
+      end
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    order_logging = 1'b0;
+    ready_period = 0;
+    ready_anchor = -1;
+    ready_percent = 100;
+    if (taken_order.size() < count) begin
+      fail($sformatf("%0d of %0d waiting words were taken in %0d cycles", taken_order.size(), count, waited));
+    end
+    wait_answered();
+
+    // bound: a word with j words of its own source ahead of it is taken after those j, at most
+    // four words of the other sources before each of them and before itself, and the two words
+    // that stood in the pin and skid registers at the release, so after at most 5j + 6 words
+    for (int s = 0; s < MERGE_SOURCES; s++) begin
+      ahead[s] = 0;
+    end
+    closest = -1000;
+    for (int position = 0; position < taken_order.size(); position++) begin
+      offset = (taken_order[position] - first_txn + TXNS) % TXNS;
+      if (offset >= count) begin
+        fail($sformatf("word %0d taken after the release, txn %05h, is not one of the episode's", position,
+                       taken_order[position]));
+      end else if (position >= 2) begin
+        source = source_of[offset];
+        if (position > 5 * ahead[source] + 6) begin
+          fail($sformatf("%s word with %0d of its own ahead (txn %05h) was taken after %0d words, more than %0d",
+                         source_text(source), ahead[source], taken_order[position], position,
+                         5 * ahead[source] + 6));
+        end
+        if (position - 5 * ahead[source] - 6 > closest) begin
+          closest = position - 5 * ahead[source] - 6;
+        end
+        ahead[source] = ahead[source] + 1;
+      end
+    end
+
+    // the tracker's words behind the pin and skid registers all went through its queue
+    if (ahead[TRACKER_SOURCE] == TRACKER_QUEUE) begin
+      tracker_full_at[tracker_pushes % TRACKER_QUEUE] = 1'b1;
+    end
+    tracker_pushes = tracker_pushes + ahead[TRACKER_SOURCE];
+    note($sformatf("%0d words, closest to the bound %0d, %0d tracker words queued", count, closest,
+                   ahead[TRACKER_SOURCE]));
+  endtask
+
+  // each round passes one tracker word through its queue and then fills it, so the queue is full
+  // with its pointers at each of the six positions once
+  task automatic run_merge();
+    int full_hits [6][4];
+    int full_misses [6];
+    int full_period [6];
+    int full_percent [6];
+    int step_hits [4];
+    string pattern;
+    case_name = "response merge setup";
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        merge_lines[bank][slot] = index_of(group_in_bank(bank), 0);
+        update(merge_lines[bank][slot], remote_record());
+      end
+    end
+    drain();
+    tracker_pushes = 0;
+    for (int position = 0; position < TRACKER_QUEUE; position++) begin
+      tracker_full_at[position] = 1'b0;
+    end
+
+    full_hits = '{'{4, 4, 4, 4}, '{4, 0, 4, 0}, '{0, 0, 0, 0}, '{1, 4, 0, 2}, '{0, 4, 4, 4}, '{4, 4, 4, 4}};
+    full_misses = '{6, 6, 8, 6, 6, 6};
+    full_period = '{0, 2, 0, 3, 0, 4};
+    full_percent = '{100, 100, 100, 100, 50, 100};
+    for (int round = 0; round < 6; round++) begin
+      case_name = $sformatf("response merge round %0d, one word through the tracker's queue", round);
+      step_hits = '{0, 0, 0, 0};
+      step_hits[round % 4] = 1;
+      step_hits[(round + 1) % 4] = 1;
+      merge_episode(step_hits, 1, 0, 100);
+
+      pattern = full_period[round] > 0 ? $sformatf("one cycle in %0d", full_period[round]) :
+                $sformatf("%0d%% of cycles", full_percent[round]);
+      case_name = $sformatf("response merge round %0d, hits %0d %0d %0d %0d and %0d misses, ha_rsp_ready high %s",
+                            round, full_hits[round][0], full_hits[round][1], full_hits[round][2],
+                            full_hits[round][3], full_misses[round], pattern);
+      merge_episode(full_hits[round], full_misses[round], full_period[round], full_percent[round]);
+    end
+
+    case_name = "response merge";
+    for (int position = 0; position < TRACKER_QUEUE; position++) begin
+      if (!tracker_full_at[position]) begin
+        fail($sformatf("the tracker's queue was never full at pointer offset %0d (words passed through it, modulo 6)",
+                       position));
+      end
+    end
+  endtask
+
   // request stream
 
   localparam int STREAM_START = 500;
@@ -2833,6 +3024,8 @@ module rdc_tb;
       run_random();
     end else if (name == "throttle") begin
       run_throttle();
+    end else if (name == "merge") begin
+      run_merge();
     end else if (name == "lookup_stream") begin
       run_lookup_stream();
     end else begin
