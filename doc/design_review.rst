@@ -429,7 +429,8 @@ through the changed plan.
        with its own queue empty, more than the interface's round-robin bound allowed.
      - minor
      - The interface's bound counts the words in the pin and skid registers first.
-     - no case covers the bound yet
+     - test=throttle then test=merge, every source loaded with ``ha_rsp_ready`` low and then
+       released (passes; fails with a fixed-priority merge)
    * - P5
      - ``rst_n`` falls while a word is held with ``ha_rsp_ready`` low. The word leaves the pins
        without a transfer, against "held until it is taken" and "transferred exactly once".

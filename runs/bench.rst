@@ -40,10 +40,11 @@ run the same bench where the partitions stand.
    * - test=random (two seeds)
      - pass
      - random traffic against the reference model
-   * - test=throttle
-     - pass (failed before the fix below)
+   * - test=throttle then test=merge
+     - pass (test=throttle failed before the fix below)
      - ``ha_rsp_ready`` high one cycle in 2, 4, 6 or 8 at every phase, with one hit and with
-       12 LOOKUPs in flight
+       12 LOOKUPs in flight; the round-robin bound of the response port, and the tracker's
+       response queue full from each pointer position
    * - test=lookup_stream
      - pass (failed before the fix below)
      - one LOOKUP a cycle for six 1000-cycle windows, half hitting, then a quarter-UPDATE mix;
@@ -129,6 +130,127 @@ With only the merge fixed, test=throttle passed and test=lookup_stream still fai
 picks out its own fault. With ``ha_rsp_ready`` held high the block's response timing is the same
 cycle for cycle, and the hit latency stays 10 cycles. At the LOOKUP-only end the in-flight table
 reached 55 to 56 of its 56 entries, so that end depends on the full depth.
+
+Response merge order
+--------------------
+
+*eirene-rdc interface*, section One resource, bounds the wait at the response port. A word with
+*k* words ahead of it in its own source's flight register and FIFO has at most 5\ *k* + 6 words
+transferred before it. No run checked the bound, and none was known to fill the tracker's
+six-word response queue at every position of its wrap. test=merge covers both at the ports. It
+follows test=throttle in the same run, because all twelve runs are in use.
+
+In each episode ``ha_rsp_ready`` is held low while the banks get up to four hits each and the
+tracker up to six misses, which their credits carry, and the bench waits until memory has
+answered every miss. Ready then rises in the episode's pattern. The first two words taken stood
+in the pin and skid registers. Every later word with *j* words of its own source taken before it
+(after those two) must be taken after at most 5\ *j* + 6 words, and ``ha_rsp_valid`` must stay
+high until the last word is taken. Each of six rounds first passes one completion through the
+tracker's queue and then fills it with six, so the queue is found full and drained from each of
+its six pointer positions. Every response is checked by the reference model, and the case fails
+if any of the six positions was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 22 12 22
+
+   * - Round
+     - Hits, banks 0 to 3
+     - Misses
+     - ``ha_rsp_ready``
+     - Words
+     - Least margin (words)
+   * - 0
+     - 4 4 4 4
+     - 6
+     - held high
+     - 22
+     - 0
+   * - 1
+     - 4 0 4 0
+     - 6
+     - one cycle in 2
+     - 14
+     - 2
+   * - 2
+     - 0 0 0 0
+     - 8
+     - held high
+     - 8
+     - 4
+   * - 3
+     - 1 4 0 2
+     - 6
+     - one cycle in 3
+     - 13
+     - 2
+   * - 4
+     - 0 4 4 4
+     - 6
+     - half of the cycles
+     - 18
+     - 1
+   * - 5
+     - 4 4 4 4
+     - 6
+     - one cycle in 4
+     - 22
+     - 0
+
+With all four banks loaded the last source in the rotation meets the bound exactly, so the bound
+is tight for this merge. In round 2 the first two completions fill the pin and skid registers and
+free two credits, so eight misses leave six in the queue.
+
+Four faults were applied by hand to a copy of the RTL in the build folder, each behind a run-time
+selection, and ``+test=merge`` alone then failed. The first failing line of each::
+
+    bank 0 first   ERROR cycle 748 (705.640 ns) case response merge round 0, hits 4 4 4 4 and 6
+                   misses, ha_rsp_ready high 100% of cycles: bank 2 word with 0 of its own ahead
+                   (txn 0001b) was taken after 8 words, more than 6
+    tracker first  ERROR cycle 748 (705.640 ns) case response merge round 0, ...: bank 3 word with
+                   0 of its own ahead (txn 0001c) was taken after 8 words, more than 6
+    wrap after 4   ERROR cycle 747 (704.696 ns) case response merge round 0, ...: response for
+                   transaction 00018, which has no LOOKUP outstanding
+    wrap at 8      ERROR cycle 747 (704.696 ns) case response merge round 0, ...: response for
+                   transaction 2c168, which has no LOOKUP outstanding
+
+With no fault selected the same build gives::
+
+    cycle 748 case response merge round 0, hits 4 4 4 4 and 6 misses, ha_rsp_ready high 100% of
+    cycles: 22 words, closest to the bound 0, 6 tracker words queued
+    bench: test merge seed 13, 2307 cycles, 131 requests, 115 answers, longest latency 201 cycles
+    BENCH PASS
+
+The two wrap faults act on the depth-6 queue alone. With the ring wrapping after entry 4 the
+sixth completion overwrote the first, which was never answered, and with the pointers wrapping at
+8 the queue read an entry that does not exist. The other runs already failed on some of these
+faults, but none of them checks the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - test=merge
+     - Other runs that fail
+   * - fixed priority, bank 0 first
+     - fails, round 0
+     - test=full (C4)
+   * - fixed priority, tracker first
+     - fails, round 0
+     - test=lookup_stream (904 accepted in a window)
+   * - tracker queue wraps after entry 4
+     - fails, round 0
+     - test=full (R4), test=random (both seeds)
+   * - tracker queue wraps at 8
+     - fails, round 0
+     - every run but test=collisions and test=ecc
+
+At d7a0b44 ``signoff run signoff/LEVEL.toml --only lock,design,bench`` passed 16 of 16 items for
+``rdc_top`` and 15 of 15 for ``rdc_bank`` and ``rdc_tracker``. test=merge adds 1,919 cycles to
+its run (7,077 against 5,158 for test=throttle alone) and 0.016 s of simulation (0.054 s against
+0.038 s), and the twelve runs took 1.93 s against 1.92 s before. The mutant draws, coverage and
+the netlist runs were not made again for this case.
 
 Mutants and coverage
 --------------------
