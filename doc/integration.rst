@@ -386,7 +386,7 @@ SENS_CODES are undefined until the first snapshot taken once the clock runs.
 Sensor views
 ============
 
-The sensor is a black box of 19.44 by 19.44 um. Its views in ``views/`` are written by hand from
+The sensor is a black box of 19.44 by 19.44 um. Its views in ``views/`` are written from
 the sensor's sheet in *Requirements of eirene-rdc*, section Sensor. They are the abstract
 ``pm_sensor.lef`` and the timing views ``pm_sensor_ss.lib`` (0.63 V, 100 C), ``pm_sensor_tt.lib``
 (0.7 V, 25 C) and ``pm_sensor_ff.lib`` (0.77 V, 0 C). The RTL holds a black-box module, and

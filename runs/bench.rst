@@ -2,9 +2,9 @@
 Testbench and mutants
 =====================
 
-The self-checking top-level testbench was run by ``signoff run signoff/rdc_top.toml --only
-design,bench`` on the full RTL (TRACKER_DEPTH 32), with Verilator. The partitions' configurations
-run the same bench where the partitions stand.
+The self-checking top-level testbench is run by ``signoff run signoff/rdc_top.toml --only
+design,bench`` on the full RTL, with Verilator. The partitions' configurations run the same
+bench where the partitions stand. Each section names the commit whose bench it reports.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,7 @@ With all four banks loaded the last source in the rotation meets the bound exact
 is tight for this merge. In round 2 the first two completions fill the pin and skid registers and
 free two credits, so eight misses leave six in the queue.
 
-Four faults were applied by hand to a copy of the RTL in the build folder, each behind a run-time
+Four faults were applied to a copy of the RTL in the build folder, each behind a run-time
 selection, and ``+test=merge`` alone then failed. The first failing line of each::
 
     bank 0 first   ERROR cycle 748 (705.640 ns) case response merge round 0, hits 4 4 4 4 and 6
@@ -298,7 +298,7 @@ at the ports can tell them from the design.
 
 The surviving mutant (``rdc_trk_candidate``, line 50, bit 1 of the constant 21 inverted in
 ``INDEX_W'(i) > index``, read candidate only) counts entry 21 as lying above entry 22. It was
-applied by hand to a copy of the RTL, in which the writeback candidate, which shares the module,
+applied to a copy of the RTL, in which the writeback candidate, which shares the module,
 was left as it is, and test=full then failed::
 
     ERROR cycle 4941 (4663.832 ns) case pending reads rotate in entry order: reads left for entries 22, 21, 23, expected 22, 23, 21
@@ -473,7 +473,7 @@ The new cases rest on these rules of *eirene-rdc interface*:
   and coverage checks but not for the release bars, so at a release mutant 25 still counts as a
   survivor.
 
-Each mutant was applied by hand to a copy of the RTL in the build folder, every one behind a
+Each mutant was applied to a copy of the RTL in the build folder, every one behind a
 run-time selection, and the run named above then failed. The first failing line of each::
 
     17  ERROR cycle 21120 (19936.808 ns) case victim replaces the record queued in writeback entry 16:
@@ -516,7 +516,7 @@ these cases and the tracker bench, caught every mutant::
 
 Its one failed item is the row ``rdc_tracker:mutants:all`` in ``signoff/pending``, under which
 nothing fails any more. The tool's runs of each former survivor ended on the same lines as the
-runs by hand. With the same commit ``signoff run signoff/rdc_tracker.toml --only
+runs on the patched copies. With the same commit ``signoff run signoff/rdc_tracker.toml --only
 lock,design,bench`` passed 15 of 15 items, and the three changed runs took 0.23 s (test=full),
 0.39 s (test=collisions) and 0.17 s (test=credits).
 
