@@ -20,13 +20,13 @@ model:
 # function checks of each level
 bench: $(addprefix bench-,$(LEVELS))
 
-bench-%:
+$(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_bench/$*
 
 # scan shift through every chain of a level's final layout, at 200 MHz
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
-scan-shift-%: %-final
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: %-final
 	scripts/scan_shift/run.sh $*
 
 # no control output unknown after reset, four-state, on the RTL and the final netlists
@@ -69,8 +69,9 @@ signoff:
 	$(MAKE) -k figures scan-shift xcheck || echo figures >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "not signed off: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
 
-# a level that is not signed off does not stop the others, and is listed
-signoff-%:
+# a level that is not signed off does not stop the others, and is listed. these are static
+# pattern rules, because make skips the implicit rule search for a phony target
+$(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$* \
 	  || echo $* >> $(SIGNOFF_MISSES)
 
