@@ -258,7 +258,8 @@ $(BUILD)/8_4_eco_vt.odb: $(BUILD)/.8_4_eco_vt.sum
 # the routed ECO again, on the first round's layout after its threshold swaps and on the first
 # round's own extraction, in a folder of its own under the first round's file names, with no leaf
 # moved or split: the first round's hold repair timed its new clock nets without parasitics. a
-# round with no net to route again keeps its source.
+# round with no net to route again keeps its source. the first round's extraction is copied, not
+# linked, because this round writes its own under the same name.
 export HOLD_ECO_DIR = $(BUILD)/8_5_hold
 
 $(BUILD)/.8_5_hold.sum: FORCE | $(BUILD)/8_4_eco_vt.odb
@@ -266,7 +267,8 @@ $(BUILD)/.8_5_hold.sum: FORCE | $(BUILD)/8_4_eco_vt.odb
 
 $(BUILD)/8_5_hold.odb $(BUILD)/8_5_hold.spef &: $(BUILD)/.8_5_hold.sum
 	rm -rf $(HOLD_ECO_DIR) && mkdir -p $(HOLD_ECO_DIR)/logs $(HOLD_ECO_DIR)/reports
-	ln -s $(BUILD)/8_4_eco_vt.odb $(BUILD)/8_1_eco.spef $(HOLD_ECO_DIR)/
+	ln -s $(BUILD)/8_4_eco_vt.odb $(HOLD_ECO_DIR)/
+	cp $(BUILD)/8_1_eco.spef $(HOLD_ECO_DIR)/
 	export BUILD=$(HOLD_ECO_DIR) ECO_SOURCE=8_4_eco_vt.odb ECO_SPEF=8_1_eco.spef ECO_LEAF_REACH=0 \
 	  ECO_SPLIT_REACH=0 ECO_PORT_BALANCE=0; $(OPENROAD) -log $(HOLD_ECO_DIR)/logs/8_1_eco.log \
 	  $(FLOW_DIR)/common/eco.tcl > /dev/null || { tail -20 $(HOLD_ECO_DIR)/logs/8_1_eco.log; exit 1; }
