@@ -19,7 +19,7 @@ proc move_far_leaves { reach { slew_limit "" } } {
       set inst [$iterm getInst]
       if { [$iterm isOutputSignal] } {
         set driver $inst
-      } elseif { [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL" } {
+      } elseif { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL" } {
         # the tree builder's dummy load, which goes with its leaf
         lappend dummies $inst
       } elseif { [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] } {

@@ -187,51 +187,12 @@ if { [info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) } {
 
 # clock leaf buffers far from their registers
 # a leaf buffer more than ECO_LEAF_REACH um from the centre of its registers, whose slew at them
-# exceeds ECO_LEAF_SLEW ps, moves to that centre, to be legalized with the repairs' cells. the tree builder can leave a leaf beside its parent across
-# a partition from its registers, and the routed leaf then misses the slew limit.
+# exceeds ECO_LEAF_SLEW ps, moves there with its dummy loads, to be legalized with the repairs'
+# cells. the tree builder can leave a leaf beside its parent across a partition from its
+# registers, and the routed leaf then misses the slew limit.
+source $::env(FLOW_DIR)/common/clock_leaves.tcl
 if { $::env(ECO_LEAF_REACH) > 0 } {
-  set reach [expr { round($::env(ECO_LEAF_REACH) * [$block getDbUnitsPerMicron]) }]
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver ""
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isOutputSignal] } {
-        set driver $inst
-      } elseif { [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] } {
-        set driver ""
-        break
-      } else {
-        lassign [$inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $xs] == 0 } {
-      continue
-    }
-    set centre_x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
-    set centre_y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
-    lassign [$driver getLocation] x y
-    set distance [expr { abs($x - $centre_x) + abs($y - $centre_y) }]
-    set slew 0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set slew [expr { max($slew, [get_property $pin slew_max_rise] * 1.0) }]
-      }
-    }
-    if { $distance > $reach && $slew > $::env(ECO_LEAF_SLEW) } {
-      $driver setPlacementStatus PLACED
-      $driver setLocation $centre_x $centre_y
-      utl::info FLW 97 "[$driver getName] moves [expr { $distance / 1000.0 }] um to the centre of its\
-        [llength $xs] sinks ([format %.1f $slew] ps)."
-    }
-  }
+  move_far_leaves $::env(ECO_LEAF_REACH) $::env(ECO_LEAF_SLEW)
 }
 
 # clock leaves whose registers spread
@@ -239,7 +200,6 @@ if { $::env(ECO_LEAF_REACH) > 0 } {
 # get a leaf of their own. the new leaf follows the old one in series, because new leaves on a
 # routed parent net overload it.
 if { $::env(ECO_SPLIT_REACH) > 0 } {
-  source $::env(FLOW_DIR)/common/clock_leaves.tcl
   set slow_leaves {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {

@@ -141,11 +141,12 @@ proc join_leaves { prefix leaves } {
 }
 
 # each edge's port registers in leaves of at most PORT_CLOCK_LEAF registers, neighbours along
-# the edge, each no further than twice the trunk's reach from the one before it in both
-# directions, under a tree of their own. Those
-# behind a clock gate get a tree of their own below the gate, which moves to the tree's root.
+# the edge, each no further than twice the trunk's reach from the one before it and no further
+# than CTS_SINK_REACH from the first of its leaf, under a tree of their own. those behind a clock
+# gate get a tree of their own below the gate, which moves to the tree's root.
 proc port_trees { registers } {
   set limit [expr { 2 * $::trunk_reach * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set span [expr { $::env(CTS_SINK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron] }]
   set sides {}
   dict for {name data} $registers {
     lassign $data inst side gate
@@ -163,8 +164,10 @@ proc port_trees { registers } {
     set groups {}
     set group {}
     foreach member $members {
-      if { [llength $group] && abs([lindex $member 2] - [lindex $group end 2])
-           + abs([lindex $member 3] - [lindex $group end 3]) > $limit } {
+      if { [llength $group] && (abs([lindex $member 2] - [lindex $group end 2])
+           + abs([lindex $member 3] - [lindex $group end 3]) > $limit
+           || abs([lindex $member 2] - [lindex $group 0 2])
+           + abs([lindex $member 3] - [lindex $group 0 3]) > $span) } {
         lappend groups $group
         set group {}
       }
