@@ -653,7 +653,8 @@ five root gates get branches of their own from the ``clk`` pin at the hub's sout
 
 * the port registers of each edge (west, east, north, and on the south edge the resets' first
   synchronizer stages and the ends of the top's own scan chains) stand beside their pins and hang
-  under a tree of their own, in leaves of at most 12 registers. Global placement sets them there
+  under a tree of their own, in leaves of at most 12 registers that stand within 45 um of the
+  first register of their leaf along the edge. Global placement sets them there
   and holds them while it places the rest, so that timing-driven placement sees their real place.
   A clock gate in front of port registers goes to the root of their tree, with every other
   register that it clocks, and a top register within 20 um of a port register joins its tree;
@@ -673,7 +674,7 @@ the tree stage does, the port registers on the long trunks 32 ps and the partiti
 estimate, so that the port budgets count from the mean arrival of the top's port registers.
 
 Once the builder's tree stands, a leaf buffer more than 25 um from the centre of its registers
-moves to that centre, and registers more than 45 um from their leaf buffer get a leaf of their
+moves to that centre with the builder's dummy loads on its net, and registers more than 45 um from their leaf buffer get a leaf of their
 own, a copy of that buffer at their centre on the same parent net; registers within 45 um of
 one another share it.
 
@@ -684,8 +685,9 @@ tree's mean therefore moves to another of the builder's leaves under the same ro
 whose registers arrive within 25 ps of the mean, at most four to a leaf, and the moved nets are
 routed again before the repairs. Registers and clock-tree cells are then held in place through
 the repairs, because legalizing the repairs' buffers would move clock drivers and send their
-nets back to the router. The routed top's ECO repairs slew and hold, and on a clock leaf whose
-slew at its registers exceeds 55 ps at SS it gives registers more than 20 um from the leaf
+nets back to the router. The routed top's ECO repairs slew and hold. On a clock leaf whose
+slew at its registers exceeds 55 ps at SS it moves a leaf buffer more than 40 um from its
+registers' centre to that centre, and it gives registers more than 20 um from the leaf
 buffer a leaf of their own, in series after that buffer, so that the routed parent net keeps its
 load. Threshold swaps on the ECO's own extraction follow, and then a second ECO round on that
 extraction, with no leaf moved or split, repairs hold on the first round's new clock nets as
