@@ -261,16 +261,17 @@ $(BUILD)/8_4_eco_vt.odb: $(BUILD)/.8_4_eco_vt.sum
 # round with no net to route again keeps its source. the first round's extraction is copied, not
 # linked, because this round writes its own under the same name.
 export HOLD_ECO_DIR = $(BUILD)/8_5_hold
+export HOLD_ROUND_MARGIN ?= $(ECO_HOLD_MARGIN)
 
 $(BUILD)/.8_5_hold.sum: FORCE | $(BUILD)/8_4_eco_vt.odb
-	$(call digest,$@,$(BUILD)/8_4_eco_vt.odb $(BUILD)/8_1_eco.spef $(ECO_INPUTS),$(ECO_VARIABLES))
+	$(call digest,$@,$(BUILD)/8_4_eco_vt.odb $(BUILD)/8_1_eco.spef $(ECO_INPUTS),$(ECO_VARIABLES) HOLD_ROUND_MARGIN)
 
 $(BUILD)/8_5_hold.odb $(BUILD)/8_5_hold.spef &: $(BUILD)/.8_5_hold.sum
 	rm -rf $(HOLD_ECO_DIR) && mkdir -p $(HOLD_ECO_DIR)/logs $(HOLD_ECO_DIR)/reports
 	ln -s $(BUILD)/8_4_eco_vt.odb $(HOLD_ECO_DIR)/
 	cp $(BUILD)/8_1_eco.spef $(HOLD_ECO_DIR)/
 	export BUILD=$(HOLD_ECO_DIR) ECO_SOURCE=8_4_eco_vt.odb ECO_SPEF=8_1_eco.spef ECO_LEAF_REACH=0 \
-	  ECO_SPLIT_REACH=0 ECO_PORT_BALANCE=0; $(OPENROAD) -log $(HOLD_ECO_DIR)/logs/8_1_eco.log \
+	  ECO_SPLIT_REACH=0 ECO_PORT_BALANCE=0 ECO_HOLD_MARGIN=$(HOLD_ROUND_MARGIN); $(OPENROAD) -log $(HOLD_ECO_DIR)/logs/8_1_eco.log \
 	  $(FLOW_DIR)/common/eco.tcl > /dev/null || { tail -20 $(HOLD_ECO_DIR)/logs/8_1_eco.log; exit 1; }
 	if [ "$$(cat $(HOLD_ECO_DIR)/8_1_eco_changed.txt)" = 0 ]; then \
 	  cp $(BUILD)/8_4_eco_vt.odb $(BUILD)/8_5_hold.odb && cp $(BUILD)/8_1_eco.spef $(BUILD)/8_5_hold.spef; \

@@ -8,6 +8,9 @@ export CLOCK_WIRE_LAYER = M7
 # and its extraction. the port registers stand on branches of their own (cts.tcl), so the ECO
 # moves none between leaves.
 export FINAL_SOURCE = 8_5_hold.odb
+# sign-off read a scan path into the register block 6.1 ps worse at FF than the hold round's own
+# timing, which had repaired to 6 ps, so the hold round repairs to 10
+export HOLD_ROUND_MARGIN = 10
 ECO_PORT_BALANCE = 0
 # the sensor clock's tree builder left a leaf buffer beside its parent, 95 um and a bank away from
 # its ten registers (367 ps of slew at SS); the ECO moves such leaves to their registers
