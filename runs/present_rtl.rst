@@ -141,5 +141,160 @@ tracker's root gate, whose clock arrives 540 ps ahead of the top's registers, so
 from the east port has about 400 ps less the gate's 117 ps setup.
 
 The top's own run, on both partitions' final views at eight threads, reached global route with
-setup +1.2 ps and hold +6.2 ps, 11,266 cells and no overflow, and its detailed route had started
-when this was written. It has no routed figures, final layout or sign-off run.
+setup +1.2 ps and hold +6.2 ps, 11,266 cells and no overflow.
+
+First layout
+------------
+
+Detailed route took 29 min and left no marker. The routed ECO added 7 slew buffers and 48 hold
+buffers and split one port leaf in series. Its detailed route stopped once on a merge register
+without access point and took 56 min in two sessions::
+
+  session 1 stopped on u_west_port.u_merge.gen_source\[4\].u_fifo.gen_entry\[2\].value\[18\]$_DFF_P_/D without access point; routing its net again
+
+``signoff run signoff/rdc_top.toml -j 8`` on the final layout (42 min) passed 27 groups, with
+setup +79.4 ps at SS, hold +6.1 ps at FF, DRC and LVS. The die area goal was open and the clocks
+group failed::
+
+  fail port_skew/func/SS/clk: 0.048769 ns (at most 0.04715), u_sens_if.u_snap_sync.q$_DFF_P_/CLK at 0.5091, mean 0.4604; 1 of 266 port registers
+  fail slew/func/TT: 103.58 ps (at most 60), u_sens_if.snap_hold[5]$_SDFFE_PN0P_/CLK; 8 of 2065 pins over
+
+Both misses came from the tree:
+
+* The south edge's port registers stood along 150 um of the edge (x = 82 to 231 um) under one
+  leaf at their centre, because port leaves were split only where two neighbours stood over
+  120 um apart. ``u_sens_if.u_snap_sync.q`` was 107 um from that leaf. The routed ECO gave it a
+  leaf of its own in series after the old one, which added 75 ps. Port leaves now take no
+  register further than ``CTS_SINK_REACH`` (45 um) from the first register of the leaf, and the
+  south edge has three leaves.
+* The sensor clock's leaf ``clkbuf_3_5_0_sens_ref_clk_regs`` stood 95 um from its eight registers.
+  The tree stage and the ECO move such leaves, but they passed over any net with an inverter on
+  it, and the tree builder had hung an inverter dummy load (``clkload157``, output unconnected) on
+  this one. An inverter with no output now counts as a dummy load and moves with its leaf, and
+  the ECO uses the tree stage's procedure. Seven leaves moved at the tree stage::
+
+    [INFO FLW-0097] clkbuf_3_5_0_sens_ref_clk_regs moves 133.588 um to the centre of its 8 sinks.
+
+Two faults of the flow itself were found on the way. The hold round linked the first round's
+extraction into its folder under the name that its own detailed route writes, so it overwrote
+the first round's extraction, and every later ``make`` ran the threshold swaps and the hold round
+again. It now copies the file. And ``make signoff``, ``make scan-shift`` and ``make bench`` ran
+nothing for a level, because their ``LEVEL`` targets were pattern rules on phony targets, which
+make never searches. They are now static pattern rules. The changes to the routed ECO's scripts
+are inputs of every level's routed rounds, so both partitions' rounds ran again: each gave a
+final database byte for byte the same as the one that was signed off.
+
+Second layout
+-------------
+
+From the tree stage on the new tree (e16a227):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - First layout
+     - Second layout
+     - Third layout
+   * - tree stage, setup / hold
+     - +7.3 / +6.5 ps
+     - +7.3 / +6.5 ps
+     - (second layout's)
+   * - global route, setup / hold, cells
+     - +1.2 / +6.2 ps, 11,266
+     - +2.2 / +5.9 ps, 11,237
+     - (second layout's)
+   * - detailed route
+     - 29 min, 0 markers
+     - 29 min, 0 markers
+     - (second layout's)
+   * - routed ECO
+     - 7 slew, 48 hold buffers, 56 min
+     - 47 hold buffers, 28 min
+     - (second layout's)
+   * - hold round, margin
+     - 10 buffers, 6 ps
+     - 1 buffer, 6 ps
+     - 62 buffers for 324 endpoints, 10 ps, 28 min
+   * - sign-off setup / hold
+     - +79.4 / +6.1 ps
+     - +67.2 / -0.07 ps
+     - +67.1 / +0.7 ps
+   * - sign-off clocks group
+     - fails
+     - passes
+     - passes
+
+On the second layout sign-off's clocks group passed, and one endpoint missed hold::
+
+  fail hold/func/FF: -6.9e-05 ns (at least 0), u_west_port.u_dispatch.gen_bank[3].fields[50]$_DFF_P_/QN to u_reg_block.poison_set[25]$_DFF_P_/SI; 1 of 4854 endpoints miss
+
+The hold round had repaired that path to its 6 ps margin. Sign-off reads it 6.1 ps worse, and its
+capture clock comes through a leaf at the end of a long wire from ``wire4490``. The hold round
+now repairs to 10 ps (``HOLD_ROUND_MARGIN``), which gave the third layout.
+
+Third layout
+------------
+
+The hold round took 28 min at eight threads and its detailed route left no marker.
+``signoff run signoff/rdc_top.toml -j 8 --record`` on the final layout, both modes, 42 min::
+
+  SIGNOFF OPEN rdc_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+  fail die_area_um2: 88279 (at most 82000)
+
+Setup is +67.1 ps at SS and hold +0.7 ps at FF, and the clocks, DRC, LVS, IR and mutants groups
+pass. The figures now stand in ``runs/signoff.csv`` in place of run 12's. The partitions' whole
+runs were made again on their unchanged layouts with the bench at 6dc9079, which adds
+test=merge, and gave SIGNOFF PASS with the same figures.
+
+The project's own checks on these layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Check
+     - Result
+     - Bound
+   * - flat timing, both modes, SS, TT and FF
+     - setup +12.1 ps at SS, hold +0.7 ps at FF; partitions' port registers within 28.2 ps of the
+       top's at SS; the top's port registers 32.0 ps from their mean at SS (fails)
+     - 0 ps; 30 ps
+   * - clock levels
+     - ``u_tracker`` 31.2 ps before the top's port registers at SS (fails), 16.7 ps at FF; banks
+       within 5.1 ps
+     - 30 ps
+   * - SLVT share
+     - 9.87% of 97,458 cells
+     - 35%
+   * - idle power
+     - 8.49% (4.50 of 53.03 mW)
+     - 15%
+   * - IR split
+     - bank 0.244%, tracker 0.773%, top 0.702%, sensor 0.106%, core 1.436%
+     - 1%, 1%, 2%, 2%, 3%
+   * - utilization
+     - bank 39.84%, tracker 45.20% at the floorplan (fails, row utilization)
+     - 53%
+   * - scan shift, 200 MHz
+     - 50 of 50 chains from the top's scan ports (57 to 502 flops), 566 cycles
+     - every chain
+   * - four-state reset check
+     - RTL and final netlists pass
+     - no unknown
+
+The tracker's clock pin is reached 161.5 ps after ``clk`` at SS and the banks' 206.0 to 209.9 ps,
+because the tree stage left the tracker's branch at a trunk of one buffer, 26.3 ps early at SS
+in its last round::
+
+  [INFO FLW-0077] round 4: ... u_bank0 -4.3/-4.7, u_bank1 +6.5/+0.8, u_bank2 +5.6/+0.2, u_bank3 -3.8/-4.8, u_tracker -26.3/-16.3 ps.
+
+Flat timing's summaries and worst paths are in ``runs/flat_timing_present/``
+(``scripts/flat_excerpt.py``).
+
+.. image:: top_present_final.png
+
+The top's flow took 1 h 45 min at eight threads from synthesis to its final layout on the second
+layout's stage times (15.7 min to global route, 29 min of detailed route, 28 min for each routed
+round). The first layout's routed ECO took 56 min, because its detailed route ran twice.

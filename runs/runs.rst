@@ -677,6 +677,30 @@ router's markers left at the end of detailed routing.
      - -1.9
      - 11,731, 0 overflow
      - n/a
+   * - present RTL, top, first layout
+     - rdc_top
+     - routed ECO, hold round; whole sign-off run
+     - +79.4
+     - 0
+     - +6.1
+     - 11,333, 0 overflow, 0 markers; SIGNOFF FAIL on clocks (port skew 48.8 ps, clock slew 103.6 ps at TT)
+     - 1,641.3
+   * - present RTL, top, port leaves within 45 um, dummy inverters move (second layout)
+     - rdc_top
+     - hold round; sign-off slack and clocks
+     - +67.2
+     - 0
+     - -0.07
+     - 11,237 at global route, 0 overflow, 0 markers; clocks pass
+     - n/a
+   * - present RTL, top, hold round at 10 ps (third layout)
+     - rdc_top
+     - hold round; whole sign-off run
+     - +67.1
+     - 0
+     - +0.7
+     - 0 markers; SIGNOFF OPEN, die area goal open
+     - 1,662.3
 
 Records: *First synthesis and tracker depth*, *Placement trial*, *Testbench and mutants*,
 *First full pass*, *Second full pass*, *Routed ECO of the top*, *Bank at 53%*, *Bank slew

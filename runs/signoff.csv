@@ -23,19 +23,19 @@ rdc_top,bench_idle_start_ns,27615.8
 rdc_top,bench_load_end_ns,27414.7
 rdc_top,bench_load_start_ns,8534.7
 rdc_top,bench_lookups_per_kcycle,1000
-rdc_top,cell_area_um2,1834.21
+rdc_top,cell_area_um2,1662.29
 rdc_top,core_area_um2,87616.2
 rdc_top,die_area_um2,88279.2
 rdc_top,excepted_endpoints,166
 rdc_top,exceptions,11
-rdc_top,hold_slack_ns,0.005701
+rdc_top,hold_slack_ns,0.00068
 rdc_top,max_delays_ns,1.193
 rdc_top,period_ns,0.943
-rdc_top,power_mw,142.249
-rdc_top,setup_slack_ns,0.013504
-rdc_top,synth_cells,6620
-rdc_top,timed_endpoints,9808
-rdc_top,wire_length_um,262944
+rdc_top,power_mw,141.557
+rdc_top,setup_slack_ns,0.067069
+rdc_top,synth_cells,6847
+rdc_top,timed_endpoints,10078
+rdc_top,wire_length_um,220213
 rdc_tracker,bench_hit_latency_cycles,10
 rdc_tracker,bench_idle_end_ns,29598.2
 rdc_tracker,bench_idle_start_ns,27615.8
