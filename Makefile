@@ -64,13 +64,14 @@ signoff:
 	rm -f $(SIGNOFF_MISSES)
 	$(MAKE) -j 2 partitions
 	$(MAKE) -j 3 rdc_top-gds $(addprefix signoff-,$(PARTITIONS))
-	$(MAKE) handoff
+	$(MAKE) handoff || echo handoff >> $(SIGNOFF_MISSES)
 	$(MAKE) signoff-rdc_top
 	$(MAKE) -k figures scan-shift xcheck || echo figures >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "not signed off: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
 
-# a level that is not signed off does not stop the others, and is listed. these are static
-# pattern rules, because make skips the implicit rule search for a phony target
+# a level that is not signed off, or a hand-off that fails, does not stop the others, and is
+# listed. these are static pattern rules, because make skips the implicit rule search for a phony
+# target
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$* \
 	  || echo $* >> $(SIGNOFF_MISSES)

@@ -22,7 +22,7 @@ $(addprefix rdc_top-,$(TOP_STAGES)): rdc_bank-abstract rdc_tracker-abstract
 rdc_top-gds: rdc_bank-gds rdc_tracker-gds
 
 # the partitions side by side, each to its layout and views, then the top
-.PHONY: flow partitions ci-flow check-floorplan check-floorplan-all check-floorplan-top
+.PHONY: flow partitions ci-flow check-floorplan check-floorplan-all check-floorplan-top check-abstract-top
 flow:
 	$(MAKE) -j 2 partitions
 	$(MAKE) rdc_top-gds
@@ -59,6 +59,12 @@ check-floorplan-top:
 	$(FLOW_MAKE) LEVEL=rdc_top BUILD_DIR=$(TOP_CHECK_BUILD) NUM_CORES=$(TOP_CHECK_THREADS) floorplan
 	cd $(FLOW_ROOT) && CHECK_LEVELS=rdc_top CHECK_BUILD=$(TOP_CHECK_BUILD) CHECK_DATABASE=2_floorplan.odb \
 	  CHECK_SCAN=0 openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# the top's timing views and abstract, written from that floorplan with estimated wires, so that
+# the views' stage runs on the top's ports, clocks and exceptions before the top is routed
+check-abstract-top:
+	ABSTRACT_SOURCE=$(TOP_CHECK_BUILD)/rdc_top/2_floorplan.odb ABSTRACT_SPEF= $(FLOW_MAKE) LEVEL=rdc_top \
+	  BUILD_DIR=$(TOP_CHECK_BUILD) NUM_CORES=$(TOP_CHECK_THREADS) abstract
 
 EARLY = cd $(FLOW_ROOT) && signoff run -j 4
 

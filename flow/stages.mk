@@ -29,6 +29,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS_TYPICAL)
 
 # each stage's wall time and thread count, appended to logs/stage_times.txt
 STAGE_TIME = /usr/bin/time -a -o $(BUILD)/logs/stage_times.txt -f "$(notdir $@)$${ABSTRACT_CORNER:+ $$ABSTRACT_CORNER} %e s threads $(NUM_CORES)"
+# each stage writes its output to logs/STAGE.out beside its log, since the output alone carries
+# a script's Tcl error
 OPENROAD = cd $(PROJECT_ROOT) && $(STAGE_TIME) openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 ORFS = $(STAGE_TIME) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   DESIGN_CONFIG=$(LEVEL_DIR)/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
@@ -86,8 +88,8 @@ $(BUILD)/.2_floorplan.sum: FORCE | $(BUILD)/1_synth.v
 	$(call digest,$@,$(BUILD)/1_synth.v $(SDC_FILE) $(MACRO_LEFS) $(CONFIG) $(COMMON_TCL) $(LEVEL_DIR)/floorplan.tcl)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/.2_floorplan.sum
-	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log $(LEVEL_DIR)/floorplan.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/2_floorplan.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log $(LEVEL_DIR)/floorplan.tcl > $(BUILD)/logs/2_floorplan.out \
+	  || { tail -20 $(BUILD)/logs/2_floorplan.out; exit 1; }
 
 # stand-ins for the views of a partition's layout, from its floorplan, for checking the top's
 # floorplan before the partitions are routed (flow.mk). The real flow never reads their folder.
@@ -99,24 +101,24 @@ FLOORPLAN_VIEW_FILES = $(FLOORPLAN_VIEW_DIR)/$(LEVEL).lef \
 floorplan_views: $(FLOORPLAN_VIEW_FILES)
 
 $(FLOORPLAN_VIEW_FILES) &: $(BUILD)/2_floorplan.odb $(FLOW_DIR)/common/floorplan_views.tcl
-	$(OPENROAD) -log $(BUILD)/logs/floorplan_views.log $(FLOW_DIR)/common/floorplan_views.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/floorplan_views.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/floorplan_views.log $(FLOW_DIR)/common/floorplan_views.tcl > $(BUILD)/logs/floorplan_views.out \
+	  || { tail -20 $(BUILD)/logs/floorplan_views.out; exit 1; }
 
 # power grid
 $(BUILD)/.3_pdn.sum: FORCE | $(BUILD)/2_floorplan.odb
 	$(call digest,$@,$(BUILD)/2_floorplan.odb $(CONFIG) $(COMMON_TCL) $(PDN_TCL))
 
 $(BUILD)/3_pdn.odb: $(BUILD)/.3_pdn.sum
-	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log $(PDN_TCL) > /dev/null \
-	  || { tail -20 $(BUILD)/logs/3_pdn.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log $(PDN_TCL) > $(BUILD)/logs/3_pdn.out \
+	  || { tail -20 $(BUILD)/logs/3_pdn.out; exit 1; }
 
 # scan
 $(BUILD)/.4_scan.sum: FORCE | $(BUILD)/3_pdn.odb
 	$(call digest,$@,$(BUILD)/3_pdn.odb $(PROJECT_ROOT)/rtl/rdc_pkg.sv $(CONFIG) $(COMMON_TCL) $(FLOW_DIR)/common/scan.tcl)
 
 $(BUILD)/4_scan.odb: $(BUILD)/.4_scan.sum
-	$(OPENROAD) -log $(BUILD)/logs/4_scan.log $(FLOW_DIR)/common/scan.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/4_scan.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/4_scan.log $(FLOW_DIR)/common/scan.tcl > $(BUILD)/logs/4_scan.out \
+	  || { tail -20 $(BUILD)/logs/4_scan.out; exit 1; }
 
 # placement
 # a level may wrap the common stages in scripts of its own, which may read further files
@@ -130,15 +132,15 @@ $(BUILD)/.5_1_global_place.sum: FORCE | $(BUILD)/4_scan.odb
 	$(call digest,$@,$(BUILD)/4_scan.odb $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(GLOBAL_PLACE_INPUTS))
 
 $(BUILD)/5_1_global_place.odb: $(BUILD)/.5_1_global_place.sum
-	$(OPENROAD) -log $(BUILD)/logs/5_1_global_place.log $(GLOBAL_PLACE_TCL) > /dev/null \
-	  || { tail -20 $(BUILD)/logs/5_1_global_place.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/5_1_global_place.log $(GLOBAL_PLACE_TCL) > $(BUILD)/logs/5_1_global_place.out \
+	  || { tail -20 $(BUILD)/logs/5_1_global_place.out; exit 1; }
 
 $(BUILD)/.5_place.sum: FORCE | $(BUILD)/5_1_global_place.odb
 	$(call digest,$@,$(BUILD)/5_1_global_place.odb $(SDC_FILE) $(CONFIG) $(COMMON_TCL) $(PLACE_INPUTS))
 
 $(BUILD)/5_place.odb: $(BUILD)/.5_place.sum
-	$(OPENROAD) -log $(BUILD)/logs/5_place.log $(PLACE_TCL) > /dev/null \
-	  || { tail -20 $(BUILD)/logs/5_place.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/5_place.log $(PLACE_TCL) > $(BUILD)/logs/5_place.out \
+	  || { tail -20 $(BUILD)/logs/5_place.out; exit 1; }
 	cp $@ $(BUILD)/placed.odb
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/5_place_summary.txt
 
@@ -165,8 +167,8 @@ $(BUILD)/.6_cts.sum: FORCE | $(BUILD)/5_place.odb
 	$(call digest,$@,$(BUILD)/5_place.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/cts.tcl $(CTS_TCL)) $(CTS_LEVEL_INPUTS),$(CTS_VARIABLES))
 
 $(BUILD)/6_cts.odb: $(BUILD)/.6_cts.sum
-	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(CTS_TCL) > /dev/null \
-	  || { tail -20 $(BUILD)/logs/6_cts.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(CTS_TCL) > $(BUILD)/logs/6_cts.out \
+	  || { tail -20 $(BUILD)/logs/6_cts.out; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/6_cts_summary.txt
 
 # global route
@@ -180,8 +182,8 @@ $(BUILD)/.7_groute.sum: FORCE | $(BUILD)/6_cts.odb
 	$(call digest,$@,$(BUILD)/6_cts.odb $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(sort $(FLOW_DIR)/common/global_route.tcl $(GROUTE_TCL)),ROUTING_ADJUSTMENT ROUTING_LAYER_ADJUSTMENTS HOLD_MARGIN HOLD_BUFFER_PERCENT $(GROUTE_LEVEL_VARIABLES))
 
 $(BUILD)/7_groute.odb: $(BUILD)/.7_groute.sum
-	$(OPENROAD) -log $(BUILD)/logs/7_groute.log $(GROUTE_TCL) > /dev/null \
-	  || { tail -20 $(BUILD)/logs/7_groute.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/7_groute.log $(GROUTE_TCL) > $(BUILD)/logs/7_groute.out \
+	  || { tail -20 $(BUILD)/logs/7_groute.out; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/7_groute_summary.txt
 
 # detailed route
@@ -189,8 +191,8 @@ $(BUILD)/.8_route.sum: FORCE | $(BUILD)/7_groute.odb
 	$(call digest,$@,$(BUILD)/7_groute.odb $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/route.tcl)
 
 $(BUILD)/8_route.odb: $(BUILD)/.8_route.sum
-	$(OPENROAD) -log $(BUILD)/logs/8_route.log $(FLOW_DIR)/common/route.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/8_route.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/8_route.log $(FLOW_DIR)/common/route.tcl > $(BUILD)/logs/8_route.out \
+	  || { tail -20 $(BUILD)/logs/8_route.out; exit 1; }
 
 # routed ECO, on the threshold swaps' database, whose wires are the routed stage's. a round with
 # no net to route again keeps its source, as the later rounds do.
@@ -221,8 +223,8 @@ $(BUILD)/.8_1_eco.sum: FORCE | $(BUILD)/$(ECO_SOURCE)
 	$(call digest,$@,$(BUILD)/$(ECO_SOURCE) $(BUILD)/$(ECO_SPEF) $(ECO_INPUTS),$(ECO_VARIABLES))
 
 $(BUILD)/8_1_eco.odb $(BUILD)/8_1_eco.spef &: $(BUILD)/.8_1_eco.sum
-	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/8_1_eco.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/8_1_eco.log $(FLOW_DIR)/common/eco.tcl > $(BUILD)/logs/8_1_eco.out \
+	  || { tail -20 $(BUILD)/logs/8_1_eco.out; exit 1; }
 	if [ "$$(cat $(BUILD)/8_1_eco_changed.txt)" = 0 ]; then \
 	  echo "no net to route again: the routed ECO keeps $(ECO_SOURCE)"; \
 	  cp $(BUILD)/$(ECO_SOURCE) $(BUILD)/8_1_eco.odb && cp $(BUILD)/$(ECO_SPEF) $(BUILD)/8_1_eco.spef; \
@@ -241,7 +243,7 @@ $(BUILD)/.8_2_vt.sum: FORCE | $(BUILD)/8_route.odb
 
 $(BUILD)/8_2_vt.odb: $(BUILD)/.8_2_vt.sum
 	export VT_SOURCE=8_route VT_TARGET=8_2_vt; $(OPENROAD) -log $(BUILD)/logs/8_2_vt.log \
-	  $(FLOW_DIR)/common/vt_eco.tcl > /dev/null || { tail -20 $(BUILD)/logs/8_2_vt.log; exit 1; }
+	  $(FLOW_DIR)/common/vt_eco.tcl > $(BUILD)/logs/8_2_vt.out || { tail -20 $(BUILD)/logs/8_2_vt.out; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_2_vt_summary.txt
 
 # the same swaps on the routed ECO's own extraction, for the few picoseconds that its new wires
@@ -252,7 +254,7 @@ $(BUILD)/.8_4_eco_vt.sum: FORCE | $(BUILD)/8_1_eco.odb
 
 $(BUILD)/8_4_eco_vt.odb: $(BUILD)/.8_4_eco_vt.sum
 	export VT_SOURCE=8_1_eco VT_TARGET=8_4_eco_vt; $(OPENROAD) -log $(BUILD)/logs/8_4_eco_vt.log \
-	  $(FLOW_DIR)/common/vt_eco.tcl > /dev/null || { tail -20 $(BUILD)/logs/8_4_eco_vt.log; exit 1; }
+	  $(FLOW_DIR)/common/vt_eco.tcl > $(BUILD)/logs/8_4_eco_vt.out || { tail -20 $(BUILD)/logs/8_4_eco_vt.out; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/8_4_eco_vt_summary.txt
 
 # the routed ECO again, on the first round's layout after its threshold swaps and on the first
@@ -272,7 +274,7 @@ $(BUILD)/8_5_hold.odb $(BUILD)/8_5_hold.spef &: $(BUILD)/.8_5_hold.sum
 	cp $(BUILD)/8_1_eco.spef $(HOLD_ECO_DIR)/
 	export BUILD=$(HOLD_ECO_DIR) ECO_SOURCE=8_4_eco_vt.odb ECO_SPEF=8_1_eco.spef ECO_LEAF_REACH=0 \
 	  ECO_SPLIT_REACH=0 ECO_PORT_BALANCE=0 ECO_HOLD_MARGIN=$(HOLD_ROUND_MARGIN); $(OPENROAD) -log $(HOLD_ECO_DIR)/logs/8_1_eco.log \
-	  $(FLOW_DIR)/common/eco.tcl > /dev/null || { tail -20 $(HOLD_ECO_DIR)/logs/8_1_eco.log; exit 1; }
+	  $(FLOW_DIR)/common/eco.tcl > $(HOLD_ECO_DIR)/logs/8_1_eco.out || { tail -20 $(HOLD_ECO_DIR)/logs/8_1_eco.out; exit 1; }
 	if [ "$$(cat $(HOLD_ECO_DIR)/8_1_eco_changed.txt)" = 0 ]; then \
 	  cp $(BUILD)/8_4_eco_vt.odb $(BUILD)/8_5_hold.odb && cp $(BUILD)/8_1_eco.spef $(BUILD)/8_5_hold.spef; \
 	else \
@@ -300,8 +302,8 @@ $(BUILD)/.8_3_slew.sum: FORCE | $(BUILD)/8_1_eco.odb
 
 $(BUILD)/8_3_slew.odb $(BUILD)/8_3_slew.spef &: $(BUILD)/.8_3_slew.sum
 	rm -rf $(SLEW_ECO_DIR) && mkdir -p $(SLEW_ECO_DIR)/logs $(SLEW_ECO_DIR)/reports
-	$(OPENROAD) -log $(BUILD)/logs/8_3_slew.log $(FLOW_DIR)/common/slew_eco.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/8_3_slew.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/8_3_slew.log $(FLOW_DIR)/common/slew_eco.tcl > $(BUILD)/logs/8_3_slew.out \
+	  || { tail -20 $(BUILD)/logs/8_3_slew.out; exit 1; }
 	if [ "$$(cat $(SLEW_ECO_DIR)/8_1_eco_changed.txt)" = 0 ]; then \
 	  echo "no net to route again: the slew round keeps 8_1_eco.odb"; \
 	  cp $(BUILD)/8_1_eco.odb $(BUILD)/8_3_slew.odb && cp $(BUILD)/8_1_eco.spef $(BUILD)/8_3_slew.spef; \
@@ -321,8 +323,8 @@ $(BUILD)/.9_final.sum: FORCE | $(BUILD)/$(FINAL_SOURCE)
 	$(call digest,$@,$(BUILD)/$(FINAL_SOURCE) $(SDC_FILE) $(CONFIG) $(LATE_TCL) $(FLOW_DIR)/common/final.tcl,FINAL_SOURCE)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/.9_final.sum
-	$(OPENROAD) -log $(BUILD)/logs/9_final.log $(FLOW_DIR)/common/final.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/9_final.log; exit 1; }
+	$(OPENROAD) -log $(BUILD)/logs/9_final.log $(FLOW_DIR)/common/final.tcl > $(BUILD)/logs/9_final.out \
+	  || { tail -20 $(BUILD)/logs/9_final.out; exit 1; }
 	@sed -n '/^setup/,$$p' $(BUILD)/reports/9_final_summary.txt
 
 # layout, merged with the cells' and blocks' own layouts
@@ -368,8 +370,8 @@ $(VIEW_FILES) &: $(BUILD)/.abstract.sum
 	grep -v set_driving_cell $(SDC_FILE) > $(ABSTRACT_SDC)
 	for corner in slow fast typical; do \
 	  export ABSTRACT_CORNER=$$corner; $(OPENROAD) -log $(BUILD)/logs/abstract_$$corner.log \
-	    $(FLOW_DIR)/common/abstract.tcl > /dev/null \
-	    || { tail -20 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	    $(FLOW_DIR)/common/abstract.tcl > $(BUILD)/logs/abstract_$$corner.out \
+	    || { tail -20 $(BUILD)/logs/abstract_$$corner.out; exit 1; }; \
 	done
 
 # any script with this level's settings, for example to open a stage's database

@@ -54,11 +54,12 @@ mutant_lane() {
 }
 
 # flow lane: the bank through global placement, then the checks on its database, and the top's
-# floorplan on stand-ins for the partitions' views
+# floorplan and views on stand-ins for the partitions' views
 flow_lane() {
   step flow_rdc_bank make -s ci-flow
   step floorplan_check make -s check-floorplan
   step floorplan_check_rdc_top make -s check-floorplan-top
+  step abstract_rdc_top make -s check-abstract-top
   step scan_shift_rdc_bank scripts/scan_shift/run.sh -o build/ci/scan_shift rdc_bank build/rdc_bank/5_1_global_place.odb
   for level in rdc_bank rdc_tracker rdc_top; do
     step "early_$level" make -s early-$level
@@ -84,7 +85,7 @@ for lane in $lanes xcheck; do
 done
 
 expected="lock function_rdc_top function_rdc_bank function_rdc_tracker coverage xcheck_rtl mutants
-  flow_rdc_bank floorplan_check floorplan_check_rdc_top scan_shift_rdc_bank early_rdc_bank
+  flow_rdc_bank floorplan_check floorplan_check_rdc_top abstract_rdc_top scan_shift_rdc_bank early_rdc_bank
   early_rdc_tracker early_rdc_top xcheck_synthesis"
 passed=0
 failed=0

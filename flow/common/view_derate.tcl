@@ -17,17 +17,61 @@ proc view_pin_groups { text } {
   return $groups
 }
 
-# pins of the view whose setup or hold checks relate to a clock pin
+# pins of the view whose setup or hold checks relate to a clock pin, each with its related pins
 proc view_check_pins { text } {
   set pins {}
   foreach { name start end } [view_pin_groups $text] {
     set body [string range $text $start $end]
     foreach { whole related } [regexp -all -inline \
                                  {related_pin : "([^"]+)";\s*timing_type : (?:setup|hold)_rising;} $body] {
-      dict set pins $name $related
+      if { ![dict exists $pins $name] || $related ni [dict get $pins $name] } {
+        dict lappend pins $name $related
+      }
     }
   }
   return $pins
+}
+
+# the clock whose source is this pin of the view
+proc view_related_clock { name related } {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if { [get_full_name $source] eq $related } {
+        lappend clocks $clock
+      }
+    }
+  }
+  if { [llength $clocks] != 1 } {
+    utl::error FLW 108 "$related, related pin of $name, carries [llength $clocks] clocks."
+  }
+  return [lindex $clocks 0]
+}
+
+# an input delay of 0 at each clock that the input's checks relate to. the first replaces the
+# SDC's delay, and the others are added. an SDC delay with a reference pin can only be replaced
+# at its own clock, which the sign-off SDC procedures enforce with an error, so each clock is
+# tried first in turn.
+proc set_inputs_at_clocks { name clocks } {
+  set port [get_ports $name]
+  set first ""
+  foreach clock $clocks {
+    if { ![catch { set_input_delay 0 -clock $clock $port } message] } {
+      set first $clock
+      break
+    }
+    if { ![string match "*already has an input delay with a reference pin*" $message] } {
+      error $message
+    }
+  }
+  if { $first eq "" } {
+    utl::error FLW 119 "no clock of $name can replace its input delay."
+  }
+  foreach clock $clocks {
+    if { $clock ne $first } {
+      set_input_delay 0 -clock $clock -add $port
+    }
+  }
 }
 
 # every constraint value of each timing group of this type in one pin's text takes delta
@@ -59,10 +103,10 @@ proc shift_checks { group type delta } {
   return $result
 }
 
-# worst setup and hold slack of each input, with it at the edge of its related clock
+# worst setup and hold slack of each input, with it at the edge of its related clocks
 proc input_slacks { pins } {
   set slacks {}
-  dict for { name related } $pins {
+  foreach name [dict keys $pins] {
     set port [get_ports $name]
     set max [get_property $port slack_max]
     set min [get_property $port slack_min]
@@ -74,24 +118,27 @@ proc input_slacks { pins } {
   return $slacks
 }
 
+# what the derates cost one slack. an infinite slack, as at an input whose hold paths are all
+# false, costs nothing, but only if it stays infinite without the derates.
+proc derate_cost { name check plain derated } {
+  set plain_infinite [expr { abs($plain) == Inf }]
+  set derated_infinite [expr { abs($derated) == Inf }]
+  if { $plain_infinite && $derated_infinite } {
+    return 0.0
+  }
+  if { $plain_infinite || $derated_infinite } {
+    utl::error FLW 120 "$check slack at input $name is $plain without the derates and $derated with them."
+  }
+  return [expr { max(0.0, $plain - $derated) }]
+}
+
 proc derate_view_checks { text } {
   set pins [view_check_pins $text]
   if { [dict size $pins] == 0 } {
     utl::error FLW 107 "the view has no setup or hold check."
   }
   dict for { name related } $pins {
-    set clocks {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        if { [get_full_name $source] eq $related } {
-          lappend clocks $clock
-        }
-      }
-    }
-    if { [llength $clocks] != 1 } {
-      utl::error FLW 108 "$related, related pin of $name, carries [llength $clocks] clocks."
-    }
-    set_input_delay 0 -clock $clocks [get_ports $name]
+    set_inputs_at_clocks $name [lmap pin $related { view_related_clock $name $pin }]
   }
   set derated [input_slacks $pins]
   unset_timing_derate
@@ -106,8 +153,8 @@ proc derate_view_checks { text } {
     if { [dict exists $pins $name] } {
       lassign [dict get $plain $name] plain_max plain_min
       lassign [dict get $derated $name] derated_max derated_min
-      set setup [expr { max(0.0, $plain_max - $derated_max) }]
-      set hold [expr { max(0.0, $plain_min - $derated_min) }]
+      set setup [derate_cost $name setup $plain_max $derated_max]
+      set hold [derate_cost $name hold $plain_min $derated_min]
       set group [shift_checks $group setup_rising $setup]
       set group [shift_checks $group hold_rising $hold]
       set worst_setup [expr { max($worst_setup, $setup) }]

@@ -74,12 +74,13 @@ for `make model`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side: function checks on every level, coverage, mutants, and the flow of `rdc_bank` through global placement with the floorplan check, the top's floorplan check (`make check-floorplan-top`), the bank's scan shift and `signoff --early` on every level; then the four-state reset check |
+| `make ci` | the test command, in four lanes side by side: function checks on every level, coverage, mutants, and the flow of `rdc_bank` through global placement with the floorplan check, the top's floorplan check (`make check-floorplan-top`) and its timing views and abstract on that floorplan (`make check-abstract-top`), the bank's scan shift and `signoff --early` on every level; then the four-state reset check |
 | `make check-floorplan-top` | the top's floorplan stage and the floorplan check on it, in `build/ci/top_floorplan`, on stand-ins for the partitions' views written from their floorplans, which no other stage reads |
+| `make check-abstract-top` | the top's timing views at SS, TT and FF and its abstract, written by the hand-off's views stage from that floorplan database with estimated wires, after `make check-floorplan-top` |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
 | `make rdc_bank-route` (any level and stage) | one flow stage and those it needs, at the level's fixed thread count (bank 4, tracker 10, top 8); `make flow` takes the two partitions side by side to GDS and views, then the top; each stage's time goes to `build/LEVEL/logs/stage_times.txt` |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | every level to GDS and views, the partitions' whole sign-off runs beside the top's flow, the hand-off views, the top's whole run at eight cores, then the project's own checks; a level that is not signed off is listed and fails the target at the end (outside CI, hours) |
+| `make signoff` | every level to GDS and views, the partitions' whole sign-off runs beside the top's flow, the hand-off views, the top's whole run at eight cores, then the project's own checks; a level that is not signed off, or a hand-off that fails, is listed and fails the target at the end (outside CI, hours) |
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode, and the sensor's views, into `build/handoff` |
 | `make figures`, `make scan-shift`, `make xcheck` | the project's own checks alone |
 
