@@ -73,7 +73,7 @@ signoff:
 # listed. these are static pattern rules, because make skips the implicit rule search for a phony
 # target
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$* \
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$* --record \
 	  || echo $* >> $(SIGNOFF_MISSES)
 
 # hand-off views of every level and the sensor
