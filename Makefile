@@ -52,9 +52,10 @@ figure-slvt_share figure-ir_split:
 
 # whole sign-off, outside CI
 # the partitions' runs go beside the top's flow and end before the top's run, which reads their
-# folders. the top's run takes more cores, since its DRC windows are most of the release time.
+# folders. the top's run goes alone and takes twelve cores, since its DRC windows are most of the
+# release time.
 SIGNOFF_JOBS = 4
-SIGNOFF_JOBS_rdc_top = 8
+SIGNOFF_JOBS_rdc_top = 12
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 .PHONY: $(addprefix signoff-,$(LEVELS))

@@ -80,7 +80,7 @@ for `make model`.
 | `make bench` | `signoff run --only lock,design,bench` on every level |
 | `make rdc_bank-route` (any level and stage) | one flow stage and those it needs, at the level's fixed thread count (bank 4, tracker 10, top 8); `make flow` takes the two partitions side by side to GDS and views, then the top; each stage's time goes to `build/LEVEL/logs/stage_times.txt` |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | every level to GDS and views, the partitions' whole sign-off runs beside the top's flow, the hand-off views, the top's whole run at eight cores, each run's figures written to `runs/signoff.csv`, then the project's own checks; a level that is not signed off, or a hand-off that fails, is listed and fails the target at the end (outside CI, hours) |
+| `make signoff` | every level to GDS and views, the partitions' whole sign-off runs beside the top's flow, the hand-off views, the top's whole run at twelve cores, each run's figures written to `runs/signoff.csv`, then the project's own checks; a level that is not signed off, or a hand-off that fails, is listed and fails the target at the end (outside CI, hours) |
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode, and the sensor's views, into `build/handoff` |
 | `make figures`, `make scan-shift`, `make xcheck` | the project's own checks alone |
 
