@@ -598,9 +598,10 @@ in ``signoff/pending``.
   session a corner. ``write_timing_model`` leaves the SDC's timing derates out, so each input's
   setup and hold checks are then raised by what the derates cost that input's worst slack in
   the same session, with the input at the edge of every clock that its checks relate to
-  (``flow/common/view_derate.tcl``); at the top, ``test_mode``, ``rst_n`` and ``sens_rst_n``
-  have checks against both ``clk`` and ``sens_ref_clk``, and the two resets, whose hold paths
-  are all false, take no hold shift. A chip timer that derates the view's
+  (``flow/common/view_derate.tcl``). In the top's views that CI writes from its floorplan
+  (``make check-abstract-top``), ``test_mode``, ``rst_n`` and ``sens_rst_n`` have checks against
+  both ``clk`` and ``sens_ref_clk``, and the two resets, whose hold paths are all false, take no
+  hold shift. A chip timer that derates the view's
   delays as any cell's then sees the level's own on-chip variation on its inputs as well. A
   view has one clock-to-output delay for both checks, which ``write_timing_model`` takes from
   the latest arrival; the FF view, which a chip timer reads for hold, gives each output its
