@@ -72,7 +72,7 @@ The tracker at 56 entries, at four threads:
 
 No level has yet been taken from an empty build through ``make signoff`` in one run, so the
 seven-hour bound for it is not yet measured. The tracker's detailed route decides it, and its
-stages now run at eight threads beside the bank's four.
+stages now run at ten threads beside the bank's four.
 
 The tracker's routed rounds, at eight threads (record *Tracker at 56 entries*): the routed ECO's
 placement about 3 minutes and its detailed route 7,048 s (1 h 57 min); the slew round's placement
@@ -198,3 +198,53 @@ FF. The abstract written from a global-route database also obstructs less of the
 M5 up to 54.864 um on the bank, against 55.175 um routed), so an early abstract would need its
 obstructions widened to the routed extent before the top routes against it. No level reads such
 views yet.
+
+Empty build for make signoff
+============================
+
+``make partitions`` from an empty build at commit 61e8d57 with the views' derate shift of
+commit 1b22c9f (same layouts: the views stage runs last), then ``make signoff`` from commit
+faedb5d, fifteen cores. CI's dry runs shared the machine for about 40 minutes of the partitions'
+routes. In seconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stage
+     - ``rdc_bank``, 4 threads
+     - ``rdc_tracker``, 10 threads
+   * - synthesis to placement
+     - 274
+     - 538
+   * - clock tree
+     - 139
+     - 233
+   * - global route
+     - 411
+     - 813
+   * - detailed route
+     - 5,128
+     - 7,521
+   * - threshold swaps, routed ECO placement
+     - 141
+     - 273
+   * - routed ECO's route session
+     - 3,353
+     - 4,239
+   * - slew round (placement, route session)
+     - none
+     - 165, 4,262
+   * - final stage
+     - 96
+     - 162
+   * - views, each corner
+     - 23 to 32
+     - 42 to 47
+
+The bank reached its views 2 h 41 min after the start, with two whole-outline detailed routes,
+and the tracker 5 h 5 min after it, with three. The top's flow then started beside the partitions' whole
+sign-off runs. Its views stage ran on the top's global placement with the partitions' final
+views, one session a corner, and wrote the LEF and all six Liberty files; the top's final
+layout, its views and the rest of ``make signoff`` did not run: the build was ended during the
+top's flow.

@@ -110,9 +110,12 @@ The top's flow at this commit no longer reads the partitions' delays at an early
 in its routed ECO's hold repair, which run 12 needed against the views without an entry buffer.
 That setting and run 12's routed rounds run at commit 57b941f.
 
-No `make signoff` has yet run from an empty build, and release 1.0 is open. From this session's
-stage times the chain is about 5 h 30 min: the partitions side by side in 2 h 14 min (the
-tracker at ten threads), the top's flow in 1 h 50 min at eight threads with the partitions'
-sign-off runs beside it, the top's sign-off run in about 45 min and the project's own checks in
-about 15 min (record *Stage times*, Release time, and *Layouts on the present RTL*).
-CI passed 15 of 15 steps in 341 s in a dry run on a clean clone of f7c7e1c with an empty HOME.
+No `make signoff` has yet run through from an empty build, and release 1.0 is open. One build
+from an empty folder at this flow took the bank to its views in 2 h 41 min with two
+whole-outline detailed routes, and the tracker in 5 h 5 min with three (record *Stage times*,
+Empty build for make signoff); it was ended during the top's flow. The record's Release time puts the
+whole chain near 15 h 45 min, beyond the seven-hour bound. The top's views stage has run on
+the top's floorplan in CI and on its global placement with the partitions' final views, but not
+yet on its final layout.
+CI passed 16 of 16 steps in 1,023 s in a dry run on a clean clone of faedb5d with an empty HOME,
+with the tracker's slew round running beside it.
