@@ -247,4 +247,5 @@ and the tracker 5 h 5 min after it, with three. The top's flow then started besi
 sign-off runs. Its views stage ran on the top's global placement with the partitions' final
 views, one session a corner, and wrote the LEF and all six Liberty files; the top's final
 layout, its views and the rest of ``make signoff`` did not run: the build was ended during the
-top's flow.
+top's flow. The bank's whole sign-off run in it, with ``--record``, gave SIGNOFF PASS and
+wrote ``runs/signoff.csv`` unchanged; the tracker's had not ended.
