@@ -249,3 +249,42 @@ views, one session a corner, and wrote the LEF and all six Liberty files; the to
 layout, its views and the rest of ``make signoff`` did not run: the build was ended during the
 top's flow. The bank's whole sign-off run in it, with ``--record``, gave SIGNOFF PASS and
 wrote ``runs/signoff.csv`` unchanged; the tracker's had not ended.
+
+``make signoff`` was started again on the same build folder at commit ebdf056, whose flow files
+are those of faedb5d, fifteen cores. The partitions' stages stood by their digests and the top's
+flow went on from its global route. The partitions' whole sign-off runs beside the top's detailed
+route both gave SIGNOFF PASS and wrote ``runs/signoff.csv`` unchanged. The top at eight threads,
+in seconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Stage
+     - ``rdc_top``
+   * - synthesis to placement (first start)
+     - 801
+   * - clock tree (first start)
+     - 409
+   * - global route (first start)
+     - 647
+   * - detailed route
+     - 5,359
+   * - threshold swaps, routed ECO placement (162 nets to route again)
+     - 146
+   * - routed ECO's route session (two sessions: the first stopped on a pin without access point)
+     - 7,912
+   * - threshold swaps on its extraction, hold round placement (614 nets to route again)
+     - 115
+   * - hold round's route session
+     - 4,042
+   * - final stage
+     - 284
+   * - views, each corner
+     - 22 to 29
+
+From its global route to its views the top took 4 h 59 min, 3 h 24 min of it in the two routed
+rounds. The hand-off then wrote every level's views and both modes' SDC, and the top's
+whole sign-off run started at twelve jobs. In 39 minutes it passed 26 groups, LVS
+(2,348 s) among them; DRC's 188 windows were then about a third done, and the build was ended
+there. The top's DRC, its goals and the project's own checks did not run on this layout.

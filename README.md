@@ -112,10 +112,14 @@ That setting and run 12's routed rounds run at commit 57b941f.
 
 No `make signoff` has yet run through from an empty build, and release 1.0 is open. One build
 from an empty folder at this flow took the bank to its views in 2 h 41 min with two
-whole-outline detailed routes, and the tracker in 5 h 5 min with three (record *Stage times*,
-Empty build for make signoff); it was ended during the top's flow. The record's Release time puts the
-whole chain near 15 h 45 min, beyond the seven-hour bound. The top's views stage has run on
-the top's floorplan in CI and on its global placement with the partitions' final views, but not
-yet on its final layout.
+whole-outline detailed routes, and the tracker in 5 h 5 min with three. `make signoff`, started
+again on the same build folder, took the top from its global route to its final layout and views
+in 4 h 59 min with three whole-die detailed routes, and wrote every level's hand-off views and both
+modes' SDC, the top's LEF among them (record *Stage times*, Empty build for make signoff). The
+partitions' whole runs in it gave SIGNOFF PASS with the recorded figures. The top's whole run on
+that layout had passed 26 groups, LVS, slack, corners and clocks among them, with DRC still
+running, when the build was ended; its DRC, its goals and the project's own checks did not run on
+that layout. The record's Release time puts the whole chain near 15 h 45 min, beyond the
+seven-hour bound.
 CI passed 16 of 16 steps in 1,023 s in a dry run on a clean clone of faedb5d with an empty HOME,
 with the tracker's slew round running beside it.
